@@ -1,0 +1,73 @@
+# ----------------------------------------------------------------------
+# bbrx_shift.sdc : scan shift mode constraints of bbrx
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Clocks
+# ======================================================================
+
+# The tester drives one 25 MHz clock into all three clock ports.
+create_clock -name scan_clk -period 40.0 [get_ports {clk_core clk_adc clk_cfg}]
+
+set_clock_uncertainty -setup 1.2  [get_clocks scan_clk]
+set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# OCV derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ======================================================================
+# Mode
+# ======================================================================
+
+# Every flop shifts its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Domain resets come straight from their ports through the test bypass.
+set_case_analysis 1 [get_ports test_mode]
+
+# Resets are held inactive for the whole shift.
+set_case_analysis 1 [get_ports rst_core_n]
+# Held inactive, as rst_core_n.
+set_case_analysis 1 [get_ports rst_adc_n]
+# Held inactive, as rst_core_n.
+set_case_analysis 1 [get_ports rst_cfg_n]
+
+# ======================================================================
+# Port environment
+# ======================================================================
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ======================================================================
+# scan_clk
+# ======================================================================
+
+set scan_outside [at_mean_arrival scan_clk]
+
+# Scan chains (north)
+# The tester and the chip's pads take 16 ns of the 40 ns period on
+# either side, which leaves the block 24 ns less uncertainty.
+set_input_delay  {*}$scan_outside -max 16.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_outside -min 0.0  [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside -max 16.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -min 0.0  [get_ports {scan_out[*]}]
+
+# Functional ports
+# Their registers shift too, so they get the same tester budget and
+# nothing is left unconstrained in this mode.
+set functional_inputs [get_ports {adc_data[*] adc_valid llr_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
+set functional_outputs [get_ports {llr_data[*] llr_valid cfg_rdata[*] cfg_ack tw_word[*] tw_strobe}]
+set_input_delay  {*}$scan_outside -max 16.0 $functional_inputs
+set_input_delay  {*}$scan_outside -min 0.0  $functional_inputs
+set_output_delay {*}$scan_outside -max 16.0 $functional_outputs
+set_output_delay {*}$scan_outside -min 0.0  $functional_outputs

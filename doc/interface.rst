@@ -1,0 +1,232 @@
+.. ======================================================================
+.. interface.rst : Ports, registers and outcomes of Newbridge-BBRX
+.. ======================================================================
+
+=====================================
+Newbridge-BBRX interface, datasheet
+=====================================
+
+1. Ports
+========
+
+The block has four clock-domain groups of ports. All ports are synchronous
+to the clock named in the table except the resets, which are asynchronous
+in assertion.
+
+The following table lists every port.
+
+==============  =====  =====  ========  =========================================
+Port            Dir    Bits   Edge      Clock and function
+==============  =====  =====  ========  =========================================
+clk_adc         in     1      west      ADC clock, 120 MHz, forwarded by the AFE
+rst_adc_n       in     1      west      clk_adc domain reset, active low
+adc_data        in     24     west      two samples, ``[11:0]`` first in time
+adc_valid       in     1      west      ``adc_data`` holds a new word
+llr_data        out    60     east      twelve 5-bit LLRs, LLR 0 in ``[4:0]``
+llr_valid       out    1      east      ``llr_data`` holds a beat
+llr_ready       in     1      east      decoder accepts the beat
+clk_core        in     1      north     core clock, 120 MHz, chip PLL
+rst_core_n      in     1      north     clk_core domain reset, active low
+tw_word         out    16     north     timing word to the clock generator
+tw_strobe       out    1      north     ``tw_word`` updated, one cycle
+clk_cfg         in     1      north     register clock, 50 MHz, host
+rst_cfg_n       in     1      north     clk_cfg domain reset, active low
+cfg_req         in     1      north     access request
+cfg_we          in     1      north     write (1) or read (0)
+cfg_addr        in     12     north     word address
+cfg_wdata       in     32     north     write data
+cfg_rdata       out    32     north     read data, valid while ``cfg_ack`` is 1
+cfg_ack         out    1      north     access done
+test_mode       in     1      north     test mode, 0 in operation
+scan_en         in     1      north     scan shift enable, 0 in operation
+scan_in         in     6      north     scan chain inputs
+scan_out        out    6      north     scan chain outputs
+==============  =====  =====  ========  =========================================
+
+The south edge carries no signals.
+
+2. Sample input
+===============
+
+``adc_data`` and ``adc_valid`` are sampled on every rising edge of clk_adc.
+A word is taken when ``adc_valid`` is 1. Each 12-bit sample is unsigned
+offset binary (0 is the most negative level). The bus is valid from
+3.75 ns after a rising edge of clk_adc at the pin to 0.5 ns after the next.
+Gaps (``adc_valid`` low) are allowed anywhere and delay the stream without
+loss. The stream must follow the frame format of the specification,
+Section 2.
+
+3. LLR output
+=============
+
+A beat moves when ``llr_valid`` and ``llr_ready`` are both 1 at a rising
+edge of clk_core. While ``llr_valid`` is 1 and ``llr_ready`` is 0, the beat
+and ``llr_valid`` hold. ``llr_ready`` may be low for any time.
+
+Each data symbol gives its LLRs in bin order (bin 1 to 127) and, within a
+bin, in bit order: the in-phase bits from the most significant, then the
+quadrature bits from the most significant. A bin with ``b`` bits has
+``ceil(b/2)`` in-phase and ``floor(b/2)`` quadrature bits. The LLRs of one
+symbol are packed twelve to a beat, LLR ``j`` of a beat in
+``llr_data[5j+4:5j]``. A symbol always starts a new beat, and its last beat
+is filled with zeros, so a symbol of ``N`` LLRs takes ``ceil(N/12)``
+beats. An LLR is a two's complement value from -15 to +15. A positive LLR
+means the bit is more likely 0. Pilot bins, bin 0 and bins with 0 bits give
+no LLRs. Training symbols give no beats.
+
+3.1 Overflow
+------------
+
+The LLR buffer holds four symbols. When a symbol reaches the demapper and
+no slot is free, the symbol is dropped whole, ``STATUS.LLR_OVERFLOW`` is
+set and ``DROPS`` counts it. In its place in the stream the block sends
+exactly the number of beats the symbol would have given, with every LLR 0
+(erasures), so that the decoder keeps its count. A slot that the packer is
+reading is never overwritten.
+
+4. Timing word
+==============
+
+``tw_strobe`` is 1 for one clk_core cycle after each data symbol's pilots
+have been measured, and ``tw_word`` changes only in that cycle. The word is
+a two's complement sampling-clock correction, as the pilot tracking section
+of the specification defines it.
+
+5. Register port
+================
+
+5.1 Protocol
+------------
+
+An access is a four-phase handshake on clk_cfg. The host raises
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable. The
+block raises ``cfg_ack`` when the access is done, with ``cfg_rdata`` valid
+for a read. The host then lowers ``cfg_req``, and the block lowers
+``cfg_ack`` one or more cycles later. The host may raise ``cfg_req`` again
+only after ``cfg_ack`` is low. ``cfg_rdata`` is 0 while ``cfg_ack`` is 0.
+
+A write to a clk_core or clk_adc setting is acknowledged only after the
+destination domain holds the new value. A read of a clk_core or clk_adc
+status is acknowledged with a value sampled in that domain after the
+request was raised. An access that needs a domain which is in reset is not
+acknowledged until that domain has left reset and has received every
+setting again (Section 7).
+
+5.2 Register map
+----------------
+
+Addresses are word addresses. Unlisted addresses read 0 and ignore writes,
+and are acknowledged. Bits not listed read 0.
+
+=========  =========  ======  =======  ======  ===============================================
+Address    Name       Access  Domain   Reset   Fields
+=========  =========  ======  =======  ======  ===============================================
+0x000      ID         RO      cfg      note 1  ``[31:0]`` 0x42425258
+0x001      CTRL       RW      both     0x2     ``[0]`` RX_EN (adc), ``[1]`` TRACK_EN (core),
+                                               ``[2]`` DD_EN (core), ``[5:4]`` PROFILE (core)
+0x002      DETECT     RW      adc      0x60    ``[7:0]`` THRESHOLD
+0x003      FRAME      RW      adc      0x08    ``[7:0]`` FRAME_LEN, data symbols a frame, 1 to 255
+0x004      WINDOW     RW      core     0x04    ``[4:0]`` ADVANCE, words of prefix taken, 0 to 16
+0x005      CLIP       RW      core     0x00    ``[7:0]`` KAPPA, clipping noise ratio in 1/256
+0x006      NOISE      RW      core     0x0010  ``[15:0]`` NOISE_FLOOR
+0x007      LOOP       RW      core     0x2121  ``[3:0]`` phase KP, ``[7:4]`` phase KI,
+                                               ``[11:8]`` timing KP, ``[15:12]`` timing KI
+0x008      DD         RW      core     0x6     ``[3:0]`` STEP
+0x009      LLR        RW      core     0x0     ``[3:0]`` SHIFT
+0x010      STATUS     R/W1C   both     0x0     ``[0]`` LLR_OVERFLOW (core),
+                                               ``[1]`` SAMPLE_OVERFLOW (adc)
+0x011      DROPS      RO      core     0x0     ``[15:0]`` symbols dropped at the LLR buffer
+0x012      FRAMES     RO      adc      0x0     ``[15:0]`` frames detected
+0x013      SLIPS      RO      adc      0x0     ``[15:0]`` sample slips applied
+0x014      TIMING     RO      core     0x0     ``[15:0]`` last ``tw_word``
+0x015      PHASE      RO      core     0x0     ``[15:0]`` common phase estimate
+0x200-3FF  BITLOAD    RW      core     none    entry of profile ``addr[8:7]``, bin ``addr[6:0]``
+=========  =========  ======  =======  ======  ===============================================
+
+Note 1: the ID is constant. Counters stop at 0xFFFF.
+A bit-loading entry is ``[3:0]`` bits of the bin (0 to 10, larger values act
+as 10) and ``[15:4]`` the bin gain. The bit-loading table is not reset.
+
+5.3 When settings take effect
+-----------------------------
+
+The table gives, for each setting, when the receiver uses a new value.
+
+==============  ============================================================
+Setting         Used from
+==============  ============================================================
+RX_EN           the next detection; a frame in progress continues
+THRESHOLD       the next sample
+FRAME_LEN       the next detected frame
+ADVANCE         the next symbol that fft128 starts
+KAPPA, NOISE    the next training symbol
+LOOP, TRACK_EN  the next symbol that pilot_track starts
+DD_EN, STEP     the next symbol that the equalizer starts
+PROFILE, SHIFT  the next data symbol that the demapper starts
+BITLOAD entry   the next read of that entry by the demapper
+==============  ============================================================
+
+PROFILE should be changed between frames, and a profile in use should not
+be rewritten, because a symbol can then mix old and new entries.
+
+6. Shared resources
+===================
+
+Requests meet in four places. The outcome of each is fixed as follows.
+
+============================  ================================================
+Resource                      Outcome
+============================  ================================================
+Bit-loading table             A register access waits for a cycle in which
+                              the demapper does not read the table, and is
+                              acknowledged after it. The demapper is never
+                              delayed. A demapper read after the write cycle
+                              sees the new entry.
+Weight memory port A          Training writes win. Decision-directed updates
+                              are suspended from the first training write of
+                              a frame until the bank swap at the next symbol
+                              boundary, and each write carries the bank it was
+                              read from. A read and a write never meet on one
+                              address in one cycle.
+LLR buffer full               Section 3.1.
+A domain in reset             Section 7.
+============================  ================================================
+
+7. Resets
+=========
+
+Each reset port clears its own domain only. A reset of any length is
+honoured, and the domain stays in reset for at least two of its own clock
+cycles after the port rises. No port accepts a transfer while the logic
+behind it is in reset.
+
+==============  ==============================================================
+Reset           Outcome
+==============  ==============================================================
+rst_adc_n       Detection restarts and a frame in progress is abandoned. No
+                symbol is handed to the core for a frame cut by the reset,
+                and none is created or repeated. Symbols already handed over
+                complete. After the reset, the adc settings are sent again
+                from the register file before detection restarts.
+rst_core_n      Every symbol in the core is lost, ``llr_valid`` is 0, the LLR
+                buffer is empty, ``tw_word`` is 0 and the loops restart. After
+                the reset, the core ignores data symbols until the next
+                training symbol. Settings are sent again from the register
+                file before any other transfer. A register access that needs
+                the core waits, and is then completed.
+rst_cfg_n       The register file returns to its reset values, an access in
+                progress is abandoned without ``cfg_ack``, and both other
+                domains receive the reset values of their settings.
+==============  ==============================================================
+
+In the first cycle after a domain's internal reset ends, its ports accept
+transfers: a register request raised in that cycle is served, a word with
+``adc_valid`` 1 is taken, and ``llr_ready`` is honoured.
+
+8. Test
+=======
+
+``test_mode`` and ``scan_en`` are 0 in operation. In shift mode both are 1,
+the three resets are inactive, and a 25 MHz scan clock drives all three
+clock ports. Each of the six chains starts at ``scan_in[i]`` and ends at
+``scan_out[i]``. Until scan is inserted, ``scan_out`` is 0.

@@ -1,0 +1,281 @@
+.. ======================================================================
+.. adc_front.rst : Section 6.1, front end
+.. ======================================================================
+
+6.1 adc_front
+-------------
+
+adc_front runs entirely on clk_adc. It registers the sample bus, removes
+the DC level, finds each frame with a delay-and-correlate detector on the
+synchronization symbol, cuts the training and data symbols into 288-sample
+windows and writes them into the two sample buffers through port A. A
+finished symbol is handed to smp_cdc with its slot and tag. Sample slips
+requested by pilot_track move the start of a later window by one sample.
+
+6.1.1 Ports
+~~~~~~~~~~~
+
+The unit has the ports that ``bbrx`` connects, plus ``scan_en`` for the
+test enable of its clock gate.
+
+=================  ===  ====  ==============================================
+Port               Dir  Bits  Function
+=================  ===  ====  ==============================================
+adc_data           in   24    sample pair, ``[11:0]`` first, offset binary
+adc_valid          in   1     ``adc_data`` holds a new word
+rx_enable          in   1     CTRL.RX_EN
+det_threshold      in   8     DETECT.THRESHOLD
+frame_len          in   8     FRAME.FRAME_LEN
+slip_valid         in   1     slip request, one cycle, with the two below
+slip_dir           in   1     1 shortening (287), 0 lengthening (289)
+slip_target        in   8     data symbol number of the window to move
+buf_we             out  2     write enable of ``u_smp_buf0`` and ``u_smp_buf1``
+buf_addr           out  8     word address, 0 to 143
+buf_wdata          out  32    ``[15:0]`` first sample, ``[31:16]`` second
+slot_free          in   2     slot may be written (from smp_cdc)
+sym_done           out  1     symbol complete, one cycle
+sym_slot           out  1     slot of the symbol, valid with ``sym_done``
+sym_tag            out  10    ``{kind, last, index}``, valid with ``sym_done``
+frame_count        out  16    frames detected, saturating
+slip_count         out  16    slips applied, saturating
+overflow_event     out  1     a symbol was dropped, one cycle
+scan_en            in   1     test enable of the delay-line clock gate
+=================  ===  ====  ==============================================
+
+6.1.2 Capture and DC removal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``adc_data`` and ``adc_valid`` go straight into flops, because the bus is
+valid only until 0.5 ns after the clock edge at the pin. Each 12-bit code
+``a`` becomes ``c = a - 2048`` by inverting its top bit.
+
+The DC level is a running mean kept as a 23-bit sum ``D`` with
+``m = floor(D / 1024)``. Each word adds its two samples and removes twice
+the mean:
+
+``D <- D + c0 + c1 - 2 m``
+
+so that ``D`` settles at 1024 times the mean with a time constant of 1024
+samples (4.3 us). The output sample is ``y = c - m``. Because ``c`` and
+``m`` both lie in -2048 to 2047, ``y`` lies in -4095 to 4095, which is
+13 significant bits, stored sign-extended to 16. Word ``q`` always uses
+the mean after word ``q - 2``, also across ``adc_valid`` gaps.
+
+The sum is frozen from the word before the training start to the word
+holding the last sample of the frame, so every sample of a frame is offset
+by one constant and only bin 0 is affected. Between frames it runs. After
+a change of the light level the detector needs the mean to settle, which
+takes about 7,000 samples for an error of 0.5 codes from a step of 500.
+
+6.1.3 Detector
+~~~~~~~~~~~~~~
+
+The detector works on a coarse copy of the samples,
+
+``x = clip(floor((y + 64) / 128), -15, 15)``
+
+which maps the whole ADC range onto 5 bits and clips only samples beyond
+1,984 codes. A delay line of 129 words (258 samples, 1,290 flops) holds
+``x``. It shifts only on a new word and is clocked through one
+``clock_gate`` instead of an enable on each flop.
+
+For the window that starts at sample ``d``, the detector keeps
+
+``P(d) = sum over i = 0..127 of x(d+i) x(d+i+128)``
+
+``E(d) = sum over i = 0..127 of x(d+i+128)^2``
+
+as running sums that move by two samples a cycle. The entering and
+leaving terms are formed in the stage before the sums as
+
+``x(n-128) (x(n) - x(n-256))`` and ``x(n)^2 - x(n-128)^2``
+
+and their word totals in the stage after that, so each loop holds a
+single adder. The table gives the widths.
+
+==================  ========================  =====================
+Quantity            Range                     Format
+==================  ========================  =====================
+``x``               -15 to 15                 5 bits signed
+sample step of P    -450 to 450               10 bits signed
+sample step of E    -225 to 225               9 bits signed
+``P``               -28,800 to 28,800         16 bits signed
+``E``               0 to 28,800               15 bits unsigned
+``THRESHOLD x E``   below 2^23                23 bits unsigned
+==================  ========================  =====================
+
+The sums are exact integers, and the delay line and sums clear together
+at reset, so they never drift. They are tested once a word, at the even
+window position ``d = 2q - 254`` closed by word ``q``, where words and
+samples are counted from reset and sample ``2q`` is ``[11:0]`` of word
+``q``. A window hits when
+
+``P > 0``, ``E >= 64`` and ``128 P >= THRESHOLD x E``.
+
+THRESHOLD is therefore in units of 1/128 of the energy, and its reset
+value 0x60 asks for a normalized correlation of 0.75. The energy floor of
+64 (an rms of 0.7 in units of ``x``, about 90 codes) keeps the tail of a
+frame that runs into silence from hitting.
+
+6.1.4 Symbol timing
+~~~~~~~~~~~~~~~~~~~
+
+The synchronization symbol is a 32-sample prefix and two equal halves of
+128 samples, so sample ``n`` equals sample ``n + 128`` for ``n`` from the
+symbol start ``s0`` to ``s0 + 159``. Without noise, ``P(d) = E(d)`` for the 33 positions
+``d = s0`` to ``s0 + 32`` (the plateau). Before the plateau ``P / E``
+rises over 128 positions, and after it falls over 128.
+
+The first hit between frames detects the frame. The unit then searches the
+plateau start as the last rise of ``P``:
+
+1. The hit sets the peak to ``P`` of that word.
+2. A later word with ``P - floor(E / 64) >= peak`` moves the peak to its
+   own ``P`` and position. The margin of ``E / 64`` keeps noise on the
+   flat plateau from moving the peak late, while the ramp before it rises
+   by about ``E / 128`` a sample.
+3. The search ends with the sixth word in a row that does not move the
+   peak.
+
+With the peak at word ``q`` (``d = 2q - 254``), the training symbol starts
+at sample ``d + 280``, that is word ``q + 13``, always at an even sample.
+The estimate is biased eight samples early, because a window that starts
+inside the cyclic prefix loses nothing, while a late one takes in the
+next symbol. The length of the search follows from the pipeline. The test
+of word ``q`` reaches the control five cycles after word ``q`` was at the
+write stage, so the decision at word ``q + 6`` is taken with at most word
+``q + 11`` written, and the DC sum can still be frozen from word
+``q + 12``.
+
+The model was run over SNR 8, 12, 18 and 30 dB, a flat and two multipath
+channels, THRESHOLD 0x30, 0x50 and 0x70 and eight seeds (288 frames).
+Where the frame was detected once, the training start fell from 10 to 4
+samples before the true start between the 5th and 95th percentiles. The
+extremes, 54 samples early and 22 late, occurred at 8 dB. A flat channel
+without noise gives 10 samples early.
+
+6.1.5 Windows and buffer writes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Window 0 is the training symbol and window ``n`` (1 to FRAME_LEN) is data
+symbol ``n - 1``. FRAME_LEN is sampled at detection, and 0 acts as 1.
+Every window is 288 samples, and window ``n + 1`` starts 288 samples after
+window ``n`` unless a slip moves it (Section 6.1.6). Word ``w`` of a window
+is ``{sample 2w + 1, sample 2w}`` of it and is written to address ``w``.
+A window that starts at the second sample of an input word is assembled
+with the one-sample realignment register, which holds the second sample of
+the previous word.
+
+The table gives the tag of each window.
+
+=========  =====  =====================  ===========================
+Window     kind   last                   index
+=========  =====  =====================  ===========================
+0          0      0                      0
+n >= 1     1      1 when n = FRAME_LEN   n - 1
+=========  =====  =====================  ===========================
+
+Slots alternate between ``u_smp_buf0`` and ``u_smp_buf1``, starting after
+reset with slot 0. When a window starts, the unit checks ``slot_free`` of
+the next slot. If the slot is free, the window is written there and the
+next window will try the other slot. If it is not free, the window is
+dropped. Nothing is written and no hand-over follows, ``overflow_event``
+is 1 for one cycle, the window still counts, and the next window tries
+the same slot again. The training symbol follows the same rule.
+
+Buffer words pass a write queue of four words. Normally each input word
+gives one buffer word and the queue stays empty. A shortening slip from a
+window that starts at an odd sample makes one input word close the old
+window and open the new one, so two buffer words arise in one cycle and
+one waits in the queue. The queue empties in any cycle without a buffer
+word: a gap in ``adc_valid``, the skipped word of a lengthening slip, or
+the synchronization symbol of the next frame. ``sym_done`` is 1 in the
+cycle after word 143 of a written window is presented to the macro, with
+``sym_slot`` and ``sym_tag``. The synchronization symbol is never written.
+
+After the last word of window FRAME_LEN the unit searches again. Only
+windows whose last sample comes after the last sample of the frame are
+tested, so a frame may follow the previous one immediately.
+
+6.1.6 Sample slips
+~~~~~~~~~~~~~~~~~~
+
+A slip adds or drops one sample at a symbol boundary, the sample add/drop
+of *A DoF-Based Spectral Detector and A Baseband Processor for Multiuser
+MIMO-OFDMA Based Cognitive Radio Systems*. With ``slip_dir = 1`` the
+window of data symbol ``slip_target`` starts 287 samples after the
+previous window, and with ``slip_dir = 0`` 289 samples after it. The two
+windows then share one sample, or one sample belongs to neither.
+
+Requests are kept in a table of eight windows, from the next window to
+start onward. A request is entered when it arrives while a frame is being
+cut (after the plateau search). It is used at the last word of the window
+before its target, which is where the stride is fixed. The table gives
+the outcome of every request.
+
+=======================================  ==================================
+Request                                  Outcome
+=======================================  ==================================
+target window not started, within 8      entered, then applied and
+                                         counted in ``slip_count``
+same target as an earlier request        replaces the earlier request
+target already started, or starting in   ignored, assertion
+the cycle of the request
+target 8 or more windows ahead           ignored, assertion
+target beyond FRAME_LEN                  never used, cleared at frame end
+while searching or before the start      ignored
+shortening from an odd window with the   refused, not counted, the window
+queue full                               starts 288 samples after
+=======================================  ==================================
+
+pilot_track requests a slip for symbol ``n + 5`` after measuring symbol
+``n``, which arrives more than a symbol before the boundary. The queue can
+refuse a slip only after four shortening slips from odd windows in one
+frame without a gap. A 255-symbol frame at 100 ppm needs about 7.4 slips
+in one direction, half of them from odd windows.
+
+6.1.7 Latency and cycle budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the delays from a word on the pins (cycle ``c``) with the
+queue empty.
+
+==============================  =======
+Event                           Cycle
+==============================  =======
+capture flops hold the word     c + 1
+DC removal, write stage         c + 2
+buffer write presented          c + 3
+``sym_done`` after word 143     c + 4
+detector test of the word       c + 7
+==============================  =======
+
+A window takes 144 input words, 143.5 after a shortening slip, and one
+buffer write a word. Successive ``sym_done`` pulses are therefore at
+least 143 cycles apart, which is the figure that Section 3.2 starts from.
+
+6.1.8 Settings and reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+THRESHOLD is used by the test of the next word. RX_EN is checked at each
+hit, so a frame found before RX_EN falls is cut to its end. FRAME_LEN is
+sampled at detection.
+
+``rst_n`` restarts the search and clears the delay line, the sums and
+the DC sum (mean 2048 codes). The queue empties and the slot pointer
+returns to slot 0. A frame cut by the reset is abandoned and none of its
+remaining symbols is handed over. RX_EN is 0 in the clk_adc copy until
+reg_port has sent the settings again (Section 6.11).
+
+6.1.9 Assertions
+~~~~~~~~~~~~~~~~
+
+Two immediate assertions check slip requests made while a frame is cut.
+One fires for a target that has started, or starts in the cycle of the
+request, and one for a target eight or more windows ahead.
+
+6.1.10 Size
+~~~~~~~~~~~
+
+Yosys with the slow-corner library gives 5,168 cells, of which 1,935 are
+flops and 1,290 of those the delay line.

@@ -1,0 +1,745 @@
+#!/usr/bin/env python3
+# ======================================================================
+# gen_cases.py : Testbench stimulus and expected outputs
+# ======================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+from model import transmitter as tx                          # noqa: E402
+
+# The chain model gives the exact LLR beats and timing words of a case, as
+# chain.expect(case) -> {"llr": [60-bit beats], "tw": [tw_word at each strobe]}
+try:
+    from model import chain
+except ImportError:
+    chain = None
+
+CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+COMMAND  = "python3 model/gen_cases.py"
+
+WORDS_A_SYMBOL = tx.SYMBOL // tx.WORD_SAMPLES
+
+# ----------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------
+
+ID      = 0x000
+CTRL    = 0x001
+DETECT  = 0x002
+FRAME   = 0x003
+WINDOW  = 0x004
+CLIP    = 0x005
+NOISE   = 0x006
+LOOP    = 0x007
+DD      = 0x008
+LLR     = 0x009
+STATUS  = 0x010
+DROPS   = 0x011
+FRAMES  = 0x012
+SLIPS   = 0x013
+TIMING  = 0x014
+PHASE   = 0x015
+BITLOAD = 0x200
+
+ID_VALUE = 0x42425258
+
+# Reset value and writable bits
+SETTINGS = {
+    CTRL:   (0x0002, 0x0037),
+    DETECT: (0x0060, 0x00FF),
+    FRAME:  (0x0008, 0x00FF),
+    WINDOW: (0x0004, 0x001F),
+    CLIP:   (0x0000, 0x00FF),
+    NOISE:  (0x0010, 0xFFFF),
+    LOOP:   (0x2121, 0xFFFF),
+    DD:     (0x0006, 0x000F),
+    LLR:    (0x0000, 0x000F),
+}
+
+RX_EN    = 0x01
+TRACK_EN = 0x02
+DD_EN    = 0x04
+
+# ----------------------------------------------------------------------
+# Script operations, each with four arguments
+# ----------------------------------------------------------------------
+
+OP_END     = 0x00
+OP_CASE    = 0x01   # words, beats, symbols, flags
+OP_CLOCKS  = 0x02   # clk_adc and clk_core stretch in ppm
+OP_WRITE   = 0x03   # address, data
+OP_READ    = 0x04   # address, expected, mask
+OP_START   = 0x05   # start the sample stream
+OP_AT      = 0x06   # wait for a stream cycle
+OP_RESET   = 0x07   # domain, width in ps, pulse, assert or release
+OP_READY   = 0x08   # llr_ready mode, duty in 1/256
+OP_DRAIN   = 0x09   # timeout in clk_core cycles after the stream ends
+OP_POST    = 0x0A   # write flag and domain, address, data, in the background
+OP_JOIN    = 0x0B   # outcome, expected, mask
+OP_CYCLES  = 0x0C   # clk_core cycles
+OP_DROPS   = 0x0D   # DROPS and STATUS.LLR_OVERFLOW against the erasures seen
+OP_TIMING  = 0x0E   # TIMING against the last tw_word
+OP_SYMBOL  = 0x0F   # wait until a symbol has left the LLR port
+OP_RANGE   = 0x10   # address, lowest and highest value
+
+FLAG_EXACT_LLR = 0x1
+FLAG_EXACT_TW  = 0x2
+FLAG_ERASURES  = 0x4
+
+DOMAIN_ADC  = 1
+DOMAIN_CORE = 2
+DOMAIN_CFG  = 3
+
+READY_ON     = 0
+READY_OFF    = 1
+READY_RANDOM = 2
+
+JOIN_DONE      = 1
+JOIN_ABANDONED = 2
+
+ADC_SETTINGS  = (DETECT, FRAME)
+CORE_SETTINGS = (WINDOW, CLIP, NOISE, LOOP, DD, LLR)
+CORE_STATUS   = (DROPS, TIMING, PHASE)
+ADC_STATUS    = (FRAMES, SLIPS)
+
+
+def transfer_domains(addr, we):
+    """Domains that a register access hands over to."""
+    if addr in (CTRL, STATUS):
+        return (DOMAIN_ADC, DOMAIN_CORE) if (we or addr == STATUS) else ()
+    if BITLOAD <= addr < BITLOAD + 512:
+        return (DOMAIN_CORE,)
+    if we and addr in ADC_SETTINGS or not we and addr in ADC_STATUS:
+        return (DOMAIN_ADC,)
+    if we and addr in CORE_SETTINGS or not we and addr in CORE_STATUS:
+        return (DOMAIN_CORE,)
+    return ()
+
+
+# ----------------------------------------------------------------------
+# Bit-loading profiles
+# ----------------------------------------------------------------------
+
+def entry(bits, gain=None):
+    if gain is None:
+        gain = tx.unit_gain(min(bits, tx.MAX_BITS)) if bits else 0
+    return (gain << 4) | bits
+
+
+def profile_uniform(bits):
+    return [entry(0)] + [entry(bits) for _ in range(1, tx.BINS)]
+
+
+def profile_sloped():
+    """Loading that falls with frequency, as on a band-limited LED."""
+    table = [entry(0)]
+    for k in range(1, tx.BINS):
+        table.append(entry(max(2, 8 - k // 20)))
+    return table
+
+
+def profile_sizes():
+    """Every size from 0 to 10 bits, and codes 11 to 15 acting as 10."""
+    codes = list(range(0, 16))
+    return [entry(0)] + [entry(codes[k % 16]) for k in range(1, tx.BINS)]
+
+
+def profile_odd():
+    codes = [1, 3, 5, 7, 9, 10, 0, 6, 2, 8, 4, 10]
+    return [entry(0)] + [entry(codes[k % len(codes)]) for k in range(1, tx.BINS)]
+
+
+# ----------------------------------------------------------------------
+# Case
+# ----------------------------------------------------------------------
+
+class Case:
+    def __init__(self, name, link, seed, note):
+        self.name = name
+        self.note = note
+        self.stream = tx.Stream(link, seed)
+        self.script = []
+        self.flags = 0
+        self.exact = True
+        self.adc_ppm = 0
+        self.core_ppm = 0
+        self.tables = {}
+        self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
+        self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
+        self.frame_settings = []
+
+    # stream
+    def idle(self, symbols):
+        self.stream.idle(int(symbols * WORDS_A_SYMBOL))
+
+    def frame(self, profile, frame_len, table=None):
+        table = self.tables[profile] if table is None else table
+        self.stream.frame(table, frame_len, profile)
+        self.frame_settings.append({"profile": profile, "frame_len": frame_len})
+
+    def render(self, gaps=None):
+        self.words = self.stream.render(gaps)
+        self.symbols = [s for s in self.stream.symbols if s.kind is not None]
+        first = 0
+        for symbol in self.symbols:
+            symbol.first_beat = first
+            symbol.beats = tx.beats(symbol.bits, symbol.margins) if symbol.kind == tx.DATA else []
+            first += len(symbol.beats)
+
+    def handed_over(self, after, before):
+        """Symbols handed to the core between two stream cycles."""
+        return sum(1 for s in self.symbols if after < s.end_cycle < before)
+
+    def data_symbols(self, frame=None):
+        return [s for s in self.symbols
+                if s.kind == tx.DATA and (frame is None or s.frame == frame)]
+
+    # script
+    def op(self, code, a=0, b=0, c=0):
+        self.script.append((code, a, b, c))
+
+    def count(self, addr, we):
+        for domain in transfer_domains(addr, we):
+            self.transfers[domain] += 1
+
+    def write(self, addr, value):
+        self.op(OP_WRITE, addr, value)
+        self.count(addr, True)
+        if addr in SETTINGS:
+            self.registers[addr] = value & SETTINGS[addr][1]
+
+    def read(self, addr, expect, mask=0xFFFFFFFF):
+        self.op(OP_READ, addr, expect & mask, mask)
+        self.count(addr, False)
+
+    def post(self, we, addr, value=0, needs=0):
+        """Access in the background, with the domain that is held in reset."""
+        self.op(OP_POST, int(we) | (needs << 4), addr, value)
+        self.count(addr, we)
+        if we and addr in SETTINGS:
+            self.registers[addr] = value & SETTINGS[addr][1]
+
+    def join(self, outcome=JOIN_DONE, expect=0, mask=0):
+        self.op(OP_JOIN, outcome, expect & mask, mask)
+
+    def reset(self, domain, width_ps=200000, mode=0):
+        self.op(OP_RESET, domain, width_ps, mode)
+        if domain == DOMAIN_CFG:
+            self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
+            self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
+
+    def read_settings(self):
+        for addr in SETTINGS:
+            self.read(addr, self.registers[addr])
+
+    def load_table(self, profile, table):
+        self.tables[profile] = table
+        for k, value in enumerate(table):
+            self.write(BITLOAD + 128 * profile + k, value)
+
+    def start(self):
+        """Starts the stream; settings and tables at this point feed the model."""
+        self.settings = dict(self.registers)
+        self.op(OP_START)
+
+    def at(self, cycle):
+        self.op(OP_AT, int(cycle))
+
+    def middle(self, symbol):
+        return (symbol.start_cycle + symbol.end_cycle) // 2
+
+    def drain(self, timeout=2000):
+        self.op(OP_DRAIN, timeout)
+
+    # files
+    def header(self, kind):
+        return "// %s.%s.hex : generated by %s %s\n" % (self.name, kind, COMMAND, self.name)
+
+    def save(self):
+        path = os.path.join(CASE_DIR, self.name)
+        beats = [b for s in self.symbols for b in s.beats]
+
+        expect = None
+        if self.exact and chain is not None and hasattr(chain, "expect"):
+            expect = chain.expect(self)
+        if expect is not None:
+            if expect.get("llr") is not None:
+                self.flags |= FLAG_EXACT_LLR
+            if expect.get("tw") is not None:
+                self.flags |= FLAG_EXACT_TW
+
+        with open(path + ".script.hex", "w") as out:
+            out.write(self.header("script"))
+            out.write("// %s\n" % self.note)
+            lines = [(OP_CASE, len(self.words), len(beats), len(self.symbols), self.flags),
+                     (OP_CLOCKS, self.adc_ppm, self.core_ppm, 0, 0)]
+            lines += [(code, a, b, c, 0) for code, a, b, c in self.script]
+            lines.append((OP_END, 0, 0, 0, 0))
+            for line in lines:
+                out.write("%02x %08x %08x %08x %08x\n" % line)
+
+        with open(path + ".adc.hex", "w") as out:
+            out.write(self.header("adc"))
+            for valid, data in self.words:
+                out.write("%07x\n" % ((valid << 24) | data))
+
+        with open(path + ".beats.hex", "w") as out:
+            out.write(self.header("beats"))
+            for bits, present, checked in beats:
+                out.write("%03x %03x %03x\n" % (bits, present, checked))
+
+        with open(path + ".sym.hex", "w") as out:
+            out.write(self.header("sym"))
+            for s in self.symbols:
+                out.write("%x %02x %02x %x %04x %05x %06x %06x\n" % (
+                    s.kind, s.frame, s.index, int(s.last), len(s.beats),
+                    s.first_beat, s.start_cycle, s.end_cycle))
+
+        for kind, width in (("llr", 15), ("tw", 4)):
+            name = "%s.%s.hex" % (path, kind)
+            values = expect.get(kind) if expect else None
+            if values is None:
+                if os.path.exists(name):
+                    os.remove(name)
+                continue
+            with open(name, "w") as out:
+                out.write(self.header(kind))
+                for value in values:
+                    out.write("%0*x\n" % (width, value))
+
+        present = sum(bin(b[1]).count("1") for b in beats)
+        checked = sum(bin(b[2]).count("1") for b in beats)
+        print("%-14s %6d cycles %5d beats %4d symbols flags %x, %.1f%% of LLRs sign-checked"
+              % (self.name, len(self.words), len(beats), len(self.symbols), self.flags,
+                 100.0 * checked / max(present, 1)))
+
+
+def program(case, profiles, settings):
+    """Tables, then settings, then read-back, before the stream starts."""
+    for profile, table in profiles.items():
+        case.load_table(profile, table)
+    for addr, value in settings.items():
+        case.write(addr, value)
+    case.read_settings()
+
+
+# ----------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------
+
+LEAD_IN = 4
+
+
+def case_workload():
+    case = Case("workload", tx.Link(seed=11), 12,
+                "sustained frames, clk_core 0.5% slow, figure symbol_cycles")
+    case.core_ppm = 5000
+    case.tables[1] = profile_sloped()
+    case.idle(LEAD_IN)
+    for _ in range(5):
+        case.frame(1, 16)
+        case.idle(1)
+    case.render()
+
+    program(case, {1: case.tables[1]},
+            {FRAME: 16, CTRL: RX_EN | TRACK_EN | DD_EN | (1 << 4)})
+    case.start()
+    case.drain()
+    case.read(FRAMES, 5)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_registers():
+    case = Case("registers", tx.Link(seed=21), 22,
+                "register map, reset values, table window, table access during traffic")
+    case.tables[0] = profile_uniform(4)
+    case.idle(LEAD_IN)
+    for _ in range(2):
+        case.frame(0, 4)
+        case.idle(2)
+    case.render()
+
+    # Reset values
+    case.read(ID, ID_VALUE)
+    case.read_settings()
+    for addr in (STATUS, DROPS, FRAMES, SLIPS, TIMING, PHASE):
+        case.read(addr, 0)
+
+    # Unlisted addresses and read-only registers
+    for addr in (0x00A, 0x00F, 0x016, 0x01F, 0x100, 0x1FF, 0x400, 0xFFF):
+        case.write(addr, 0xFFFFFFFF)
+        case.read(addr, 0)
+    for addr in (ID, DROPS, FRAMES, SLIPS, TIMING, PHASE):
+        case.write(addr, 0x00005A5A)
+        case.read(addr, ID_VALUE if addr == ID else 0)
+    case.write(STATUS, 0x3)
+    case.read(STATUS, 0)
+
+    # Every writable bit both ways, unlisted bits reading 0
+    first = {CTRL: 0xFFFFFFCF, DETECT: 0xFFFFFFA5, FRAME: 0xFFFFFF5A, WINDOW: 0xFFFFFFF0,
+             CLIP: 0xFFFFFFA5, NOISE: 0xFFFFA5A5, LOOP: 0xFFFF5A5A, DD: 0xFFFFFFF5,
+             LLR: 0xFFFFFFFA}
+    second = {CTRL: 0x30, DETECT: 0x5A, FRAME: 0xA5, WINDOW: 0x0F, CLIP: 0x5A,
+              NOISE: 0x5A5A, LOOP: 0xA5A5, DD: 0xA, LLR: 0x5}
+    for pattern in (first, second):
+        for addr, value in pattern.items():
+            case.write(addr, value)
+        case.read_settings()
+
+    # Table window: profile from addr[8:7], bin from addr[6:0]
+    for profile in range(4):
+        for k, value in ((0, 0x0120), (5, 0x3A50 + profile), (127, 0xFFF0 | (11 + profile))):
+            case.write(BITLOAD + 128 * profile + k, value ^ (profile << 12))
+    for profile in range(4):
+        for k, value in ((0, 0x0120), (5, 0x3A50 + profile), (127, 0xFFF0 | (11 + profile))):
+            case.read(BITLOAD + 128 * profile + k, value ^ (profile << 12))
+
+    # Traffic on profile 0 while profile 3 is rewritten and read
+    for addr, (value, _) in SETTINGS.items():
+        case.write(addr, value)
+    program(case, {0: case.tables[0]}, {FRAME: 4, CTRL: RX_EN | TRACK_EN})
+    case.start()
+    case.at(case.middle(case.data_symbols(0)[0]))
+    case.read(FRAMES, 1)
+    scratch = profile_odd()
+    for k in range(0, 128, 4):
+        case.write(BITLOAD + 3 * 128 + k, scratch[k])
+    for k in range(0, 128, 4):
+        case.read(BITLOAD + 3 * 128 + k, scratch[k])
+    case.drain()
+    case.read(FRAMES, 2)
+    case.read(SLIPS, 0)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_reset_adc():
+    case = Case("reset_adc", tx.Link(seed=31), 32,
+                "clk_adc reset alone after odd and even hand-overs, settings read back")
+    case.tables[1] = profile_sloped()
+    case.idle(LEAD_IN)
+    for frame_len in (5, 5):
+        case.frame(1, frame_len)
+        case.idle(4)
+    for frame_len in (4, 4, 4, 4):
+        case.frame(1, frame_len)
+        case.idle(4)
+    case.render()
+
+    case.exact = False
+    program(case, {1: case.tables[1]},
+            {FRAME: 5, WINDOW: 6, CLIP: 0x08, LLR: 1, DETECT: 0x60,
+             CTRL: RX_EN | TRACK_EN | DD_EN | (1 << 4)})
+    case.start()
+
+    # Odd count, toggle at 1: the reset is held while an adc setting is written
+    cut = case.data_symbols(1)[2]
+    assert case.handed_over(0, case.middle(cut)) % 2 == 1
+    case.at(case.middle(cut))
+    case.reset(DOMAIN_ADC, mode=1)
+    case.post(True, FRAME, 4, needs=DOMAIN_ADC)
+    case.op(OP_CYCLES, 150)
+    case.reset(DOMAIN_ADC, mode=2)
+    release = case.middle(cut) + 200
+    case.join()
+    case.read(FRAMES, 0)
+    case.read_settings()
+
+    # Even count since the first reset, then a read of an adc counter at once
+    cut = case.data_symbols(3)[2]
+    assert case.handed_over(release, case.middle(cut)) % 2 == 0
+    case.at(case.middle(cut))
+    case.reset(DOMAIN_ADC, width_ps=600000)
+    case.read(FRAMES, 0)
+    case.read_settings()
+
+    case.drain()
+    case.read(FRAMES, 2)
+    case.read(SLIPS, 0)
+    case.read(DROPS, 0)
+    case.read(STATUS, 0, 0x1)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_reset_core():
+    case = Case("reset_core", tx.Link(seed=41), 42,
+                "clk_core reset alone after odd and even hand-overs, 4 ns pulse during an access")
+    first = profile_sloped()
+    second = list(first)
+    second[10] = entry(6)
+    third = list(second)
+    third[20] = entry(3)
+    case.tables[1] = first
+    case.idle(LEAD_IN)
+    for table in (first, first, second, second, third, third):
+        case.frame(1, 6, table)
+        case.idle(3)
+    case.render()
+
+    case.exact = False
+    program(case, {1: first},
+            {FRAME: 6, WINDOW: 5, CLIP: 0x08, NOISE: 0x18, DD: 0x5, LLR: 1,
+             CTRL: RX_EN | TRACK_EN | DD_EN | (1 << 4)})
+    case.start()
+
+    # Odd count, a table write held until the core is out of reset
+    cut = case.data_symbols(1)[1]
+    assert case.handed_over(0, case.middle(cut)) % 2 == 1
+    case.at(case.middle(cut))
+    case.reset(DOMAIN_CORE, mode=1)
+    case.post(True, BITLOAD + 128 + 10, second[10], needs=DOMAIN_CORE)
+    case.op(OP_CYCLES, 120)
+    case.reset(DOMAIN_CORE, mode=2)
+    release = case.middle(cut) + 150
+    case.join()
+    case.read(DROPS, 0)
+    case.read(TIMING, 0)
+    case.read_settings()
+    case.read(BITLOAD + 128 + 10, second[10])
+
+    # Even count, a 4 ns pulse while a table write is on its way
+    cut = case.data_symbols(3)[1]
+    if case.handed_over(release, case.middle(cut)) % 2:
+        cut = case.data_symbols(3)[2]
+    assert case.handed_over(release, case.middle(cut)) % 2 == 0
+    case.at(case.middle(cut))
+    case.post(True, BITLOAD + 128 + 20, third[20], needs=DOMAIN_CORE)
+    case.op(OP_CYCLES, 4)
+    case.reset(DOMAIN_CORE, width_ps=4000)
+    case.join()
+    case.read(BITLOAD + 128 + 20, third[20])
+    case.read_settings()
+
+    case.drain()
+    case.read(FRAMES, 6)
+    case.read(SLIPS, 0)
+    case.read(DROPS, 0)
+    case.read(STATUS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_reset_cfg():
+    case = Case("reset_cfg", tx.Link(seed=51), 52,
+                "clk_cfg reset alone after odd and even transfers, access abandoned")
+    case.tables[0] = profile_uniform(4)
+    case.idle(LEAD_IN)
+    for _ in range(4):
+        case.frame(0, 5)
+        case.idle(8)
+    case.render()
+
+    case.exact = False
+    program(case, {0: case.tables[0]}, {FRAME: 5, CTRL: RX_EN | TRACK_EN})
+    case.start()
+
+    for frame, parity in ((1, 1), (3, 0)):
+        case.at(case.middle(case.data_symbols(frame)[1]))
+        if case.transfers[DOMAIN_ADC] % 2 != parity:
+            case.read(FRAMES, frame + 1)
+        if case.transfers[DOMAIN_CORE] % 2 != parity:
+            case.read(DROPS, 0)
+        assert case.transfers[DOMAIN_ADC] % 2 == parity
+        assert case.transfers[DOMAIN_CORE] % 2 == parity
+        if parity:
+            case.post(True, NOISE, 0x77)
+            case.op(OP_CYCLES, 2)
+            case.reset(DOMAIN_CFG, width_ps=300000)
+            case.join(JOIN_ABANDONED)
+        else:
+            case.reset(DOMAIN_CFG, width_ps=300000)
+        case.write(CTRL, RX_EN | TRACK_EN)
+        case.read_settings()
+        case.write(FRAME, 5)
+        case.read(BITLOAD + 0, case.tables[0][0])
+        case.read(BITLOAD + 5, case.tables[0][5])
+        case.read(FRAMES, frame + 1)
+
+    case.drain()
+    case.read(FRAMES, 4)
+    case.read(SLIPS, 0)
+    case.read(DROPS, 0)
+    case.read(STATUS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_overflow():
+    case = Case("overflow", tx.Link(seed=61), 62,
+                "LLR backpressure until overflow, erasures, DROPS and W1C")
+    case.flags |= FLAG_ERASURES
+    case.tables[0] = profile_uniform(6)
+    case.idle(LEAD_IN)
+    for _ in range(2):
+        case.frame(0, 12)
+        case.idle(3)
+    case.render()
+
+    program(case, {0: case.tables[0]}, {FRAME: 12, CTRL: RX_EN | TRACK_EN})
+    case.start()
+    data = case.data_symbols(0)
+    case.at(data[1].end_cycle)
+    case.op(OP_READY, READY_OFF)
+    case.at(data[9].end_cycle)
+    case.op(OP_READY, READY_RANDOM, 128)
+    case.at(data[11].end_cycle + 3 * WORDS_A_SYMBOL)
+    case.op(OP_READY, READY_ON)
+    case.op(OP_SYMBOL, case.symbols.index(data[-1]))
+    case.op(OP_DROPS, 2, 1)
+
+    # STATUS.LLR_OVERFLOW is cleared by a 1 only
+    case.write(STATUS, 0x0)
+    case.read(STATUS, 0x1, 0x1)
+    case.write(STATUS, 0x1)
+    case.read(STATUS, 0x0, 0x1)
+    case.op(OP_DROPS, 2, 0)
+
+    case.op(OP_READY, READY_RANDOM, 180)
+    case.drain()
+    case.op(OP_DROPS, 2, 0)
+    case.read(STATUS, 0x0, 0x1)
+    case.read(FRAMES, 2)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_back_to_back():
+    case = Case("back_to_back", tx.Link(taps=(0.8, 0.25, -0.05), seed=71), 72,
+                "frames without gaps, a training symbol after a data symbol")
+    case.tables[3] = profile_odd()
+    case.idle(LEAD_IN)
+    for _ in range(6):
+        case.frame(3, 3)
+    case.idle(2)
+    case.render()
+
+    program(case, {3: case.tables[3]},
+            {FRAME: 3, CTRL: RX_EN | TRACK_EN | DD_EN | (3 << 4)})
+    case.start()
+    case.drain()
+    case.read(FRAMES, 6)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_profiles():
+    case = Case("profiles", tx.Link(taps=(0.9, 0.1), seed=81), 82,
+                "four profiles, every size from 1 to 10 bits, adc_valid gaps")
+    tables = {0: profile_uniform(10), 1: profile_sloped(), 2: profile_sizes(), 3: profile_odd()}
+    case.tables.update(tables)
+    case.idle(LEAD_IN)
+    for profile in range(4):
+        case.frame(profile, 2)
+        case.idle(4)
+    rng = np.random.default_rng(83)
+    gaps = {int(w): 1 + int(rng.integers(0, 3)) for w in rng.integers(0, 200 * WORDS_A_SYMBOL, 60)}
+    case.render(gaps)
+
+    program(case, tables, {FRAME: 2, CTRL: RX_EN | TRACK_EN})
+    case.start()
+    for profile in range(1, 4):
+        last = case.data_symbols(profile - 1)[-1]
+        case.op(OP_SYMBOL, case.symbols.index(last))
+        case.write(CTRL, RX_EN | TRACK_EN | (profile << 4))
+    case.drain()
+    case.read(FRAMES, 4)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+def case_tracking():
+    case = Case("tracking", tx.Link(taps=(0.85, 0.2, 0.05), taps_end=(0.95, 0.05, -0.08),
+                                    seed=91), 92,
+                "decision-directed tracking of a drifting channel")
+    case.tables[0] = profile_uniform(8)
+    case.idle(LEAD_IN)
+    case.frame(0, 48)
+    case.idle(2)
+    case.render()
+
+    program(case, {0: case.tables[0]},
+            {FRAME: 48, DD: 3, CTRL: RX_EN | TRACK_EN | DD_EN})
+    case.start()
+    case.drain()
+    case.read(FRAMES, 1)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+def slip_case(name, sco_ppm, core_ppm, profile, note):
+    case = Case(name, tx.Link(sco_ppm=sco_ppm, taps=(0.9, 0.15), seed=101 + profile), 102 + profile,
+                note)
+    case.core_ppm = core_ppm
+    case.tables[profile] = {1: profile_sloped, 2: profile_sizes}[profile]()
+    case.idle(LEAD_IN)
+    for _ in range(2):
+        case.frame(profile, SLIP_FRAME)
+        case.idle(2)
+    case.render()
+
+    program(case, {profile: case.tables[profile]},
+            {FRAME: SLIP_FRAME, CTRL: RX_EN | TRACK_EN | DD_EN | (profile << 4)})
+    case.start()
+    case.drain()
+    case.read(FRAMES, 2)
+    case.op(OP_RANGE, SLIPS, 2, 6)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    case.read(TIMING, 0x8000 if sco_ppm < 0 else 0, 0x8000)
+    return case
+
+
+# The timing offset drifts by 0.072 samples a symbol, so every frame passes
+# half a sample at least once. The count beyond that depends on the loop.
+SLIP_FRAME = 16
+SLIP_PPM   = 250
+
+
+def case_slip_short():
+    return slip_case("slip_short", SLIP_PPM, 100, 1,
+                     "shortening slips, clk_adc 100 ppm fast against clk_core")
+
+
+def case_slip_long():
+    return slip_case("slip_long", -SLIP_PPM, 0, 2, "lengthening slips")
+
+
+CASES = [case_workload, case_registers, case_reset_adc, case_reset_core, case_reset_cfg,
+         case_overflow, case_back_to_back, case_profiles, case_tracking, case_slip_short,
+         case_slip_long]
+
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    os.makedirs(CASE_DIR, exist_ok=True)
+    for build in CASES:
+        name = build.__name__[len("case_"):]
+        if args.names and name not in args.names:
+            continue
+        build().save()
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,35 @@
+// ======================================================================
+// sram_1p_512x16.sv : Single-port 512x16 kit SRAM wrapper
+// ======================================================================
+
+module sram_1p_512x16 (
+  input  logic         clk,
+  input  logic         we,
+  input  logic         re,
+  input  logic [8:0]   addr,
+  input  logic [15:0]  wdata,
+  output logic [15:0]  rdata
+);
+
+  // Delay select tied high as the datasheet requires, BIST port unused
+  RM_IHPSG13_1P_512x16_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (we | re),
+    .A_WEN       (we),
+    .A_REN       (re),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (rdata),
+    .A_BM        ({16{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (9'd0),
+    .A_BIST_DIN  (16'd0),
+    .A_BIST_BM   (16'd0)
+  );
+
+endmodule
