@@ -63,11 +63,15 @@ set_output_delay {*}$scan_outside -max 16.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0  [get_ports {scan_out[*]}]
 
 # Functional ports
-# Their registers shift too, so they get the same tester budget and
-# nothing is left unconstrained in this mode.
+# The tester holds the functional inputs still and ignores the functional
+# outputs during shift, so they are bounded like asynchronous ports.
 set functional_inputs [get_ports {adc_data[*] adc_valid llr_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set functional_outputs [get_ports {llr_data[*] llr_valid cfg_rdata[*] cfg_ack tw_word[*] tw_strobe}]
-set_input_delay  {*}$scan_outside -max 16.0 $functional_inputs
-set_input_delay  {*}$scan_outside -min 0.0  $functional_inputs
-set_output_delay {*}$scan_outside -max 16.0 $functional_outputs
-set_output_delay {*}$scan_outside -min 0.0  $functional_outputs
+# Static during shift, bounded by one scan period.
+set_max_delay -ignore_clock_latency -from $functional_inputs 40.0
+# Static during shift, no hold relation.
+set_false_path -hold -from $functional_inputs
+# Not observed during shift, bounded by one scan period.
+set_max_delay -ignore_clock_latency -to $functional_outputs 40.0
+# Not observed during shift, no hold relation.
+set_false_path -hold -to $functional_outputs

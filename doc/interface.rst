@@ -99,18 +99,46 @@ of the specification defines it.
 ------------
 
 An access is a four-phase handshake on clk_cfg. The host raises
-``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable. The
-block raises ``cfg_ack`` when the access is done, with ``cfg_rdata`` valid
-for a read. The host then lowers ``cfg_req``, and the block lowers
-``cfg_ack`` one or more cycles later. The host may raise ``cfg_req`` again
-only after ``cfg_ack`` is low. ``cfg_rdata`` is 0 while ``cfg_ack`` is 0.
+``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable and
+holds them until ``cfg_ack`` is 1. The block raises ``cfg_ack`` when the
+access is done, with ``cfg_rdata`` valid for a read. The host then lowers
+``cfg_req``, and ``cfg_ack`` falls at the first rising edge of clk_cfg at
+which ``cfg_req`` is 0. The host may raise ``cfg_req`` again once
+``cfg_ack`` is 0. ``cfg_rdata`` is 0 while ``cfg_ack`` is 0 and for a
+write.
 
-A write to a clk_core or clk_adc setting is acknowledged only after the
-destination domain holds the new value. A read of a clk_core or clk_adc
-status is acknowledged with a value sampled in that domain after the
-request was raised. An access that needs a domain which is in reset is not
-acknowledged until that domain has left reset and has received every
-setting again (Section 7).
+An access waits only for the domains that it needs, as the following
+table gives. An access that needs no other domain raises ``cfg_ack`` at the
+first rising edge of clk_cfg at which ``cfg_req`` is 1, whatever the state
+of clk_core and clk_adc.
+
+=====================================  ======================================
+Access                                 Waits for
+=====================================  ======================================
+read of ID or of any setting           nothing
+write of a read-only register, any     nothing, the write is ignored
+access to an unlisted address
+write of CTRL                          clk_core and clk_adc
+write of DETECT or FRAME               clk_adc
+write of WINDOW, CLIP, NOISE, LOOP,    clk_core
+DD or LLR
+read of STATUS                         clk_core and clk_adc
+write of STATUS                        the domains whose bit in ``cfg_wdata``
+                                       is 1, nothing when both are 0
+read of DROPS, TIMING or PHASE         clk_core
+read of FRAMES or SLIPS                clk_adc
+read or write of BITLOAD               clk_core, then a free cycle of the
+                                       bit-loading table (Section 6)
+=====================================  ======================================
+
+A write is acknowledged after every domain that it needs holds the new
+value. A read of status is acknowledged with a value sampled in its domain
+after ``cfg_req`` rose. A read of a setting returns the register file,
+which is the value that the domain uses or, while the domain is in reset,
+the value that it will receive (Section 7). With clk_core and clk_adc at
+120 MHz an access that needs them takes 10 to 11 clk_cfg cycles from
+``cfg_req`` to ``cfg_ack``, and a BITLOAD access adds the wait for the
+table.
 
 5.2 Register map
 ----------------
@@ -124,7 +152,7 @@ Address    Name       Access  Domain   Reset   Fields
 0x000      ID         RO      cfg      note 1  ``[31:0]`` 0x42425258
 0x001      CTRL       RW      both     0x2     ``[0]`` RX_EN (adc), ``[1]`` TRACK_EN (core),
                                                ``[2]`` DD_EN (core), ``[5:4]`` PROFILE (core)
-0x002      DETECT     RW      adc      0x60    ``[7:0]`` THRESHOLD
+0x002      DETECT     RW      adc      0x60    ``[7:0]`` THRESHOLD, note 2
 0x003      FRAME      RW      adc      0x08    ``[7:0]`` FRAME_LEN, data symbols a frame, 1 to 255
 0x004      WINDOW     RW      core     0x04    ``[4:0]`` ADVANCE, words of prefix taken, 0 to 16
 0x005      CLIP       RW      core     0x00    ``[7:0]`` KAPPA, clipping noise ratio in 1/256
@@ -144,10 +172,29 @@ Address    Name       Access  Domain   Reset   Fields
 =========  =========  ======  =======  ======  ===============================================
 
 Note 1: the ID is constant. Counters stop at 0xFFFF.
+
+Note 2: THRESHOLD is in units of 1/128 of the detector's window energy.
+The reset value 0x60 asks for a normalized correlation of 0.75. Values
+below 0x50 are not recommended, because they can detect the tail of a
+frame whose data bins are weak (specification, Section 6.1.3).
+
 A bit-loading entry is ``[3:0]`` bits of the bin (0 to 10, larger values act
 as 10) and ``[15:4]`` the bin gain. The bit-loading table is not reset.
+SLIPS counts the slips applied. A slip request that adc_front drops, for
+example one that names a symbol of another frame, is not counted.
 
-5.3 When settings take effect
+5.3 Status bits
+---------------
+
+LLR_OVERFLOW is set by a symbol dropped at the LLR buffer (Section 3.1)
+and SAMPLE_OVERFLOW by a symbol that adc_front drops because no sample
+buffer is free. Each stays 1 until a STATUS write with a 1 in its bit
+reaches its domain. A write with a 0 in a bit leaves that bit unchanged.
+When an overflow occurs in the same cycle in which the clear arrives, the
+bit stays 1. A STATUS read returns both bits, each sampled in its own
+domain.
+
+5.4 When settings take effect
 -----------------------------
 
 The table gives, for each setting, when the receiver uses a new value.
@@ -155,7 +202,7 @@ The table gives, for each setting, when the receiver uses a new value.
 ==============  ============================================================
 Setting         Used from
 ==============  ============================================================
-RX_EN           the next detection; a frame in progress continues
+RX_EN           the next detection, and a frame in progress continues
 THRESHOLD       the next sample
 FRAME_LEN       the next detected frame
 ADVANCE         the next symbol that fft128 starts
@@ -198,29 +245,42 @@ A domain in reset             Section 7.
 Each reset port clears its own domain only. A reset of any length is
 honoured, and the domain stays in reset for at least two of its own clock
 cycles after the port rises. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. The table gives what is seen at the other ports
+when one domain is reset alone.
 
 ==============  ==============================================================
 Reset           Outcome
 ==============  ==============================================================
 rst_adc_n       Detection restarts and a frame in progress is abandoned. No
-                symbol is handed to the core for a frame cut by the reset,
-                and none is created or repeated. Symbols already handed over
-                complete. After the reset, the adc settings are sent again
-                from the register file before detection restarts.
+                later symbol of that frame reaches the core. A symbol whose
+                hand-over to the core was under way when the reset came may
+                reach the core or not, and never reaches it twice. Symbols
+                already handed over complete and give their beats. Slip
+                requests on their way to clk_adc are dropped. FRAMES, SLIPS
+                and SAMPLE_OVERFLOW read 0. Detection starts again only after
+                the register file has sent the clk_adc settings again. A
+                register access that needs clk_adc waits for that and is then
+                completed.
 rst_core_n      Every symbol in the core is lost, ``llr_valid`` is 0, the LLR
-                buffer is empty, ``tw_word`` is 0 and the loops restart. After
-                the reset, the core ignores data symbols until the next
-                training symbol. Settings are sent again from the register
-                file before any other transfer. A register access that needs
-                the core waits, and is then completed.
-rst_cfg_n       The register file returns to its reset values, an access in
-                progress is abandoned without ``cfg_ack``, and both other
-                domains receive the reset values of their settings.
+                buffer is empty, ``tw_word`` is 0 and the loops restart.
+                DROPS, TIMING, PHASE and LLR_OVERFLOW read 0. A symbol whose
+                hand-over ends while clk_core is in reset, or while its reset
+                is being acknowledged by clk_adc, is dropped and never reaches
+                the core. After the reset the core ignores data symbols until
+                the next training symbol. Settings are sent again from the
+                register file before any other transfer. A register access
+                that needs clk_core, a BITLOAD access included, waits and is
+                then completed.
+rst_cfg_n       The register file returns to its reset values. An access in
+                progress is abandoned without ``cfg_ack``, although a write
+                that it had passed to another domain may still take effect
+                there, which matters for BITLOAD because the table is not
+                reset. Both other domains then receive the reset values of
+                their settings.
 ==============  ==============================================================
 
 In the first cycle after a domain's internal reset ends, its ports accept
-transfers: a register request raised in that cycle is served, a word with
+transfers. A register request raised in that cycle is served, a word with
 ``adc_valid`` 1 is taken, and ``llr_ready`` is honoured.
 
 8. Test

@@ -20,8 +20,9 @@ Each run is chosen by ``+test=NAME`` and reads the case files ``NAME.*.hex``.
 The run ends with ``BENCH PASS`` when no check failed. Every failure prints
 one line that starts with ``BENCH FAIL`` and gives the time, the symbol or
 register concerned, and the expected and observed values. A run stops after
-20 failures unless ``+max_errors`` gives another number. A watchdog ends a run that has not finished after three times
-the length of its sample stream plus 3 ms.
+20 failures unless ``+max_errors`` gives another number. A watchdog ends a
+run that has not finished after three times the length of its sample stream
+plus 3 ms.
 
 1.1 Clocks and drive
 --------------------
@@ -34,12 +35,41 @@ rounding to the 1 ps precision never accumulates.
 
 Every input changes 1 ns after the rising edge of its own clock, inside the
 window that the port budgets leave. Outputs are sampled at the rising edge.
-All three resets are asserted at time 0 for eight clk_cfg cycles and released
-together. No output is judged before that reset has acted. ``test_mode``,
-``scan_en`` and ``scan_in`` are held at 0, and ``scan_out`` is not checked,
-because a netlist with scan chains drives it.
+All three resets are asserted at time 0 for eight clk_cfg cycles and
+released together. No output is judged before that reset has acted.
+``test_mode``, ``scan_en`` and ``scan_in`` are held at 0, and ``scan_out``
+is not checked, because a netlist with scan chains drives it.
 
-1.2 Options
+1.2 Word length
+---------------
+
+The bench cannot override ``WL``, so each word length is a build of its
+own with the define ``BBRX_WL``, and ``+wl`` tells the bench which one it
+runs against. The case files hold the reference model's exact LLRs and
+timing words for WL 11, the design's default. At any other WL the bench
+checks LLR signs, counts, order and every register, but no exact value.
+A WL 11 build run with another ``+wl`` loses only the exact check, while
+another build run without ``+wl`` fails the exact comparison within the
+first data symbol.
+
+The two builds are listed below.
+
+=========  =======================  ===============  ============================
+WL         Define                   Plusargs         Sign-off entry
+=========  =======================  ===============  ============================
+11         none (design default)    ``+test=NAME``   ``bench`` in ``design.json``
+14         ``BBRX_WL=14``           ``+test=NAME``   ``[[extra_bench]]`` in
+                                    ``+wl=14``       ``signoff/bbrx.toml``
+=========  =======================  ===============  ============================
+
+The sign-off command runs the second build in its coverage and mutant
+checks, where every run must pass before any mutant is applied. The mutant
+check elaborates the design once, at its default WL, for every bench, so
+exact files for WL 14 would fail there. They are therefore not kept. The
+generator still runs the model at WL 14 and requires its sign errors to
+be 0, so that the sign checks of the WL 14 build hold.
+
+1.3 Options
 -----------
 
 The table lists the plusargs that the bench reads.
@@ -49,8 +79,7 @@ Plusarg             Effect
 ==================  ============================================================
 ``+test=NAME``      case to run (default ``workload``)
 ``+period_ns=P``    clk_core period in ns
-``+no_exact``       ignores the model's exact LLR and timing-word files, for
-                    builds with WL other than 12
+``+wl=N``           word length of the build (default 11)
 ``+verbose``        prints the first beat of every symbol and every tw_strobe
 ``+max_errors=N``   failures before the run stops (default 20)
 ==================  ============================================================
@@ -64,10 +93,10 @@ Plusarg             Effect
 ``model/transmitter.py`` builds the sample stream that an optical link
 would deliver to the ADC. Each frame is a synchronization symbol, a training
 symbol and ``FRAME_LEN`` data symbols of 288 samples, as the specification's
-frame format gives. The synchronization symbol carries ``sqrt(2) t(k)`` on the
-even bins. The training symbol carries ``t(k)`` on bins 1 to 127, and data
-symbols carry ``p(k)`` on the pilots and random bits on the loaded bins.
-``model/sequences.py`` generates ``t(k)`` and ``p(k)``.
+frame format gives. The synchronization symbol carries ``sqrt(2) t(k)`` on
+the even bins. The training symbol carries ``t(k)`` on bins 1 to 127, and
+data symbols carry ``p(k)`` on the pilots and random bits on the loaded
+bins. ``model/sequences.py`` generates ``t(k)`` and ``p(k)``.
 
 Each in-phase or quadrature axis with ``m`` bits uses the reflected Gray code
 of the level index counted from the most positive level, so the first bit is
@@ -88,8 +117,8 @@ LED               DC bias plus the signal, clipped below at 0 (LED off) and
                   above at 4095
 Channel           FIR of a few taps at the sample rate, linear in time from
                   one tap set to another for a drifting channel
-Sampling          windowed-sinc interpolation at the receiver's own instants
-                  for a sampling-clock offset
+Sampling          windowed-sinc interpolation (32 taps) at the receiver's own
+                  instants for a sampling-clock offset
 Noise             Gaussian, at an in-band SNR against the signal rms value
 ADC               rounded to 12 bits, offset binary, two samples a word with
                   the first in ``[11:0]``
@@ -108,34 +137,63 @@ In-band SNR         48 dB
 Lead-in             4 idle symbols
 ==================  ==================
 
+A half-sample delay by a symmetric interpolator has a zero at the Nyquist
+frequency, so at half-sample timing offsets the sampling step keeps 82% of
+bin 120 and 12% of bin 127. The cases with a sampling-clock offset
+therefore load no bits above bin 116.
+
 2.2 Case generator
 ------------------
 
 ``model/gen_cases.py`` writes every case into ``tests/cases/``. Each file
 begins with a comment line that names the command that generated it, and
-``python3 model/gen_cases.py [NAME ...]`` rebuilds them. The random data and
-noise are seeded, so the files are reproduced exactly. When
-``model/chain.py`` can be imported and provides ``expect(case)``, the
-generator also writes the exact LLR and timing-word files for the cases
-without resets.
+``python3 model/gen_cases.py [NAME ...]`` rebuilds them in about 30 s. The
+random data and noise are seeded, so the files are reproduced exactly.
+
+For every case without a reset of clk_adc or clk_core, the generator runs
+the reference chain model (``model/chain.py``) at WL 11 and WL 14, and
+writes the exact beats and timing words of WL 11. When the model gives
+another number of beats than the transmitted bits need, the case gets no
+exact files and the generator says so. The ``profiles`` run writes PROFILE
+between frames, which ``chain.expect`` does not model. Its files are put
+together from one model run per profile, each frame taking the beats of
+the run with its own profile. This is exact because DD_EN is 0 there, and
+only the demapper then reads PROFILE.
+
+The generator also prints, for each word length, how many sign-checked
+LLRs of the model's own output are wrong, over the first frame for the
+two reset runs. Every case must show 0, so that a failing sign check on
+the RTL is a fault of the RTL and not of the stimulus.
 
 The files of one case are listed below. Values are hexadecimal, one record a
 line.
 
-================  ==============================================================
-File              Record
-================  ==============================================================
-``.script.hex``   operation and four arguments (Section 2.3)
-``.adc.hex``      one clk_adc cycle: ``{adc_valid, adc_data[23:0]}``
-``.beats.hex``    one expected beat: transmitted bits, LLRs present, LLRs
-                  whose sign is checked, each a 12-bit mask with LLR ``j`` in
-                  bit ``j``
-``.sym.hex``      one symbol handed to the core: kind (0 training, 1 data),
-                  frame, index, last, beats, first beat, first and last
-                  stream cycle
-``.llr.hex``      one expected beat, 60 bits, from the reference model
-``.tw.hex``       ``tw_word`` at each ``tw_strobe``, from the reference model
-================  ==============================================================
+==================  ============================================================
+File                Record
+==================  ============================================================
+``.script.hex``     operation and four arguments (Section 2.3)
+``.adc.hex``        one clk_adc cycle: ``{adc_valid, adc_data[23:0]}``
+``.beats.hex``      one expected beat: transmitted bits, LLRs present, LLRs
+                    whose sign is checked, each a 12-bit mask with LLR ``j``
+                    in bit ``j``
+``.sym.hex``        one symbol handed to the core: kind (0 training, 1 data),
+                    frame, index, last, beats, first beat, first and last
+                    stream cycle
+``.wl11.llr.hex``   one beat of the model at WL 11, 60 bits
+``.wl11.tw.hex``    ``tw_word`` of the model at WL 11, one for each data
+                    symbol
+==================  ============================================================
+
+The ``CASE`` line carries the flags below.
+
+==========  ================================================================
+Bit         Meaning
+==========  ================================================================
+0           exact LLR files present
+1           exact timing-word files present
+2           erasure beats allowed (overflow run)
+8 to 11     exact files present for WL 11 to 14, one bit each
+==========  ================================================================
 
 2.3 Script
 ----------
@@ -147,8 +205,7 @@ background access that ``POST`` starts.
 =========  =======================================================================
 Operation  Action
 =========  =======================================================================
-CASE       counts of stream cycles, beats and symbols, and flags (exact LLRs,
-           exact timing words, erasures allowed)
+CASE       counts of stream cycles, beats and symbols, and flags
 CLOCKS     clk_adc and clk_core stretch in ppm
 WRITE      register write, waits for ``cfg_ack``
 READ       register read, compares under a mask
@@ -189,7 +246,7 @@ Range                           no LLR is -16
 Sign                            a checked LLR is positive for a 0 and negative
                                 for a 1, and 0 fails
 Exact                           every LLR equals the model's, when the case has
-                                an exact file
+                                exact files for the build's WL (WL 11)
 Erasure                         a symbol whose first beat is all zero has every
                                 beat zero, and only the overflow run allows it
 Hold                            while ``llr_valid`` is 1 and ``llr_ready`` 0 the
@@ -199,12 +256,13 @@ Completion                      every expected symbol leaves within the drain
 ==============================  ==================================================
 
 A bit's sign is checked when its level lies at least 0.06 of the training
-amplitude from that bit's decision boundary. This is six times the rms error
-of the WL 11 chain, so the sign check holds at every accepted WL. It keeps
-every bit of the constellations up to 64-QAM and the outer decisions of
-1024-QAM. The inner decisions of 1024-QAM are judged by the exact files
-only. The generator prints the share of LLRs that are sign-checked in each
-case.
+amplitude from that bit's decision boundary. On the cases' link the WL 11
+chain has an rms error of about -36 dB of the training amplitude (0.011 on
+each axis), so the check sits 5.3 standard deviations out. It keeps every
+bit of the constellations up to 256-QAM and the decisions of 1024-QAM at
+three levels or more from their boundary. The inner decisions of 1024-QAM
+are judged by the exact files only. The generator prints the number of
+sign-checked LLRs in each case.
 
 3.2 Timing word
 ---------------
@@ -213,18 +271,32 @@ case.
 three cycles after a core reset, and must be 0 three cycles after a core
 reset ends. There is one ``tw_strobe`` for every data symbol that reaches the
 core. In a run with resets the count lies between the symbols kept and the
-symbols sent. ``TIMING`` reads the last ``tw_word``, and the exact file gives
-every value.
+symbols sent. ``TIMING`` reads the last ``tw_word``, and with exact files
+every ``tw_word`` must equal the model's.
 
 3.3 Register port
 -----------------
 
 Reads are compared with the expected value under a mask, and a full mask is
-used wherever the register map defines every bit. On every clk_cfg edge
-outside reset, ``cfg_rdata`` is 0 while ``cfg_ack`` is 0, ``cfg_ack`` does not
-rise without ``cfg_req`` and does not fall while ``cfg_req`` is 1, and
-``cfg_ack`` is 0 while the register port is in reset. An access that gets no
-``cfg_ack`` within 4,000 clk_cfg cycles fails.
+used wherever the register map defines every bit. The rules below are
+checked on every clk_cfg edge outside reset and on every access.
+
+=================================  =============================================
+Rule                               Check
+=================================  =============================================
+Read data                          ``cfg_rdata`` is 0 while ``cfg_ack`` is 0, and
+                                   0 with the ``cfg_ack`` of a write
+Acknowledge                        ``cfg_ack`` does not rise without ``cfg_req``,
+                                   does not fall while ``cfg_req`` is 1, and has
+                                   fallen one edge after ``cfg_req`` is seen 0
+Access that needs no other domain  ``cfg_ack`` is seen at the second edge after
+                                   ``cfg_req`` rises, also while another domain
+                                   is in reset
+Reset                              ``cfg_ack`` is 0 while the register port is in
+                                   reset
+Time-out                           an access that gets no ``cfg_ack`` within
+                                   4,000 clk_cfg cycles fails
+=================================  =============================================
 
 3.4 Resets
 ----------
@@ -246,8 +318,9 @@ rst_core_n      beats that leave before the internal reset are checked in
                 data symbol of the first frame whose training symbol ends at
                 least 40 stream cycles after the release. DROPS restarts.
 rst_cfg_n       the access in progress is abandoned without ``cfg_ack``, and
-                the stream is unaffected, because the cases use reset values
-                for every core setting there.
+                the stream is unaffected, because the run writes the reset
+                value of every core setting except CTRL, which it writes
+                again before the next frame.
 ==============  ================================================================
 
 A case that places a symbol end or a frame start within those margins of a
@@ -258,89 +331,165 @@ after its reset port rises.
 4. Runs
 =======
 
-The eleven runs below take about 1.4 ms of simulated time together, and each
-takes under 0.4 s on the RTL with Verilator. The design review's findings are
-named by their numbers (R1 to R10).
+The eleven runs below take about 1.7 ms of simulated time together. On the
+RTL with Verilator each takes under 0.25 s, and all eleven take about 1.3 s
+in each build.
 
-The following table gives each run's stimulus, what it checks beyond
-Section 3, and the findings that it covers.
+The following table gives each run's stimulus and what it checks beyond
+Section 3. At WL 11 every run but ``reset_adc`` and ``reset_core`` compares
+every LLR and timing word with the model. The two reset runs set KAPPA to
+8, so their bit-loading tables carry the bin gains scaled by 256/264, as
+the channel estimator section requires, and they use LLR.SHIFT 4.
 
-=================  ==========================================  ==========================================  ========
-Run                Stimulus                                    Checks                                      Findings
-=================  ==========================================  ==========================================  ========
-``workload``       five frames of 16 data symbols, profile 1   ``FIGURE symbol_cycles``: mean clk_core     R5
+=================  ==========================================  ==========================================
+Run                Stimulus                                    Checks
+=================  ==========================================  ==========================================
+``workload``       five frames of 16 data symbols, profile 1   ``FIGURE symbol_cycles``, the mean clk_core
                    (2 to 8 bits), one idle symbol between      cycles between the first beats of
-                   frames, clk_core 0.5% slower than clk_adc,  successive data symbols of a frame.
-                   ``llr_ready`` always 1                      Every symbol delivered, FRAMES, DROPS,
-                                                               STATUS, TIMING
-``registers``      reset values, every writable bit both       read-back with full masks, unlisted         R2
+                   frames, clk_core 0.5% slower than clk_adc,  successive data symbols of a frame. Every
+                   ``llr_ready`` always 1                      symbol delivered, FRAMES, DROPS, STATUS,
+                                                               TIMING
+``registers``      reset values, every writable bit both       read-back with full masks, unlisted
                    ways, unlisted and read-only addresses,     addresses read 0 and are acknowledged,
                    the table window in all four profiles,      writes to read-only registers ignored,
                    two frames while profile 3 is rewritten     W1C of a clear STATUS, table access
                    and read                                    beside demapper reads
-``reset_adc``      rst_adc_n held after an odd number of       symbols kept and dropped (Section 3.4),     R1, R2
-                   hand-overs (toggle at 1) while FRAME_LEN    the held write acknowledged after the
-                   is written, then a 600 ns pulse after an    release and used by the next frame,
-                   even number, words presented in the first   FRAMES cleared, every setting read back
-                   cycle after each
-``reset_core``     rst_core_n held after an odd number of      delivery from the next frame, both table    R1, R2
-                   hand-overs while a table entry is written,  writes acknowledged after the core is out
-                   then a 4 ns pulse while another table       of reset and used by later frames,
-                   write is on its way, after an even number   ``tw_word`` 0 and DROPS 0 after the reset,
-                                                               every setting read back
-``reset_cfg``      rst_cfg_n after an odd number of transfers  access abandoned, reset values read back,   R1, R2
+``reset_adc``      rst_adc_n held after an odd number of       symbols kept and dropped (Section 3.4),
+                   hand-overs (toggle at 1) while ID and       ID and FRAME acknowledged at once during
+                   FRAME are read and FRAME_LEN is written,    the reset, the held write acknowledged
+                   then a 600 ns pulse after an even number,   after the release and used by the next
+                   words presented in the first cycle after    frame, FRAMES cleared, every setting read
+                   each                                        back
+``reset_core``     rst_core_n held after an odd number of      delivery from the next frame, LLR read at
+                   hand-overs while LLR is read and a table    once during the reset, both table writes
+                   entry is written, then a 4 ns pulse while   acknowledged after the core is out of
+                   another table write is on its way, after    reset and used by later frames,
+                   an even number                              ``tw_word`` 0 and DROPS 0 after the reset,
+                                                               every setting and all 128 entries of the
+                                                               profile in use read back at the end
+``reset_cfg``      rst_cfg_n after an odd number of transfers  access abandoned, reset values read back,
                    to both domains with a core write in        table not reset, a request in the first
                    progress, then after an even number         cycle served, the stream unaffected
-``overflow``       ``llr_ready`` 0 for eight symbols, then     erasure beats, DROPS equal to the erased    none
-                   50% and 70% duty, profile 0 at 6 bits       symbols and at least 2, LLR_OVERFLOW set,
-                                                               not cleared by 0, cleared by 1
-``back_to_back``   six frames of three data symbols with no    every symbol, a training symbol right       R4
+``overflow``       ``llr_ready`` 0 for eight symbols, then     erasure beats, later symbols in their
+                   50% and 70% duty, profile 0 at 6 bits       place, DROPS equal to the erased symbols
+                                                               and at least 2, LLR_OVERFLOW set, kept
+                                                               by a table write with data bit 0 set
+                                                               and by a STATUS write of 0, cleared by 1
+``back_to_back``   six frames of three data symbols with no    every symbol, a training symbol right
                    gap, profile 3, DD_EN set, three-tap        after a data symbol
                    channel
-``profiles``       one frame in each profile, PROFILE written  every constellation from 1 to 10 bits,      none
+``profiles``       one frame in each profile, PROFILE written  every constellation from 1 to 10 bits,
                    between frames, profile 0 all 1024-QAM,     codes 11 to 15 as 10, 0-bit bins give no
                    gaps on ``adc_valid``                       LLRs
-``tracking``       one frame of 48 symbols of 256-QAM, taps    every symbol with DD_EN set and STEP 3      R3
-                   drifting from (0.85, 0.2, 0.05) to          (the unit models without DD give about
-                   (0.95, 0.05, -0.08)                         7% wrong signs on this stimulus)
-``slip_short``     receiver 250 ppm slow against the           SLIPS 2 to 6, TIMING positive, every        R5, R6
-                   transmitter, so it drops samples, and       symbol, clk_adc 100 ppm fast against
-                   clk_core stretched by 100 ppm               clk_core so that symbols can reach the
-                                                               core 141 cycles apart
-``slip_long``      receiver 250 ppm fast, so it adds samples   SLIPS 2 to 6, TIMING negative, every        R6
-                                                               symbol
-=================  ==========================================  ==========================================  ========
+``tracking``       one frame of 48 symbols of 64-QAM, taps     decision-directed tracking with DD.STEP 2
+                   drifting from (0.85, 0.2, 0.05) to          (Section 4.2)
+                   (0.95, 0.05, -0.08) over the stream
+``slip_short``     receiver 100 ppm slow against the           SLIPS exactly 4, TIMING positive, clk_adc
+                   transmitter, two frames of 64 symbols,      100 ppm fast against clk_core, so that
+                   profile 2 graded from 10 bits to 1 bit      symbols can reach the core 141 cycles apart
+``slip_long``      receiver 100 ppm fast, otherwise as         SLIPS exactly 4, TIMING negative, clk_adc
+                   ``slip_short``                              100 ppm slow against clk_core
+=================  ==========================================  ==========================================
 
-In the slip runs the timing offset drifts by 0.072 samples a symbol, so
-each 16-symbol frame passes half a sample at least once. How many slips
-follow depends on the loop's response, so the count is bounded here and
-exact only against the model. A positive ``tw_word`` means that clk_adc runs
-slow against the transmitter (about 4,700 at 250 ppm).
+4.1 Slips
+---------
 
-5. Not covered
+At 100 ppm the timing offset drifts by 0.029 samples a symbol. pilot_track
+requests a slip when the predicted offset passes half a sample, and the
+model applies the slips at data symbols 20 and 55 of each 64-symbol frame.
+The second slip of a frame moves a window that starts at an odd sample,
+which exercises the write queue of adc_front in the shortening direction.
+The model gives the same count at WL 11 and WL 14, and the generator stops
+if they differ, so SLIPS is checked exactly. A positive ``tw_word`` means
+that clk_adc runs slow against the transmitter (1,887 at 100 ppm).
+
+The graded profile loads bin ``k`` with ``10 - floor(k/12)`` bits below
+bin 108, 1 bit from 108 to 116 and none above. The first data symbol of a
+frame is rotated by no timing correction, and the loop's error peaks at
+1.25 times one symbol's drift on the second symbol, about 0.10 rad at
+bin 116. The graded profile keeps the largest point of every bin within
+its decision margin under that error.
+
+4.2 Decision-directed tracking
+------------------------------
+
+With the weights fixed at training, the drifting channel of the
+``tracking`` run raises the equalizer error to about -14 dB of the training
+amplitude by the last symbol, which 64-QAM cannot carry. The model gives
+the sign errors below among the 34,272 sign-checked LLRs of the run. STEP 2 moves a bin's output by a quarter to a
+sixteenth of its error a symbol, and STEP 3 already lags the drift.
+
+===================  ============  ============
+Setting              WL 11         WL 14
+===================  ============  ============
+DD_EN 1, STEP 2      0             0
+DD_EN 1, STEP 3      17            15
+DD_EN 0              381           360
+===================  ============  ============
+
+The run uses DD_EN 1 and STEP 2. ``python3 model/gen_cases.py tracking``
+prints these figures.
+
+5. Review findings
+==================
+
+The table gives the runs that cover each finding of the design review and
+each of its four further cases.
+
+======  ==========================================  ===========================================
+Item    Case                                        Runs
+======  ==========================================  ===========================================
+R1      reset of one domain alone replays or        ``reset_adc``, ``reset_core``,
+        creates a transfer                          ``reset_cfg``, each after an odd and an
+                                                    even number of hand-overs
+R2      access accepted while the logic behind it   ``reset_adc``, ``reset_core`` (accesses
+        is in reset                                 held during the reset, every setting read
+                                                    back after it), ``reset_cfg``
+R3      word length range and LMS increment         every run at WL 11 and WL 14, ``tracking``
+                                                    at both
+R4      training and update writes on weight        ``back_to_back``, exact LLRs
+        port A
+R5      symbols 141 cycles apart                    ``slip_short``, ``workload``
+R6      rotator correction inside a symbol          ``slip_short``, ``slip_long`` (exact LLRs
+                                                    and timing words), and the equalizer and
+                                                    pilot_track assertions in every run
+R7-R10  floorplan, size, offsets, scan              not covered by the bench (Section 6)
+C1      clk_core reset shorter than a clk_cfg       ``reset_core`` (4 ns pulse while a table
+        period during a pending access              write waits for the core)
+C2      LLR-buffer overflow misaligns later         ``overflow`` (erasures in place, later
+        codewords                                   beats compared exactly)
+C3      reset of the sending domain alone creates   ``reset_adc`` (symbol hand-over),
+        a false transfer                            ``reset_cfg`` (register transfers),
+                                                    ``reset_core`` (slot release)
+C4      asynchronous reset assertion corrupts the   ``reset_core`` (every entry of the profile
+        bit-loading table                           in use read back and used after both
+                                                    resets), ``reset_cfg``
+======  ==========================================  ===========================================
+
+6. Not covered
 ==============
 
-The bench does not cover the items below. They are listed so that the
+The bench does not check the items below. They are listed so that the
 sign-off record can show what rests on other checks.
 
 =============================================  ===================================================
 Item                                           Where it is covered, or why not
 =============================================  ===================================================
-Weight-memory port A and the same-address      assertions in the RTL (R4, R5), and the exact LLR
-rule                                           files once the chain model exists
-Rotator loads only at a symbol's first bin,    assertions in ``pilot_track`` and ``equalizer``
-the 28-cycle pilot loop (R6)                   (R6)
-WL 11 and WL 14 (R3)                           builds with another WL run with ``+no_exact``,
-                                               because the bench cannot override the parameter
-Exact LLRs and timing words                    need ``model/chain.py``, and without it the runs
-                                               check signs, counts and order only
-Number and direction of slips                  SLIPS is bounded and the sign of TIMING checked,
-                                               and the exact files give both
+A weight address read and written in one       no assertion in the RTL yet, and the bench sees
+cycle (R5)                                     it only as a wrong LLR in the exact runs
+Rotator loads only at a symbol's first bin,    assertions in ``equalizer`` and ``pilot_track``
+the 28-cycle pilot loop (R6)
+Exact LLRs after a reset of clk_adc or         the model has no resets, so ``reset_adc`` and
+clk_core                                       ``reset_core`` check signs, counts and order
+Exact LLRs and timing words at WL 14           the mutant check cannot build WL 14, so only
+                                               signs, counts and registers are checked there
+WL 12 and WL 13                                no build
 STATUS.SAMPLE_OVERFLOW set                     no stimulus within the specification overruns the
                                                sample buffers, so the bit is only read as 0
 PHASE                                          not compared
 Acceptance of the first adc word after a       the word is presented, but the loss of one idle
 reset                                          word is not visible at the ports
+Sampling offsets beyond 100 ppm                outside the requirements
 R7 to R10                                      floorplan check, synthesis record, offset check and
                                                the scan shift simulation
 =============================================  ===================================================

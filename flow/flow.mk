@@ -3,12 +3,10 @@
 # ----------------------------------------------------------------------
 
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_CORES   ?= 4
+FLOW_CORES   ?= 8
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_CONFIG  := $(CURDIR)/flow/config.mk
 FLOW_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/bbrx/base
-FLOW_REPORTS  = $(FLOW_WORK)/reports/ihp-sg13g2/bbrx/base
-FLOW_LOGS     = $(FLOW_WORK)/logs/ihp-sg13g2/bbrx/base
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
        DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
@@ -18,15 +16,9 @@ flow_setting = $(shell $(ORFS) -s print-$(1) | sed 's/^[A-Z_]*: //')
 
 OPENROAD = openroad -no_init -no_splash -threads $(FLOW_CORES) -exit
 
-# ORFS restarts a stage when its tracked inputs change. These hooks are
-# not tracked, so a newer one removes the stage's first database.
-define restart_if_newer
-	@for hook in $(2); do \
-	    if [ -f $(FLOW_RESULTS)/$(1) ] && [ $$hook -nt $(FLOW_RESULTS)/$(1) ]; then \
-	        echo "$$hook changed, $(1) is rebuilt"; rm -f $(FLOW_RESULTS)/$(1); \
-	    fi; \
-	done
-endef
+# A stage is kept while its inputs' content is unchanged, whatever their
+# dates, so a fresh checkout reuses the databases under build/.
+KEEP = python3 flow/stage_keep.py $(FLOW_RESULTS)
 
 # ======================================================================
 # Stages
@@ -35,24 +27,27 @@ endef
 .PHONY: synth floorplan place cts route final
 
 synth:
+	$(KEEP) synth $(FLOW_CORES)
 	$(ORFS) synth
 
-floorplan: synth
-	$(call restart_if_newer,2_1_floorplan.odb,flow/core_size.tcl flow/macro_rows.tcl flow/tracks.tcl flow/fastroute.tcl)
-	$(call restart_if_newer,2_3_floorplan_tapcell.odb,flow/rows.tcl)
+floorplan:
+	$(KEEP) floorplan $(FLOW_CORES)
 	$(ORFS) floorplan
 
-place: floorplan
+place:
+	$(KEEP) place $(FLOW_CORES)
 	$(ORFS) place
 
-cts: place
-	$(call restart_if_newer,4_1_cts.odb,flow/post_cts.tcl)
+cts:
+	$(KEEP) cts $(FLOW_CORES)
 	$(ORFS) cts
 
-route: cts
+route:
+	$(KEEP) route $(FLOW_CORES)
 	$(ORFS) route
 
-final: route
+final:
+	$(KEEP) final $(FLOW_CORES)
 	$(ORFS) finish
 
 # ======================================================================
@@ -81,11 +76,12 @@ place-report:
 	FLOW_RESULTS=$(FLOW_RESULTS) FLOW_WORK=$(FLOW_WORK) BBRX_SDC=$(CURDIR)/constraints/bbrx_func.sdc \
 	    PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" FAST_LIBS="$(call flow_setting,FAST_LIB_FILES)" \
-	    $(OPENROAD) flow/place_report.tcl 2>&1 | tee $(FLOW_WORK)/place_report.log
-
+	    $(OPENROAD) flow/place_report.tcl > $(FLOW_WORK)/place_report.log 2>&1; \
+	    status=$$?; grep -v "ODB-0227" $(FLOW_WORK)/place_report.log; exit $$status
 
 place-image:
 	echo "read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_WORK)/3_place.def" > $(FLOW_WORK)/write_def.tcl
 	$(OPENROAD) $(FLOW_WORK)/write_def.tcl > /dev/null
-	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_WORK)/3_place.def -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_WORK)/3_place.def \
+	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
 	    -rd out=$(FLOW_WORK)/bbrx_placed.png -rd width=1600

@@ -68,8 +68,9 @@ foreach name $north_east step [lsearch -all $north_east *] {
 # Pins are centred on the band between the two macro rows.
 set side_pitch [expr {4 * 0.42}]
 
-set west_pins [bbrx_port_list {rst_adc_n adc_valid adc_data* clk_adc}]
-set west_pins [linsert [lsearch -all -inline -not $west_pins clk_adc] 14 clk_adc]
+# clk_adc sits in the middle of the sample bus it is forwarded with.
+set west_pins [bbrx_port_list {rst_adc_n adc_valid adc_data*}]
+set west_pins [linsert $west_pins [expr {[llength $west_pins] / 2}] clk_adc]
 set east_pins [bbrx_port_list {llr_data* llr_valid llr_ready}]
 
 foreach {edge pins x} [list west $west_pins 0.0 east $east_pins $die_ux] {

@@ -14,9 +14,10 @@ estimate_parasitics -placement
 # Cells
 # ======================================================================
 
-set count 0
-set area  0.0
+set count   0
+set area    0.0
 set buffers 0
+set ties    0
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -25,8 +26,9 @@ foreach inst [$block getInsts] {
     incr count
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[string match "sg13g2_buf_*" [$master getName]]} { incr buffers }
+    if {[string match "sg13g2_tie*" [$master getName]]} { incr ties }
 }
-puts [format "cells %d (buffers %d), area %.0f um2" $count $buffers $area]
+puts [format "cells %d (buffers %d, ties %d), area %.0f um2" $count $buffers $ties $area]
 
 # ======================================================================
 # Worst slack by clock, slow corner, ideal clocks

@@ -9,8 +9,9 @@
 ``words`` holds one ``(valid, data)`` pair per clk_adc cycle, as
 ``transmitter.Stream.render`` returns it, with the first sample of a word
 in ``data[11:0]``.  Cycle c is the cycle in which ``words[c]`` is on the
-pins.  ``slips`` lists ``(cycle, dir, target)`` requests, each seen on
-``slip_valid`` in that cycle (dir 1 shortens).  ``release_delay`` is None
+pins.  ``slips`` lists ``(cycle, dir, target, frame)`` requests, each seen on
+``slip_valid`` in that cycle (dir 1 shortens, frame is the frame parity
+that pilot_track took from the training tag).  ``release_delay`` is None
 when both slots are always free, or the number of cycles after the
 ``sym_done`` cycle at which ``slot_free`` of that slot returns to 1 (it
 drops in the cycle after ``sym_done``).
@@ -86,7 +87,7 @@ class AdcFront:
         self.rx_enable = rx_enable
 
     def run(self, words, slips=(), release_delay=None, tail=400):
-        slip_at = {cycle: (direction, target) for cycle, direction, target in slips}
+        slip_at = {cycle: (direction, target, frame) for cycle, direction, target, frame in slips}
         r = _Registers()
         out = {"symbols": [], "writes": [], "overflows": []}
         contents = {0: [0] * 144, 1: [0] * 144}
@@ -156,24 +157,29 @@ class AdcFront:
         line = d["line"]
         nd["corr_step"] = [line[64][i] * (line[0][i] - line[128][i]) for i in (0, 1)]
         nd["energy_step"] = [(line[0][i] - line[64][i]) * (line[0][i] + line[64][i]) for i in (0, 1)]
+        nd["early_step"] = [(line[64][i] - line[128][i]) * (line[64][i] + line[128][i]) for i in (0, 1)]
         nd["step_valid"] = d["line_valid"]
         if d["line_valid"]:
             nd["corr_word"] = sum(d["corr_step"])
             nd["energy_word"] = sum(d["energy_step"])
+            nd["early_word"] = 3 * sum(d["early_step"])
         else:
             nd["corr_word"] = 0
             nd["energy_word"] = 0
+            nd["early_word"] = 0
         nd["sum_valid"] = d["step_valid"]
         nd["corr_sum"] = d["corr_sum"] + d["corr_word"]
         nd["energy_sum"] = d["energy_sum"] + d["energy_word"]
+        nd["early_sum"] = d["early_sum"] + d["early_word"]
+        nd["larger_sum"] = max(4 * nd["energy_sum"], nd["early_sum"])
         nd["scale_valid"] = d["sum_valid"]
         nd["scale_corr"] = d["corr_sum"]
         nd["scale_level"] = d["corr_sum"] - (d["energy_sum"] >> PEAK_SHIFT)
-        nd["scaled_energy"] = self.threshold * (d["energy_sum"] & 0x7FFF)
+        nd["scaled_energy"] = self.threshold * d["larger_sum"]
         nd["hit_valid"] = d["scale_valid"]
-        nd["scale_loud"] = d["energy_sum"] >= ENERGY_MIN
+        nd["scale_loud"] = d["larger_sum"] >= 4 * ENERGY_MIN
         nd["hit"] = (d["scale_valid"] and d["scale_loud"] and d["scale_corr"] > 0
-                     and d["scale_corr"] * 128 >= d["scaled_energy"])
+                     and d["scale_corr"] * 512 >= d["scaled_energy"])
         nd["hit_corr"] = d["scale_corr"]
         nd["hit_level"] = d["scale_level"]
         n.detector = nd
@@ -246,6 +252,7 @@ class AdcFront:
         if detect:
             n.frame_last = self.frame_len if self.frame_len else 1
             n.frame_count = min(r.frame_count + 1, 0xFFFF)
+            n.frame_parity = r.frame_parity ^ 1
         if detect or new_peak:
             n.peak_corr = d["hit_corr"]
             n.peak_word = r.hit_word
@@ -299,9 +306,10 @@ class AdcFront:
                 valid = valid[1:] + [False]
                 direction = direction[1:] + [False]
             if slip is not None and slip_open:
-                slip_dir, target = slip
+                slip_dir, target, frame = slip
                 offset = target + 1 - base_next
-                if 0 <= offset < TABLE_SIZE:
+                own = frame == r.frame_parity and target < r.frame_last
+                if own and 0 <= offset < TABLE_SIZE:
                     valid[offset] = True
                     direction[offset] = bool(slip_dir)
             n.table_valid = valid
@@ -332,7 +340,7 @@ class AdcFront:
 
         if emit_current and r.current_write and current_last:
             n.done_slot = r.current_slot
-            index = 0 if r.current_index == 0 else r.current_index - 1
+            index = r.frame_parity if r.current_index == 0 else r.current_index - 1
             last = r.current_index != 0 and r.current_index == r.frame_last
             n.done_tag = (int(r.current_index != 0) << 9) | (int(last) << 8) | index
         n.sym_done = r.write_last
@@ -358,6 +366,7 @@ class _Registers:
         self.detector = {
             "line": [(0, 0)] * DEPTH, "line_valid": 0,
             "corr_step": [0, 0], "energy_step": [0, 0], "step_valid": 0,
+            "early_step": [0, 0], "early_word": 0, "early_sum": 0, "larger_sum": 0,
             "corr_word": 0, "energy_word": 0, "sum_valid": 0,
             "corr_sum": 0, "energy_sum": 0, "scale_valid": 0,
             "scale_corr": 0, "scale_level": 0, "scaled_energy": 0,
@@ -372,6 +381,7 @@ class _Registers:
         self.peak_hold = 0
         self.frame_last = 0
         self.frame_count = 0
+        self.frame_parity = 0
         self.sample_word = 0
         self.window_odd = 0
         self.word_index = 0

@@ -15,7 +15,9 @@ the symbols handed over, the slips applied and the rotator updates.
 The model follows each symbol through the units in order.  Symbol timing
 matters in two places only, and both are settled by rule rather than by
 cycle.  A slip request made while measuring data symbol n names symbol
-n + 5, and the front end applies it when that symbol has not started.
+n + 5 and the frame parity, and reaches the front end while symbol n + 4
+is written.  A request whose target lies past the end of its frame reaches
+it just after the next frame's training symbol, where the parity drops it.
 The equalizer takes the update measured on symbol m - 1 for symbol m.
 The LLR buffer never fills, because the model has no backpressure.
 """
@@ -66,9 +68,11 @@ def _setting(settings, address):
 class Core:
     """State of the clk_core units across symbols."""
 
-    def __init__(self, settings, tables, wl):
+    def __init__(self, settings, tables, wl, frame_profiles=None):
         self.settings = settings
         self.wl = wl
+        self.frame_profiles = frame_profiles
+        self.frame = -1
         self.table = [0] * 512
         for profile, entries in tables.items():
             for k, entry in enumerate(entries):
@@ -105,9 +109,11 @@ class Core:
         update = self.pilot.symbol(tag, bins, (ctrl >> 1) & 1, _setting(self.settings, LOOP))
         if kind == 0:
             self.trained = True
+            self.frame += 1
             kappa = _setting(self.settings, CLIP) & 0xFF
             floor = _setting(self.settings, NOISE) & 0xFFFF
-            self.banks[1 - self.active] = chan_est.estimate(bins, kappa, floor, self.wl)
+            advance = min(16, _setting(self.settings, WINDOW) & 0x1F)
+            self.banks[1 - self.active] = chan_est.estimate(bins, kappa, floor, self.wl, advance)
             self.active = 1 - self.active
             return
         self.updates.append(update)
@@ -127,6 +133,8 @@ class Core:
 
         # demapper and weight update
         profile = (ctrl >> 4) & 3
+        if self.frame_profiles:
+            profile = self.frame_profiles[self.frame]
         shift = _setting(self.settings, LLR) & 0xF
         demapped = demapper.demap(equalized, self.table, profile, shift, self.wl)
         bits = [count for count, _ in demapped]
@@ -141,8 +149,12 @@ class Core:
 # Whole chain
 # ----------------------------------------------------------------------
 
-def run(words, settings, tables, wl=12, passes=32):
-    """Runs the chain, adding each slip request and running again."""
+def run(words, settings, tables, wl=12, frame_profiles=None, passes=32):
+    """Runs the chain, adding each slip request and running again.
+
+    ``frame_profiles`` gives the profile of each frame in order, where the
+    profile changes between frames, in place of CTRL.PROFILE.
+    """
     ctrl = _setting(settings, CTRL)
     front = adc_front.AdcFront(threshold=_setting(settings, DETECT) & 0xFF,
                                frame_len=_setting(settings, FRAME) & 0xFF,
@@ -151,7 +163,7 @@ def run(words, settings, tables, wl=12, passes=32):
     placed = set()
     for _ in range(passes):
         handed = front.run(words, slips=sorted(slips))
-        core = Core(settings, tables, wl)
+        core = Core(settings, tables, wl, frame_profiles)
         added = False
         frame = -1
         for symbol in handed["symbols"]:
@@ -162,28 +174,31 @@ def run(words, settings, tables, wl=12, passes=32):
             if len(core.slip_requests) == before:
                 continue
 
-            # the request reaches the front end while symbol target - 1 is written
-            source, direction, target = core.slip_requests[-1]
+            source, direction, target, parity = core.slip_requests[-1]
             if (frame, source) in placed:
                 continue
             placed.add((frame, source))
             cycle = _request_cycle(handed["symbols"], frame, target)
             if cycle is not None:
-                slips.append((cycle, direction, target))
+                slips.append((cycle, direction, target, parity))
                 added = True
                 break
         if not added:
             return {"beats": llr_out.llr_out(core.symbols), "tw": core.timing_words,
-                    "handed": handed, "slips": sorted(slips), "updates": core.updates}
+                    "handed": handed, "slips": sorted(slips), "updates": core.updates,
+                    "slip_count": handed["slips"]}
     raise RuntimeError("slip requests did not settle")
 
 
 def _request_cycle(symbols, frame, target):
-    """A cycle inside data symbol target - 1 of the frame, or None past its end."""
+    """A cycle inside data symbol target - 1 of the frame, else just after
+    the next frame's training symbol, or None at the end of the stream."""
     current = -1
     for symbol in symbols:
         if symbol["kind"] == 0:
             current += 1
+            if current == frame + 1:
+                return symbol["cycle"] + 1
         if current == frame and symbol["kind"] == 1 and symbol["index"] == target - 2:
             return symbol["cycle"] + 1
     return None
@@ -193,8 +208,8 @@ def expect(case, wl=12):
     """Exact beats and timing words of a generated case, or None."""
     settings = dict(case.settings)
     lengths = {entry["frame_len"] for entry in case.frame_settings}
-    profiles = {entry["profile"] for entry in case.frame_settings}
-    if len(lengths) > 1 or len(profiles) > 1:
+    if len(lengths) > 1:
         return None
-    result = run(case.words, settings, case.tables, wl)
-    return {"llr": result["beats"], "tw": result["tw"]}
+    profiles = [entry["profile"] for entry in case.frame_settings]
+    result = run(case.words, settings, case.tables, wl, profiles)
+    return {"llr": result["beats"], "tw": result["tw"], "slips": result["slip_count"]}

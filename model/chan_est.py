@@ -3,12 +3,13 @@
 # ======================================================================
 """Bit-true model of chan_est.
 
-    estimate(bins, kappa, noise_floor, wl=12) -> list of 128 weight words
+    estimate(bins, kappa, noise_floor, wl=12, advance=4) -> list of 128 weight words
 
 ``bins`` is one training symbol as rfft_split emits it, a list of
 ``(k, re, im)`` with signed ``wl``-bit values (``rfft_split.rfft_split``
-gives it).  ``kappa`` is CLIP.KAPPA (0 to 255) and ``noise_floor`` is
-NOISE.NOISE_FLOOR (0 to 65535), both as sampled at the symbol's first bin.
+gives it).  ``kappa`` is CLIP.KAPPA (0 to 255), ``noise_floor`` is
+NOISE.NOISE_FLOOR (0 to 65535) and ``advance`` is WINDOW.ADVANCE (0 to 31,
+above 16 acts as 16), all as sampled at the symbol's first bin.
 The result holds the weight word of bin k at index k, as the unit writes it
 into the shadow bank.  The active bank then holds these words from the
 first data symbol of the frame, and dd_update rewrites them.
@@ -17,6 +18,7 @@ first data symbol of the frame, and dd_update rewrites them.
 ``unpack(word)`` splits a word into (m_re, m_im, exponent, scale).
 """
 
+import math
 import os
 import sys
 
@@ -74,30 +76,48 @@ def log8(value):
 # Noise estimate
 # ----------------------------------------------------------------------
 
-def is_pair_end(k):
-    """Bin that closes a difference pair with its neighbour in the stream."""
-    if k < 64:
-        return (k % 2 == 1 and k != 1) or k == 2
-    return k % 2 == 0
+ADVANCE_TOP = 16
+NOISE_TOP   = (1 << 29) - 1
+THIRD       = 683
+THIRD_SHIFT = 15
+
+# exp(j 2 pi D0 / 256) with D0 = 2 ADVANCE + 8, in 512ths
+ROTATION = [(round(512 * math.cos(math.pi * (a + 4) / 64)),
+             round(512 * math.sin(math.pi * (a + 4) / 64))) for a in range(ADVANCE_TOP + 1)]
+
+# Centres of the second differences: both neighbours trained and in the
+# same half of the spectrum
+CENTRES = list(range(2, 63)) + list(range(65, 127))
 
 
-def pair_start(k):
-    if k < 64:
-        return k - 1
-    return k + 1
+def centre_weight(k):
+    """Terms that stand in for the missing centres at the ends of each half."""
+    if k == 2:
+        return 3
+    if k in (62, 65, 126):
+        return 2
+    return 1
 
 
-def block_noise(h, noise_floor):
+def second_difference(h, k, advance):
+    """2 h'(k) - h'(k-1) - h'(k+1) of the ramp-free estimate, turned back by k D0."""
+    c, s = ROTATION[min(advance, ADVANCE_TOP)]
+    u_re = h[k + 1][0] + h[k - 1][0]
+    u_im = h[k + 1][1] + h[k - 1][1]
+    v_re = h[k + 1][0] - h[k - 1][0]
+    v_im = h[k + 1][1] - h[k - 1][1]
+    g_re = (c * u_re - s * v_im + 256) >> 9
+    g_im = (c * u_im + s * v_re + 256) >> 9
+    return 2 * h[k][0] - g_re, 2 * h[k][1] - g_im
+
+
+def block_noise(h, noise_floor, advance=4):
     """sigma^2 of each block of eight bins, in frame units squared."""
     sums = [0] * (BINS // BLOCK)
-    for k in range(1, BINS):
-        if not is_pair_end(k):
-            continue
-        other = pair_start(k)
-        d_re = h[k][0] - h[other][0]
-        d_im = h[k][1] - h[other][1]
-        sums[k // BLOCK] += d_re * d_re + d_im * d_im
-    return [max(noise_floor, total >> 3) for total in sums]
+    for k in CENTRES:
+        s_re, s_im = second_difference(h, k, advance)
+        sums[k // BLOCK] += centre_weight(k) * (s_re * s_re + s_im * s_im)
+    return [min(NOISE_TOP, max(noise_floor, (total * THIRD) >> THIRD_SHIFT)) for total in sums]
 
 
 # ----------------------------------------------------------------------
@@ -158,9 +178,9 @@ def channel(bins, wl=12):
     return h
 
 
-def estimate(bins, kappa, noise_floor, wl=12):
+def estimate(bins, kappa, noise_floor, wl=12, advance=4):
     h = channel(bins, wl)
-    noise = block_noise(h, noise_floor)
+    noise = block_noise(h, noise_floor, advance)
     words = [0] * BINS
     for k in range(1, BINS):
         words[k] = weight(h[k][0], h[k][1], noise[k // BLOCK], kappa)

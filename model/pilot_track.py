@@ -17,7 +17,8 @@ A training symbol stores the pilot reference angles, restarts the loops and
 returns None.  A data symbol returns a dict with the rotator update
 (``rot_phase``, ``rot_slope``, ``rot_source``), ``tw_word``,
 ``phase_status`` and ``slip``, which is None or ``(slip_dir,
-slip_target)``.  All 16-bit results are unsigned 16-bit integers, as seen
+slip_target, slip_frame)``, the last being the frame parity that the
+training tag carried in bit 0.  All 16-bit results are unsigned 16-bit integers, as seen
 on the ports.
 
 ``cordic_vector(x, y, z, wl)`` is the vectoring engine alone.
@@ -100,6 +101,7 @@ class PilotTrack:
         self.reference = [0] * 8
         self.tw_word = 0
         self.phase_status = 0
+        self.frame_parity = 0
         self.clear_loops()
 
     def clear_loops(self):
@@ -125,6 +127,7 @@ class PilotTrack:
 
         # training symbol: store references, restart loops
         if kind == 0:
+            self.frame_parity = index & 1
             for k, re, im in pilots:
                 angle = cordic_vector(re, im, 0, self.wl)
                 self.reference[k >> 4] = round_phase(angle)
@@ -184,7 +187,7 @@ class PilotTrack:
             self.pending = True
             self.pending_dir = 1 if self.slope > 0 else 0
             self.pending_target = index + SLIP_AHEAD
-            slip = (self.pending_dir, self.pending_target)
+            slip = (self.pending_dir, self.pending_target, self.frame_parity)
 
         # port words
         rot_slope = round_phase(self.slope)

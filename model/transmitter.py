@@ -328,9 +328,10 @@ class Stream:
 # ----------------------------------------------------------------------
 
 # A bit's sign is checked when its level lies this far from the bit's
-# decision boundary, in units of the training amplitude. It is six times
-# the rms error of the WL 11 chain (about -44 dB), so 1024-QAM keeps its
-# outer decisions checked and leaves its inner ones to the exact model.
+# decision boundary, in units of the training amplitude. The WL 11 chain
+# has an rms error of about -36 dB on this link (0.011 on each axis), so
+# the margin is 5.3 standard deviations. 1024-QAM keeps its outer decisions
+# checked and leaves its inner ones to the exact model.
 CHECK_MARGIN = 0.06
 
 

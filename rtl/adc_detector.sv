@@ -94,6 +94,8 @@ module adc_detector (
   logic signed [9:0]  corr_step1;
   logic signed [8:0]  energy_step0;
   logic signed [8:0]  energy_step1;
+  logic signed [8:0]  early_step0;
+  logic signed [8:0]  early_step1;
 
   function automatic logic [7:0] square(input logic signed [4:0] value);
     logic [3:0] size;
@@ -118,6 +120,8 @@ module adc_detector (
     corr_step1   <= 10'(line1[64]) * 10'(corr_diff1);
     energy_step0 <= 9'(square(line0[0])) - 9'(square(line0[64]));
     energy_step1 <= 9'(square(line1[0])) - 9'(square(line1[64]));
+    early_step0  <= 9'(square(line0[64])) - 9'(square(line0[128]));
+    early_step1  <= 9'(square(line1[64])) - 9'(square(line1[128]));
   end
 
   // ====================================================================
@@ -127,20 +131,29 @@ module adc_detector (
   logic               step_valid;
   logic signed [10:0] corr_word;
   logic signed [9:0]  energy_word;
+  logic signed [9:0]  early_pair;
+  logic signed [11:0] early_word;
 
+  assign early_pair = 10'(early_step0) + 10'(early_step1);
+
+  // The earlier half is kept as three times its energy, so that the test
+  // below compares it at 3/4 without rounding.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_valid  <= 1'b0;
       corr_word   <= 11'sd0;
       energy_word <= 10'sd0;
+      early_word  <= 12'sd0;
     end else begin
       step_valid <= line_valid;
       if (line_valid) begin
         corr_word   <= 11'(corr_step0) + 11'(corr_step1);
         energy_word <= 10'(energy_step0) + 10'(energy_step1);
+        early_word  <= (12'(early_pair) <<< 1) + 12'(early_pair);
       end else begin
         corr_word   <= 11'sd0;
         energy_word <= 10'sd0;
+        early_word  <= 12'sd0;
       end
     end
   end
@@ -152,17 +165,31 @@ module adc_detector (
   logic               sum_valid;
   logic signed [15:0] corr_sum;
   logic signed [15:0] energy_sum;
+  logic [16:0]        early_sum;
+  logic signed [15:0] energy_next;
+  logic [16:0]        early_next;
+  logic [16:0]        late_scaled;
+  logic [16:0]        larger_sum;
 
-  // One adder in each loop
+  assign energy_next = energy_sum + 16'(energy_word);
+  assign early_next  = early_sum + 17'(early_word);
+  assign late_scaled = {energy_next[14:0], 2'b00};
+
+  // One adder in each loop, with the larger of 4 E(late) and 3 E(early)
+  // registered beside them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_valid  <= 1'b0;
       corr_sum   <= 16'sd0;
       energy_sum <= 16'sd0;
+      early_sum  <= 17'd0;
+      larger_sum <= 17'd0;
     end else begin
       sum_valid  <= step_valid;
       corr_sum   <= corr_sum + 16'(corr_word);
-      energy_sum <= energy_sum + 16'(energy_word);
+      energy_sum <= energy_next;
+      early_sum  <= early_next;
+      larger_sum <= (late_scaled >= early_next) ? late_scaled : early_next;
     end
   end
 
@@ -173,7 +200,7 @@ module adc_detector (
   logic               scale_valid;
   logic signed [15:0] scale_corr;
   logic signed [16:0] scale_level;
-  logic [22:0]        scaled_energy;
+  logic [24:0]        scaled_energy;
   logic               scale_loud;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,12 +214,13 @@ module adc_detector (
   always_ff @(posedge clk) begin
     scale_corr    <= corr_sum;
     scale_level   <= 17'(corr_sum) - 17'(energy_sum >>> 6);
-    scaled_energy <= 23'(threshold) * 23'(unsigned'(energy_sum[14:0]));
-    scale_loud    <= energy_sum[14:6] != 9'd0;
+    scaled_energy <= 25'(threshold) * 25'(larger_sum);
+    scale_loud    <= larger_sum[16:8] != 9'd0;
   end
 
-  // 128 P >= THRESHOLD E, with E of at least 64 so that the tail of a
-  // frame running into silence never detects.
+  // 512 P >= THRESHOLD max(4 E(late), 3 E(early)), that is 128 P against
+  // the energy of the later half or 3/4 of the earlier one. The earlier
+  // half stops a frame's tail from hitting while the later half empties.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_valid <= 1'b0;
@@ -200,7 +228,7 @@ module adc_detector (
     end else begin
       hit_valid <= scale_valid;
       hit       <= scale_valid && scale_loud && (scale_corr > 16'sd0)
-                   && ({scale_corr[15:0], 7'd0} >= scaled_energy);
+                   && ({scale_corr[15:0], 9'd0} >= scaled_energy);
     end
   end
 

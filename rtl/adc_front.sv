@@ -17,6 +17,7 @@ module adc_front (
   input  logic        slip_valid,
   input  logic        slip_dir,
   input  logic [7:0]  slip_target,
+  input  logic        slip_frame,
 
   output logic [1:0]  buf_we,
   output logic [7:0]  buf_addr,
@@ -155,6 +156,7 @@ module adc_front (
   logic signed [15:0] peak_corr;
   logic [9:0]         peak_word;
   logic [2:0]         peak_hold;
+  logic               frame_parity;
 
   // A window whose last sample is not after the end of the previous
   // frame is ignored.
@@ -167,15 +169,16 @@ module adc_front (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_word    <= 10'd0;
-      filter_on   <= 1'b0;
-      filter_word <= 10'd0;
-      start_word  <= 10'd0;
-      frame_last  <= 8'd0;
-      frame_count <= 16'd0;
-      peak_corr   <= 16'sd0;
-      peak_word   <= 10'd0;
-      peak_hold   <= 3'd0;
+      hit_word     <= 10'd0;
+      filter_on    <= 1'b0;
+      filter_word  <= 10'd0;
+      start_word   <= 10'd0;
+      frame_last   <= 8'd0;
+      frame_count  <= 16'd0;
+      frame_parity <= 1'b0;
+      peak_corr    <= 16'sd0;
+      peak_word    <= 10'd0;
+      peak_hold    <= 3'd0;
     end else begin
       if (hit_valid) begin
         hit_word <= hit_word + 10'd1;
@@ -189,9 +192,11 @@ module adc_front (
       end
 
       // Window 0 is the training symbol, window n data symbol n-1, and
-      // FRAME_LEN 0 acts as 1.
+      // FRAME_LEN 0 acts as 1. The parity has its own flop because the
+      // frame count saturates.
       if (detect) begin
-        frame_last <= (frame_len == 8'd0) ? 8'd1 : frame_len;
+        frame_last   <= (frame_len == 8'd0) ? 8'd1 : frame_len;
+        frame_parity <= !frame_parity;
         if (frame_count != 16'hFFFF) begin
           frame_count <= frame_count + 16'd1;
         end
@@ -367,8 +372,11 @@ module adc_front (
   logic [8:0]  base_next;
   logic [8:0]  slip_offset;
   logic        slip_open;
+  logic        slip_own;
+  logic        slip_inside;
   logic        slip_late;
   logic        slip_far;
+  logic        slip_take;
 
   // Entry k holds the slip for window table_base + k, and data symbol t
   // is window t + 1.
@@ -376,8 +384,11 @@ module adc_front (
   assign base_next   = window_start ? 9'(start_index) + 9'd1 : table_base;
   assign slip_offset = slip_window - base_next;
   assign slip_open   = (state == WAIT || state == FRAME) && !frame_end;
+  assign slip_own    = slip_frame == frame_parity;
+  assign slip_inside = slip_target < frame_last;
   assign slip_late   = slip_window < base_next;
   assign slip_far    = !slip_late && (slip_offset >= 9'(TABLE_SIZE));
+  assign slip_take   = slip_valid && slip_open && slip_own && slip_inside && !slip_late && !slip_far;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -394,7 +405,7 @@ module adc_front (
           table_valid <= table_valid >> 1;
           table_dir   <= table_dir >> 1;
         end
-        if (slip_valid && slip_open && !slip_late && !slip_far) begin
+        if (slip_take) begin
           table_valid[slip_offset[2:0]] <= 1'b1;
           table_dir[slip_offset[2:0]]   <= slip_dir;
         end
@@ -492,7 +503,7 @@ module adc_front (
         done_slot <= current_slot;
         done_tag  <= {current_index != 8'd0,
                       current_index == frame_last,
-                      (current_index == 8'd0) ? 8'd0 : current_index - 8'd1};
+                      (current_index == 8'd0) ? {7'd0, frame_parity} : current_index - 8'd1};
       end
 
       sym_done <= write_last;
@@ -507,11 +518,13 @@ module adc_front (
   // Checks
   // ====================================================================
 
+  // Requests of another frame are dropped without a message, because
+  // back-to-back frames produce them in normal operation.
   always_ff @(posedge clk) begin
-    if (rst_n && slip_valid && slip_open) begin
-      assert (!slip_late)
+    if (rst_n && slip_valid && slip_own && slip_inside) begin
+      assert (slip_open ? !slip_late : state == TRACK)
         else $error("adc_front: slip for symbol %0d after it started", slip_target);
-      assert (!slip_far)
+      assert (!slip_open || !slip_far)
         else $error("adc_front: slip for symbol %0d more than %0d symbols ahead",
                     slip_target, TABLE_SIZE);
     end

@@ -159,6 +159,7 @@ module bbrx #(
   logic        adc_slip_valid;
   logic        adc_slip_dir;
   logic [7:0]  adc_slip_target;
+  logic        adc_slip_frame;
 
   logic        core_sym_start;
   logic        core_sym_slot;
@@ -168,6 +169,7 @@ module bbrx #(
   logic        core_slip_req;
   logic        core_slip_dir;
   logic [7:0]  core_slip_target;
+  logic        core_slip_frame;
 
   adc_front u_adc_front (
     .clk            (clk_adc),
@@ -181,6 +183,7 @@ module bbrx #(
     .slip_valid     (adc_slip_valid),
     .slip_dir       (adc_slip_dir),
     .slip_target    (adc_slip_target),
+    .slip_frame     (adc_slip_frame),
     .buf_we         (smp_we),
     .buf_addr       (smp_waddr),
     .buf_wdata      (smp_wdata),
@@ -205,6 +208,7 @@ module bbrx #(
     .adc_slip_valid   (adc_slip_valid),
     .adc_slip_dir     (adc_slip_dir),
     .adc_slip_target  (adc_slip_target),
+    .adc_slip_frame   (adc_slip_frame),
     .core_sym_start   (core_sym_start),
     .core_sym_slot    (core_sym_slot),
     .core_sym_tag     (core_sym_tag),
@@ -212,7 +216,8 @@ module bbrx #(
     .core_release_slot(core_release_slot),
     .core_slip_req    (core_slip_req),
     .core_slip_dir    (core_slip_dir),
-    .core_slip_target (core_slip_target)
+    .core_slip_target (core_slip_target),
+    .core_slip_frame  (core_slip_frame)
   );
 
   // ====================================================================
@@ -399,6 +404,11 @@ module bbrx #(
     .rdata_b (weight_rb_rdata)
   );
 
+  // The macro does not arbitrate a read and a write of one address
+  weight_port_collision : assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    !(weight_wa_we && weight_rb_re && weight_wa_addr == weight_rb_addr))
+    else $error("weight address %h read and written in one cycle", weight_wa_addr);
+
   chan_est #(.WL(WL)) u_chan_est (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
@@ -409,6 +419,7 @@ module bbrx #(
     .bin_re       (bin_re),
     .bin_im       (bin_im),
     .bin_tag      (bin_tag),
+    .window       (core_window),
     .clip         (core_clip),
     .noise_floor  (core_noise_floor),
     .eq_sym_start (eq_sym_start),
@@ -443,6 +454,7 @@ module bbrx #(
     .slip_req     (core_slip_req),
     .slip_dir     (core_slip_dir),
     .slip_target  (core_slip_target),
+    .slip_frame   (core_slip_frame),
     .phase_status (core_phase)
   );
 

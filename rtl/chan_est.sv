@@ -18,6 +18,7 @@ module chan_est #(
 
   input  logic [7:0]           clip,
   input  logic [15:0]          noise_floor,
+  input  logic [4:0]           window,
 
   input  logic                 eq_sym_start,
   input  logic [9:0]           eq_sym_tag,
@@ -32,8 +33,7 @@ module chan_est #(
   output logic [31:0]          weight_wdata
 );
 
-  localparam int DELAY = 18;
-  localparam int FLUSH = DELAY + 2;
+  localparam int DELAY = 23;
   localparam int LIFT  = 14 - WL;
 
   // Training value t(k): 1 means -1
@@ -60,6 +60,19 @@ module chan_est #(
     8'd145, 8'd142, 8'd140, 8'd138, 8'd135, 8'd133, 8'd131, 8'd129
   };
 
+  // exp(j 2 pi D0 / 256) in 512ths for ADVANCE 0 to 16, D0 = 2 ADVANCE + 8
+  localparam logic [8:0] ROTATION_COS [17] = '{
+    9'd502, 9'd497, 9'd490, 9'd482, 9'd473, 9'd463, 9'd452, 9'd439,
+    9'd426, 9'd411, 9'd396, 9'd379, 9'd362, 9'd344, 9'd325, 9'd305,
+    9'd284
+  };
+
+  localparam logic [8:0] ROTATION_SIN [17] = '{
+    9'd100, 9'd124, 9'd149, 9'd172, 9'd196, 9'd219, 9'd241, 9'd263,
+    9'd284, 9'd305, 9'd325, 9'd344, 9'd362, 9'd379, 9'd396, 9'd411,
+    9'd426
+  };
+
   // ====================================================================
   // Arrival
   // ====================================================================
@@ -73,6 +86,8 @@ module chan_est #(
   logic [6:0]           position;
   logic [7:0]           kappa_arrive;
   logic [15:0]          floor_arrive;
+  logic [8:0]           rotation_cos;
+  logic [8:0]           rotation_sin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -82,6 +97,8 @@ module chan_est #(
       arrive_k     <= 7'd0;
       kappa_arrive <= 8'd0;
       floor_arrive <= 16'd0;
+      rotation_cos <= 9'd0;
+      rotation_sin <= 9'd0;
     end else begin
       arrive       <= bin_valid & !bin_tag[9];
       arrive_first <= bin_valid & !bin_tag[9] & bin_first;
@@ -90,13 +107,10 @@ module chan_est #(
       if (bin_valid && !bin_tag[9] && bin_first) begin
         kappa_arrive <= clip;
         floor_arrive <= noise_floor;
+        rotation_cos <= ROTATION_COS[(window > 5'd16) ? 5'd16 : window];
+        rotation_sin <= ROTATION_SIN[(window > 5'd16) ? 5'd16 : window];
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    arrive_re <= bin_re;
-    arrive_im <= bin_im;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,179 +136,347 @@ module chan_est #(
   logic signed [WL-1:0] estimate_re;
   logic signed [WL-1:0] estimate_im;
 
-  assign estimate_re = times_sign(arrive_re, TRAINING[arrive_k]);
-  assign estimate_im = times_sign(arrive_im, TRAINING[arrive_k]);
+  always_ff @(posedge clk) begin
+    arrive_re <= times_sign(bin_re, TRAINING[bin_index]);
+    arrive_im <= times_sign(bin_im, TRAINING[bin_index]);
+  end
+
+  assign estimate_re = arrive_re;
+  assign estimate_im = arrive_im;
 
   // ====================================================================
   // Delay line
   // ====================================================================
 
   // Bin 64 arrives second but belongs with bins 65 to 71, which arrive
-  // last, so it is held and inserted again after bin 65
+  // last, so it is held and inserted again two cycles after bin 65. The
+  // line shifts every cycle, which keeps neighbours of a stream two
+  // entries apart because training bins arrive in consecutive cycles.
   typedef struct packed {
     logic [6:0]           k;
     logic signed [WL-1:0] re;
     logic signed [WL-1:0] im;
   } entry_t;
 
-  logic       line_valid [DELAY];
-  entry_t     line       [DELAY];
-  logic       insert_valid;
-  entry_t     insert;
-  entry_t     held;
-  logic       shift;
-  logic [4:0] flush;
+  logic                 line_valid [DELAY];
+  entry_t               line       [DELAY];
+  logic                 insert_valid;
+  entry_t               insert;
+  logic signed [WL-1:0] held_re;
+  logic signed [WL-1:0] held_im;
+  logic [1:0]           after_last;
 
   always_comb begin
-    insert_valid = 1'b0;
-    insert       = held;
     if (arrive) begin
       insert_valid = arrive_k != 7'd64;
       insert.k     = arrive_k;
       insert.re    = estimate_re;
       insert.im    = estimate_im;
-    end else if (flush == 5'(FLUSH - 1)) begin
-      insert_valid = 1'b1;
+    end else begin
+      insert_valid = after_last[1];
+      insert.k     = 7'd64;
+      insert.re    = held_re;
+      insert.im    = held_im;
     end
   end
 
-  assign shift = arrive || flush != 5'd0;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      flush <= 5'd0;
+      after_last <= 2'b00;
       for (int i = 0; i < DELAY; i++) begin
         line_valid[i] <= 1'b0;
       end
     end else begin
-      if (arrive && arrive_last) begin
-        flush <= 5'(FLUSH);
-      end else if (flush != 5'd0) begin
-        flush <= flush - 5'd1;
-      end
-      if (shift) begin
-        line_valid[0] <= insert_valid;
-        for (int i = 1; i < DELAY; i++) begin
-          line_valid[i] <= line_valid[i-1];
-        end
+      after_last    <= {after_last[0], arrive & arrive_last};
+      line_valid[0] <= insert_valid;
+      for (int i = 1; i < DELAY; i++) begin
+        line_valid[i] <= line_valid[i-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (shift) begin
-      line[0] <= insert;
-      for (int i = 1; i < DELAY; i++) begin
-        line[i] <= line[i-1];
-      end
+    line[0] <= insert;
+    for (int i = 1; i < DELAY; i++) begin
+      line[i] <= line[i-1];
     end
     if (arrive && arrive_k == 7'd64) begin
-      held.k  <= arrive_k;
-      held.re <= estimate_re;
-      held.im <= estimate_im;
+      held_re <= estimate_re;
+      held_im <= estimate_im;
     end
   end
 
   // ====================================================================
-  // Noise estimate, one sum of four pair differences a block
+  // Noise estimate, second differences of the ramp-free estimate
   // ====================================================================
 
-  logic pair_end;
-  logic block_end;
+  // The centre is line[1], its neighbours in the same stream are insert
+  // (next) and line[3] (previous). Centres 2 and 62, 65 and 126 also stand
+  // in for the missing centres at the ends of each half, so that every
+  // block sums eight terms.
+  logic [6:0] centre_k;
+  logic       centre_ok;
+  logic [1:0] centre_weight;
+  logic       centre_open;
+  logic       centre_close;
+
+  assign centre_k = line[1].k;
 
   always_comb begin
-    if (!insert.k[6]) begin
-      pair_end  = (insert.k[0] && insert.k != 7'd1) || insert.k == 7'd2;
-      block_end = insert.k[2:0] == 3'd7;
+    if (!centre_k[6]) begin
+      centre_ok    = centre_k >= 7'd2 && centre_k <= 7'd62;
+      centre_open  = centre_k[2:0] == 3'd0 || centre_k == 7'd2;
+      centre_close = centre_k[2:0] == 3'd7 || centre_k == 7'd62;
     end else begin
-      pair_end  = !insert.k[0];
-      block_end = insert.k[2:0] == 3'd0;
+      centre_ok    = centre_k >= 7'd65 && centre_k <= 7'd126;
+      centre_open  = centre_k[2:0] == 3'd7 || centre_k == 7'd126;
+      centre_close = centre_k[2:0] == 3'd0 || centre_k == 7'd65;
+    end
+    if (centre_k == 7'd2) begin
+      centre_weight = 2'd3;
+    end else if (centre_k == 7'd62 || centre_k == 7'd65 || centre_k == 7'd126) begin
+      centre_weight = 2'd2;
+    end else begin
+      centre_weight = 2'd1;
     end
   end
 
-  logic               pair_valid;
-  logic               pair_stream;
-  logic               pair_slot;
-  logic               pair_close;
-  logic signed [14:0] difference_re;
-  logic signed [14:0] difference_im;
-
-  logic               square_valid;
-  logic               square_stream;
-  logic               square_slot;
-  logic               square_close;
-  logic [29:0]        square_re;
-  logic [29:0]        square_im;
-
-  logic               energy_valid;
-  logic               energy_stream;
-  logic               energy_slot;
-  logic               energy_close;
-  logic [30:0]        energy;
+  // Neighbour sum and difference, h(k+1) + h(k-1) and h(k+1) - h(k-1)
+  logic                 term_valid;
+  logic                 term_stream;
+  logic                 term_slot;
+  logic                 term_close;
+  logic                 term_open;
+  logic [1:0]           term_weight;
+  logic signed [WL-1:0] term_re;
+  logic signed [WL-1:0] term_im;
+  logic signed [WL:0]   sum_re;
+  logic signed [WL:0]   sum_im;
+  logic signed [WL:0]   slope_re;
+  logic signed [WL:0]   slope_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_valid   <= 1'b0;
-      square_valid <= 1'b0;
-      energy_valid <= 1'b0;
+      term_valid <= 1'b0;
     end else begin
-      pair_valid   <= shift & insert_valid & pair_end;
-      square_valid <= pair_valid;
-      energy_valid <= square_valid;
+      term_valid <= line_valid[1] & centre_ok;
     end
   end
 
   always_ff @(posedge clk) begin
-    pair_stream   <= insert.k[6];
-    pair_slot     <= insert.k[3];
-    pair_close    <= block_end;
-    difference_re <= (15'(insert.re) - 15'(line[1].re)) <<< LIFT;
-    difference_im <= (15'(insert.im) - 15'(line[1].im)) <<< LIFT;
-
-    square_stream <= pair_stream;
-    square_slot   <= pair_slot;
-    square_close  <= pair_close;
-    square_re     <= 30'(difference_re * difference_re);
-    square_im     <= 30'(difference_im * difference_im);
-
-    energy_stream <= square_stream;
-    energy_slot   <= square_slot;
-    energy_close  <= square_close;
-    energy        <= 31'(square_re) + 31'(square_im);
+    term_stream <= centre_k[6];
+    term_slot   <= centre_k[3];
+    term_open   <= centre_open;
+    term_close  <= centre_close;
+    term_weight <= centre_weight;
+    term_re     <= line[1].re;
+    term_im     <= line[1].im;
+    sum_re      <= (WL+1)'(insert.re) + (WL+1)'(line[3].re);
+    sum_im      <= (WL+1)'(insert.im) + (WL+1)'(line[3].im);
+    if (!centre_k[6]) begin
+      slope_re <= (WL+1)'(insert.re) - (WL+1)'(line[3].re);
+      slope_im <= (WL+1)'(insert.im) - (WL+1)'(line[3].im);
+    end else begin
+      slope_re <= (WL+1)'(line[3].re) - (WL+1)'(insert.re);
+      slope_im <= (WL+1)'(line[3].im) - (WL+1)'(insert.im);
+    end
   end
 
-  // Two noise values per stream, so a block's value stays readable while
-  // the next block of the same stream is summed
-  logic [31:0] block_sum   [2];
+  // Neighbours turned by exp(j 2 pi D0 / 256)
+  localparam int TW = WL + 10;
+
+  logic                 turn_valid;
+  logic                 turn_stream;
+  logic                 turn_slot;
+  logic                 turn_close;
+  logic                 turn_open;
+  logic [1:0]           turn_weight;
+  logic signed [WL-1:0] turn_re;
+  logic signed [WL-1:0] turn_im;
+  logic signed [TW-1:0] cos_sum_re;
+  logic signed [TW-1:0] cos_sum_im;
+  logic signed [TW-1:0] sin_slope_re;
+  logic signed [TW-1:0] sin_slope_im;
+
+  always_ff @(posedge clk) begin
+    turn_stream  <= term_stream;
+    turn_slot    <= term_slot;
+    turn_open    <= term_open;
+    turn_close   <= term_close;
+    turn_weight  <= term_weight;
+    turn_re      <= term_re;
+    turn_im      <= term_im;
+    cos_sum_re   <= TW'(sum_re) * $signed({1'b0, rotation_cos});
+    cos_sum_im   <= TW'(sum_im) * $signed({1'b0, rotation_cos});
+    sin_slope_re <= TW'(slope_re) * $signed({1'b0, rotation_sin});
+    sin_slope_im <= TW'(slope_im) * $signed({1'b0, rotation_sin});
+  end
+
+  logic                 curve_valid;
+  logic                 curve_stream;
+  logic                 curve_slot;
+  logic                 curve_close;
+  logic                 curve_open;
+  logic [1:0]           curve_weight;
+  logic signed [16:0]   curve_re;
+  logic signed [16:0]   curve_im;
+
+  logic signed [25:0]   turned_re;
+  logic signed [25:0]   turned_im;
+  logic signed [15:0]   guess_re;
+  logic signed [15:0]   guess_im;
+
+  assign turned_re = ((26'(cos_sum_re) - 26'(sin_slope_im)) <<< LIFT) + 26'sd256;
+  assign turned_im = ((26'(cos_sum_im) + 26'(sin_slope_re)) <<< LIFT) + 26'sd256;
+  assign guess_re  = 16'(turned_re >>> 9);
+  assign guess_im  = 16'(turned_im >>> 9);
+
+  always_ff @(posedge clk) begin
+    curve_stream <= turn_stream;
+    curve_slot   <= turn_slot;
+    curve_open   <= turn_open;
+    curve_close  <= turn_close;
+    curve_weight <= turn_weight;
+    curve_re     <= (17'(turn_re) <<< (LIFT + 1)) - 17'(guess_re);
+    curve_im     <= (17'(turn_im) <<< (LIFT + 1)) - 17'(guess_im);
+  end
+
+  logic                 square_valid;
+  logic                 square_stream;
+  logic                 square_slot;
+  logic                 square_close;
+  logic                 square_open;
+  logic [1:0]           square_weight;
+  logic [31:0]          square_re;
+  logic [31:0]          square_im;
+
+  always_ff @(posedge clk) begin
+    square_stream <= curve_stream;
+    square_slot   <= curve_slot;
+    square_open   <= curve_open;
+    square_close  <= curve_close;
+    square_weight <= curve_weight;
+    square_re     <= 32'(curve_re * curve_re);
+    square_im     <= 32'(curve_im * curve_im);
+  end
+
+  logic                 energy_valid;
+  logic                 energy_stream;
+  logic                 energy_slot;
+  logic                 energy_close;
+  logic                 energy_open;
+  logic [1:0]           energy_weight;
+  logic [32:0]          energy;
+
+  always_ff @(posedge clk) begin
+    energy_stream <= square_stream;
+    energy_slot   <= square_slot;
+    energy_open   <= square_open;
+    energy_close  <= square_close;
+    energy_weight <= square_weight;
+    energy        <= 33'(square_re) + 33'(square_im);
+  end
+
+  logic                 weighted_valid;
+  logic                 weighted_stream;
+  logic                 weighted_slot;
+  logic                 weighted_close;
+  logic                 weighted_open;
+  logic [34:0]          weighted;
+
+  always_ff @(posedge clk) begin
+    weighted_stream <= energy_stream;
+    weighted_slot   <= energy_slot;
+    weighted_open   <= energy_open;
+    weighted_close  <= energy_close;
+    weighted        <= (energy_weight[1] ? 35'(energy) << 1 : 35'd0)
+                     + (energy_weight[0] ? 35'(energy) : 35'd0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_valid     <= 1'b0;
+      curve_valid    <= 1'b0;
+      square_valid   <= 1'b0;
+      energy_valid   <= 1'b0;
+      weighted_valid <= 1'b0;
+    end else begin
+      turn_valid     <= term_valid;
+      curve_valid    <= turn_valid;
+      square_valid   <= curve_valid;
+      energy_valid   <= square_valid;
+      weighted_valid <= energy_valid;
+    end
+  end
+
+  // Block sums, then sigma^2 = sum / 48 taken as sum * 683 / 2^15. Terms
+  // of the two streams alternate cycle by cycle, so the two running sums
+  // circulate in a two-entry ring and the sum of the arriving term's
+  // stream is always in block_sum[1].
+  logic [35:0] block_sum [2];
   logic [28:0] noise_value [2][2];
-  logic [31:0] block_total;
   logic        total_valid;
   logic        total_stream;
   logic        total_slot;
-  logic [31:0] total;
 
-  assign block_total = block_sum[energy_stream] + 32'(energy);
+  always_ff @(posedge clk) begin
+    block_sum[0] <= ((weighted_valid && weighted_open) ? 36'd0 : block_sum[1])
+                  + (weighted_valid ? 36'(weighted) : 36'd0);
+    block_sum[1] <= block_sum[0];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_sum[0] <= 32'd0;
-      block_sum[1] <= 32'd0;
-      total_valid  <= 1'b0;
+      total_valid <= 1'b0;
     end else begin
-      total_valid <= energy_valid & energy_close;
-      if (energy_valid) begin
-        block_sum[energy_stream] <= energy_close ? 32'd0 : block_total;
-      end
+      total_valid <= weighted_valid & weighted_close;
+    end
+  end
+
+  logic        part_valid;
+  logic        part_stream;
+  logic        part_slot;
+  logic [45:0] part_high;
+  logic [45:0] part_low;
+
+  logic        third_valid;
+  logic        third_stream;
+  logic        third_slot;
+  logic [30:0] third;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_valid  <= 1'b0;
+      third_valid <= 1'b0;
+    end else begin
+      part_valid  <= total_valid;
+      third_valid <= part_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    total_stream <= energy_stream;
-    total_slot   <= energy_slot;
-    total        <= block_total;
-    if (total_valid) begin
-      noise_value[total_stream][total_slot] <= (29'(total >> 3) > 29'(floor_arrive))
-                                             ? 29'(total >> 3) : 29'(floor_arrive);
+    total_stream <= weighted_stream;
+    total_slot   <= weighted_slot;
+
+    part_stream <= total_stream;
+    part_slot   <= total_slot;
+    part_high   <= (46'(block_sum[0]) << 9) + (46'(block_sum[0]) << 7) + (46'(block_sum[0]) << 5);
+    part_low    <= (46'(block_sum[0]) << 3) + (46'(block_sum[0]) << 1) + 46'(block_sum[0]);
+
+    third_stream <= part_stream;
+    third_slot   <= part_slot;
+    third        <= 31'((part_high + part_low) >> 15);
+  end
+
+  always_ff @(posedge clk) begin
+    if (third_valid) begin
+      if (third > 31'h1FFF_FFFF) begin
+        noise_value[third_stream][third_slot] <= 29'h1FFF_FFFF;
+      end else if (third[28:0] > 29'(floor_arrive)) begin
+        noise_value[third_stream][third_slot] <= third[28:0];
+      end else begin
+        noise_value[third_stream][third_slot] <= 29'(floor_arrive);
+      end
     end
   end
 
@@ -314,11 +496,10 @@ module chan_est #(
   logic [7:0]  kappa_emit;
 
   assign leaving = line[DELAY-1];
-  assign leave   = shift & line_valid[DELAY-1];
+  assign leave   = line_valid[DELAY-1];
 
   logic        valid1;
   bin_t        bin1;
-  logic [28:0] noise1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,19 +520,23 @@ module chan_est #(
     bin1.im   <= 14'(leaving.im) <<< LIFT;
   end
 
-  assign noise1 = noise_value[bin1.k[6]][bin1.k[3]];
-
-  // Power, clipping term, denominator
+  // Power, clipping term, denominator. The clipping product is split in
+  // two halves of the power to keep it within one cycle at WL 14.
   logic        valid2;
   bin_t        bin2;
-  logic [28:0] noise2;
   logic [27:0] power2;
 
   logic        valid3;
   bin_t        bin3;
-  logic [28:0] noise3;
   logic [27:0] power3;
-  logic [27:0] clipping3;
+  logic [21:0] clipping3_high;
+  logic [21:0] clipping3_low;
+
+  logic        valid35;
+  bin_t        bin35;
+  logic [27:0] power35;
+  logic [28:0] noise35;
+  logic [27:0] clipping35;
 
   logic        valid4;
   bin_t        bin4;
@@ -361,30 +546,36 @@ module chan_est #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid2 <= 1'b0;
-      valid3 <= 1'b0;
-      valid4 <= 1'b0;
+      valid2  <= 1'b0;
+      valid3  <= 1'b0;
+      valid35 <= 1'b0;
+      valid4  <= 1'b0;
     end else begin
-      valid2 <= valid1;
-      valid3 <= valid2;
-      valid4 <= valid3;
+      valid2  <= valid1;
+      valid3  <= valid2;
+      valid35 <= valid3;
+      valid4  <= valid35;
     end
   end
 
   always_ff @(posedge clk) begin
     bin2   <= bin1;
-    noise2 <= noise1;
     power2 <= 28'(bin1.re * bin1.re) + 28'(bin1.im * bin1.im);
 
-    bin3      <= bin2;
-    noise3    <= noise2;
-    power3    <= power2;
-    clipping3 <= 28'((36'(kappa_emit) * 36'(power2)) >> 8);
+    bin3           <= bin2;
+    power3         <= power2;
+    clipping3_high <= 22'(kappa_emit * power2[27:14]);
+    clipping3_low  <= 22'(kappa_emit * power2[13:0]);
 
-    bin4          <= bin3;
-    power4        <= power3;
-    denominator4  <= 30'(power3) + 30'(clipping3) + 30'(noise3);
-    interference4 <= 30'(noise3) + 30'(clipping3);
+    bin35      <= bin3;
+    noise35    <= noise_value[bin3.k[6]][bin3.k[3]];
+    power35    <= power3;
+    clipping35 <= 28'(((36'(clipping3_high) << 14) + 36'(clipping3_low)) >> 8);
+
+    bin4          <= bin35;
+    power4        <= power35;
+    denominator4  <= 30'(power35) + 30'(clipping35) + 30'(noise35);
+    interference4 <= 30'(noise35) + 30'(clipping35);
   end
 
   // Normalization and base-2 logarithms
@@ -457,8 +648,8 @@ module chan_est #(
   logic signed [10:0] halves5;
 
   assign eighths5 = $signed({2'b00, log_denominator5, 1'b0}) - $signed({3'b000, log_interference5})
-                  - $signed({3'b000, log_power5});
-  assign halves5  = (eighths5 + 11'sd1) >>> 1;
+                  - $signed({3'b000, log_power5}) + 11'sd1;
+  assign halves5  = eighths5 >>> 1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -584,7 +775,7 @@ module chan_est #(
     zero9        <= zero8;
     scale9       <= scale8;
     exponent9    <= exponent8;
-    shift9       <= (shift8 < 8'sd1) ? 5'd1 : 5'(shift8);
+    shift9       <= (shift8 < 8'sd1) ? 5'd0 : 5'(shift8 - 8'sd1);
     quotient9_re <= quotient8_re;
     quotient9_im <= quotient8_im;
   end
@@ -612,8 +803,8 @@ module chan_est #(
     zero10      <= zero9;
     scale10     <= scale9;
     exponent10  <= exponent9;
-    halved10_re <= quotient9_re >>> (shift9 - 5'd1);
-    halved10_im <= quotient9_im >>> (shift9 - 5'd1);
+    halved10_re <= quotient9_re >>> shift9;
+    halved10_im <= quotient9_im >>> shift9;
   end
 
   function automatic logic [10:0] mantissa(input logic signed [26:0] halved);
@@ -713,6 +904,15 @@ module chan_est #(
   // ====================================================================
 
   logic [6:0] expected_k;
+  logic       arrive_more;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_more <= 1'b0;
+    end else begin
+      arrive_more <= arrive & !arrive_last;
+    end
+  end
 
   always_comb begin
     if (arrive_first) begin
@@ -730,8 +930,12 @@ module chan_est #(
     if (rst_n && arrive) begin
       assert (arrive_k == expected_k)
         else $error("training bin %0d out of pair order", arrive_k);
-      assert (flush != 5'(FLUSH) && flush != 5'(FLUSH - 1))
+      assert (after_last == 2'b00)
         else $error("training bin arrived while bin 64 was being inserted");
+    end
+    if (rst_n && arrive_more) begin
+      assert (arrive)
+        else $error("training bins not in consecutive cycles");
     end
     if (rst_n && eq_sym_start && eq_sym_tag[9]) begin
       assert (!busy)

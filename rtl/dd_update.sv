@@ -27,7 +27,8 @@ module dd_update #(
   output logic [31:0]          write_data
 );
 
-  localparam int LW = 21;
+  localparam int LW = 19;
+  localparam int MW = 14;
   localparam int EW = WL + 1;
   localparam int PW = 2 * WL + 2;
 
@@ -64,26 +65,24 @@ module dd_update #(
     logic [31:0]          weight;
     logic signed [WL-1:0] yrot_re;
     logic signed [WL-1:0] yrot_im;
-    logic signed [14:0]   re;
-    logic signed [14:0]   im;
   } side_t;
 
   typedef struct packed {
     logic              negative;
     logic [2:0]        count;
-    logic [LW-1:0]     magnitude;
+    logic [MW-1:0]     magnitude;
     logic [LW-1:0]     level;
   } axis_t;
 
   function automatic axis_t start_axis(input logic signed [14:0] value,
                                        input logic [2:0]         count,
                                        input logic [13:0]        unit);
-    axis_t                axis;
-    logic signed [LW-1:0] wide;
-    wide           = LW'(value);
+    axis_t              axis;
+    logic signed [14:0] magnitude;
+    magnitude      = value[14] ? -value : value;
     axis.negative  = value[14];
     axis.count     = count;
-    axis.magnitude = wide[LW-1] ? -wide : wide;
+    axis.magnitude = MW'(magnitude);
     axis.level     = (count == 3'd0) ? LW'(0) : (LW'(unit) << (count - 3'd1));
     return axis;
   endfunction
@@ -98,7 +97,7 @@ module dd_update #(
     next = axis;
     if (axis.count > 3'(index + 1)) begin
       shift = 3'(axis.count - 3'(index + 2));
-      if (axis.magnitude >= axis.level) begin
+      if (LW'(axis.magnitude) >= axis.level) begin
         next.level = axis.level + (LW'(unit) << shift);
       end else begin
         next.level = axis.level - (LW'(unit) << shift);
@@ -134,8 +133,6 @@ module dd_update #(
     side_s[0].weight  <= in_weight;
     side_s[0].yrot_re <= in_yrot_re;
     side_s[0].yrot_im <= in_yrot_im;
-    side_s[0].re      <= frame_re;
-    side_s[0].im      <= frame_im;
     unit_s[0]         <= {in_gain, 2'b00};
     axis_re[0]        <= start_axis(frame_re, 3'((in_bits + 4'd1) >> 1), {in_gain, 2'b00});
     axis_im[0]        <= start_axis(frame_im, 3'(in_bits >> 1), {in_gain, 2'b00});
@@ -173,19 +170,17 @@ module dd_update #(
   // Error
   // ====================================================================
 
-  function automatic logic signed [EW-1:0] error(input axis_t              axis,
-                                                 input logic signed [14:0] value);
-    logic signed [LW+1:0] decision;
+  // d - zf with d = +-level and zf = +-magnitude, both of the input's sign
+  function automatic logic signed [EW-1:0] error(input axis_t axis);
+    logic signed [LW+1:0] distance;
     logic signed [LW+1:0] difference;
     logic signed [LW+1:0] scaled;
     if (axis.count == 3'd0) begin
-      decision = '0;
-    end else if (axis.negative) begin
-      decision = -$signed({2'b00, axis.level});
+      distance = -$signed({2'b00, LW'(axis.magnitude)});
     end else begin
-      decision = $signed({2'b00, axis.level});
+      distance = $signed({2'b00, axis.level}) - $signed({2'b00, LW'(axis.magnitude)});
     end
-    difference = decision - (LW+2)'(value);
+    difference = axis.negative ? -distance : distance;
     scaled     = difference >>> (14 - WL);
     if (scaled > (LW+2)'((1 << WL) - 1)) begin
       return EW'((1 << WL) - 1);
@@ -211,8 +206,8 @@ module dd_update #(
 
   always_ff @(posedge clk) begin
     side4     <= side3;
-    error4_re <= error(axis3_re, side3.re);
-    error4_im <= error(axis3_im, side3.im);
+    error4_re <= error(axis3_re);
+    error4_im <= error(axis3_im);
   end
 
   // ====================================================================

@@ -408,33 +408,34 @@ module demapper #(
   // Piecewise-linear recursion, one bit of each axis a stage
   // ====================================================================
 
+  // floor((q + 2) / 4) held to -15 to +15. Every q outside -62 to 61 is at
+  // a limit, so only the low seven bits go through the adder.
   function automatic logic [4:0] round_llr(input logic signed [QW-1:0] value);
-    logic signed [QW-1:0] rounded;
-    rounded = (value + QW'(2)) >>> 2;
-    if (rounded > QW'(15)) begin
+    logic signed [6:0] low;
+    logic signed [7:0] rounded;
+    low     = value[6:0];
+    rounded = (8'(low) + 8'sd2) >>> 2;
+    if (!value[QW-1] && (value[QW-2:6] != '0 || low > 7'sd61)) begin
       return 5'd15;
-    end else if (rounded < -QW'(15)) begin
+    end else if (value[QW-1] && (value[QW-2:6] != '1 || low < -7'sd62)) begin
       return 5'b10001;
     end else begin
       return 5'(rounded);
     end
   endfunction
 
-  // |q| - t as one adder a branch: q - t, or ~q - t + 1 for negative q
+  // |q| - t as one adder: q - t, or ~q - t + 1 for negative q
   function automatic logic signed [QW-1:0] next_level(input logic signed [QW-1:0] value,
                                                       input logic signed [QW-1:0] step_size);
-    if (value[QW-1]) begin
-      return ~value - step_size + QW'(1);
-    end else begin
-      return value - step_size;
-    end
+    logic signed [QW-1:0] folded;
+    folded = value ^ {QW{value[QW-1]}};
+    return folded - step_size + QW'(value[QW-1]);
   endfunction
 
   function automatic logic signed [QW-1:0] step_unit(input logic signed [QW-1:0] unit,
-                                                     input logic [2:0]           count,
-                                                     input int                   step);
+                                                     input logic [2:0]           count);
     logic [2:0] shift;
-    shift = (count > 3'(step + 1)) ? 3'(count - 3'(step + 1)) : 3'd0;
+    shift = (count > 3'd1) ? count - 3'd1 : 3'd0;
     return unit <<< shift;
   endfunction
 
@@ -442,13 +443,13 @@ module demapper #(
   info_t                info_r  [STEP+1];
   logic signed [QW-1:0] level_re[STEP+1];
   logic signed [QW-1:0] level_im[STEP+1];
-  logic signed [QW-1:0] unit_r  [STEP+1];
   logic signed [QW-1:0] size_re [STEP+1];
   logic signed [QW-1:0] size_im [STEP+1];
   logic [4:0]           llr_re  [STEP+1][STEP];
   logic [4:0]           llr_im  [STEP+1][STEP];
 
-  // Step sizes 2^(m-j) G are formed a stage ahead of their use
+  // Step sizes 2^(m-j) G are formed a stage ahead of their use, and each
+  // stage halves them until they reach G
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_r[0] <= 1'b0;
@@ -461,9 +462,8 @@ module demapper #(
     info_r[0]   <= info6;
     level_re[0] <= level6_re;
     level_im[0] <= level6_im;
-    unit_r[0]   <= unit6;
-    size_re[0]  <= step_unit(unit6, info6.bits_i, 0);
-    size_im[0]  <= step_unit(unit6, info6.bits_q, 0);
+    size_re[0]  <= step_unit(unit6, info6.bits_i);
+    size_im[0]  <= step_unit(unit6, info6.bits_q);
   end
 
   for (genvar j = 0; j < STEP; j++) begin : g_llr_init
@@ -482,9 +482,8 @@ module demapper #(
 
     always_ff @(posedge clk) begin
       info_r[s+1]   <= info_r[s];
-      unit_r[s+1]   <= unit_r[s];
-      size_re[s+1]  <= step_unit(unit_r[s], info_r[s].bits_i, s + 1);
-      size_im[s+1]  <= step_unit(unit_r[s], info_r[s].bits_q, s + 1);
+      size_re[s+1]  <= (info_r[s].bits_i > 3'(s + 1)) ? size_re[s] >>> 1 : size_re[s];
+      size_im[s+1]  <= (info_r[s].bits_q > 3'(s + 1)) ? size_im[s] >>> 1 : size_im[s];
       level_re[s+1] <= next_level(level_re[s], size_re[s]);
       level_im[s+1] <= next_level(level_im[s], size_im[s]);
       for (int j = 0; j < STEP; j++) begin

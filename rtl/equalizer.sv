@@ -45,11 +45,10 @@ module equalizer #(
   localparam int GUARD  = 3;
   localparam int XW     = WL + 5;
   localparam int STEPS  = WL + 1;
-  localparam int STAGES = (STEPS + 1) / 2;
   localparam int PW     = WL + 12;
 
   // Weight read is issued so that its data lands with the rotated bin
-  localparam int WEIGHT_LAG = STAGES + 3;
+  localparam int WEIGHT_LAG = STEPS + 2;
 
   // ====================================================================
   // Symbol start and read sequence
@@ -104,10 +103,8 @@ module equalizer #(
   end
 
   logic first_read;
-  logic bank_now;
 
   assign first_read    = reading && count == 7'd0;
-  assign bank_now      = first_read ? active_bank : read_bank;
   assign reorder_re    = reading;
   assign reorder_raddr = {half, count};
 
@@ -201,16 +198,16 @@ module equalizer #(
   // ====================================================================
 
   logic        valid1;
-  logic [9:0]  side1;
+  logic        first1;
   logic [15:0] theta1;
 
   logic        valid2;
-  logic [9:0]  side2;
+  logic        first2;
   logic [15:0] angle2;
   logic [31:0] sample2;
 
   logic                 valid3;
-  logic [9:0]           side3;
+  logic                 first3;
   logic signed [XW-1:0] x3;
   logic signed [XW-1:0] y3;
   logic signed [15:0]   residual3;
@@ -221,7 +218,6 @@ module equalizer #(
   logic signed [XW-1:0] x2;
   logic signed [XW-1:0] y2;
 
-  // Side band: {first, last, bank, bin}
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid1 <= 1'b0;
@@ -237,12 +233,12 @@ module equalizer #(
   assign angle1 = 16'd0 - theta1;
 
   always_ff @(posedge clk) begin
-    side1   <= {first_read, count == 7'd127, bank_now, count};
+    first1  <= first_read;
     theta1  <= theta_now;
-    side2   <= side1;
+    first2  <= first1;
     angle2  <= angle1;
     sample2 <= reorder_rdata;
-    side3   <= side2;
+    first3  <= first2;
   end
 
   assign biased2   = angle2 + 16'h2000;
@@ -277,24 +273,24 @@ module equalizer #(
   // ====================================================================
 
   logic                 rotated_valid;
-  logic [9:0]           rotated_side;
+  logic                 rotated_first;
   logic signed [XW-1:0] rotated_x;
   logic signed [XW-1:0] rotated_y;
 
   cordic_rotate #(
     .WIDTH (XW),
     .STEPS (STEPS),
-    .TAG   (10)
+    .TAG   (1)
   ) u_cordic (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (valid3),
-    .in_tag    (side3),
+    .in_tag    (first3),
     .in_x      (x3),
     .in_y      (y3),
     .in_angle  (residual3),
     .out_valid (rotated_valid),
-    .out_tag   (rotated_side),
+    .out_tag   (rotated_first),
     .out_x     (rotated_x),
     .out_y     (rotated_y)
   );
@@ -325,7 +321,7 @@ module equalizer #(
   endfunction
 
   logic                 valid4;
-  logic [9:0]           side4;
+  logic                 first4;
   logic signed [WL-1:0] yrot4_re;
   logic signed [WL-1:0] yrot4_im;
 
@@ -338,7 +334,7 @@ module equalizer #(
   end
 
   always_ff @(posedge clk) begin
-    side4    <= rotated_side;
+    first4   <= rotated_first;
     yrot4_re <= clamp(scaled_x);
     yrot4_im <= clamp(scaled_y);
   end
@@ -347,27 +343,28 @@ module equalizer #(
   // Weight read
   // ====================================================================
 
-  logic [7:0] weight_address [WEIGHT_LAG];
-  logic       weight_issue   [WEIGHT_LAG];
+  // Reads are contiguous, so the address is a count restarted by the
+  // delayed first read, with the bank taken from that symbol's first read
+  logic [WEIGHT_LAG-2:0] issue_line;
+  logic [WEIGHT_LAG-2:0] first_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < WEIGHT_LAG; i++) begin
-        weight_issue[i]   <= 1'b0;
-        weight_address[i] <= 8'd0;
-      end
+      issue_line   <= '0;
+      first_line   <= '0;
+      weight_re    <= 1'b0;
+      weight_raddr <= 8'd0;
     end else begin
-      weight_issue[0]   <= reading;
-      weight_address[0] <= {bank_now, count};
-      for (int i = 1; i < WEIGHT_LAG; i++) begin
-        weight_issue[i]   <= weight_issue[i-1];
-        weight_address[i] <= weight_address[i-1];
+      issue_line <= {issue_line[WEIGHT_LAG-3:0], reading};
+      first_line <= {first_line[WEIGHT_LAG-3:0], first_read};
+      weight_re  <= issue_line[WEIGHT_LAG-2];
+      if (first_line[WEIGHT_LAG-2]) begin
+        weight_raddr <= {read_bank, 7'd0};
+      end else if (issue_line[WEIGHT_LAG-2]) begin
+        weight_raddr[6:0] <= weight_raddr[6:0] + 7'd1;
       end
     end
   end
-
-  assign weight_re    = weight_issue[WEIGHT_LAG-1];
-  assign weight_raddr = weight_address[WEIGHT_LAG-1];
 
   logic [31:0] weight4;
 
@@ -388,7 +385,7 @@ module equalizer #(
   // Three products: k1 = yr (mr + mi), k2 = mr (yi - yr), k3 = mi (yr + yi),
   // with the sums formed a stage ahead
   logic                 valid45;
-  logic [9:0]           side45;
+  logic                 first45;
   logic signed [WL-1:0] yrot45_re;
   logic signed [WL-1:0] yrot45_im;
   logic [31:0]          weight45;
@@ -405,7 +402,7 @@ module equalizer #(
   end
 
   always_ff @(posedge clk) begin
-    side45            <= side4;
+    first45           <= first4;
     yrot45_re         <= yrot4_re;
     yrot45_im         <= yrot4_im;
     weight45          <= weight4;
@@ -415,7 +412,7 @@ module equalizer #(
   end
 
   logic                 valid5;
-  logic [9:0]           side5;
+  logic                 first5;
   logic signed [WL-1:0] yrot5_re;
   logic signed [WL-1:0] yrot5_im;
   logic [31:0]          weight5;
@@ -423,13 +420,21 @@ module equalizer #(
   logic signed [PW-1:0] product_k2;
   logic signed [PW-1:0] product_k3;
 
+  // Z = sum 2^(E - 11), done as a right shift of sum 2^4 by 15 - E with
+  // the rounding term added ahead of the shift
+  localparam int SW = PW + 5;
+
+  logic signed [SW-1:0] round5;
+
+  assign round5 = (weight5[25:22] == 4'd15) ? SW'(0) : (SW'(1) <<< (4'd14 - weight5[25:22]));
+
   logic                 valid6;
-  logic [9:0]           side6;
+  logic                 first6;
   logic signed [WL-1:0] yrot6_re;
   logic signed [WL-1:0] yrot6_im;
   logic [31:0]          weight6;
-  logic signed [PW-1:0] sum_re;
-  logic signed [PW-1:0] sum_im;
+  logic signed [SW-1:0] sum_re;
+  logic signed [SW-1:0] sum_im;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -442,7 +447,7 @@ module equalizer #(
   end
 
   always_ff @(posedge clk) begin
-    side5      <= side45;
+    first5     <= first45;
     yrot5_re   <= yrot45_re;
     yrot5_im   <= yrot45_im;
     weight5    <= weight45;
@@ -450,29 +455,24 @@ module equalizer #(
     product_k2 <= PW'($signed(weight45[10:0])) * PW'(yrot_difference45);
     product_k3 <= PW'($signed(weight45[21:11])) * PW'(yrot_sum45);
 
-    side6    <= side5;
+    first6   <= first5;
     yrot6_re <= yrot5_re;
     yrot6_im <= yrot5_im;
     weight6  <= weight5;
-    sum_re   <= product_k1 - product_k3;
-    sum_im   <= product_k1 + product_k2;
+    sum_re   <= (SW'(product_k1 - product_k3) <<< 4) + round5;
+    sum_im   <= (SW'(product_k1 + product_k2) <<< 4) + round5;
   end
 
-  // Z = sum 2^(E - 11), done as a right shift of sum 2^4 by 15 - E
-  localparam int SW = PW + 5;
-
   logic [3:0]           shift6;
-  logic signed [SW-1:0] round6;
   logic signed [SW-1:0] shifted_re;
   logic signed [SW-1:0] shifted_im;
 
   always_ff @(posedge clk) begin
     shift6 <= 4'd15 - weight5[25:22];
-    round6 <= (weight5[25:22] == 4'd15) ? SW'(0) : (SW'(1) <<< (4'd14 - weight5[25:22]));
   end
 
-  assign shifted_re = ((SW'(sum_re) <<< 4) + round6) >>> shift6;
-  assign shifted_im = ((SW'(sum_im) <<< 4) + round6) >>> shift6;
+  assign shifted_re = sum_re >>> shift6;
+  assign shifted_im = sum_im >>> shift6;
 
   function automatic logic signed [WL-1:0] clamp_product(input logic signed [SW-1:0] value);
     if (value > SW'((1 << (WL - 1)) - 1)) begin
@@ -498,14 +498,14 @@ module equalizer #(
       out_tag   <= 10'd0;
     end else begin
       out_valid <= valid6;
-      out_first <= valid6 & side6[9];
-      out_last  <= valid6 & side6[8];
+      out_first <= valid6 & first6;
+      out_last  <= valid6 & !first6 & out_bin == 7'd126;
       if (valid6) begin
-        out_bin  <= side6[6:0];
-        out_bank <= side6[7];
+        out_bin <= first6 ? 7'd0 : out_bin + 7'd1;
       end
-      if (valid6 && side6[9]) begin
-        out_tag <= read_tag;
+      if (valid6 && first6) begin
+        out_bank <= read_bank;
+        out_tag  <= read_tag;
       end
     end
   end

@@ -30,6 +30,7 @@ module pilot_track #(
   output logic                 slip_req,
   output logic                 slip_dir,
   output logic [7:0]           slip_target,
+  output logic                 slip_frame,
 
   output logic [15:0]          phase_status
 );
@@ -54,18 +55,24 @@ module pilot_track #(
   logic [7:0]  sym_index;
   logic        sym_track;
   logic [15:0] sym_gains;
+  logic        frame_parity;
 
+  // A training tag carries the frame parity in its index field
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sym_data  <= 1'b0;
-      sym_index <= 8'd0;
-      sym_track <= 1'b0;
-      sym_gains <= 16'd0;
+      sym_data     <= 1'b0;
+      sym_index    <= 8'd0;
+      sym_track    <= 1'b0;
+      sym_gains    <= 16'd0;
+      frame_parity <= 1'b0;
     end else if (bin_valid && bin_first) begin
       sym_data  <= bin_tag[9];
       sym_index <= bin_tag[7:0];
       sym_track <= track_enable;
       sym_gains <= loop_gains;
+      if (!bin_tag[9]) begin
+        frame_parity <= bin_tag[0];
+      end
     end
   end
 
@@ -412,6 +419,7 @@ module pilot_track #(
       slip_req       <= 1'b0;
       slip_dir       <= 1'b0;
       slip_target    <= 8'd0;
+      slip_frame     <= 1'b0;
       slip_pending   <= 1'b0;
       pending_dir    <= 1'b0;
       pending_target <= 8'd0;
@@ -427,6 +435,7 @@ module pilot_track #(
         slip_req       <= 1'b1;
         slip_dir       <= !slope_est[23];
         slip_target    <= sym_index + SLIP_AHEAD;
+        slip_frame     <= frame_parity;
         slip_pending   <= 1'b1;
         pending_dir    <= !slope_est[23];
         pending_target <= sym_index + SLIP_AHEAD;

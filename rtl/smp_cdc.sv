@@ -15,6 +15,7 @@ module smp_cdc (
   output logic       adc_slip_valid,
   output logic       adc_slip_dir,
   output logic [7:0] adc_slip_target,
+  output logic       adc_slip_frame,
 
   output logic       core_sym_start,
   output logic       core_sym_slot,
@@ -23,7 +24,8 @@ module smp_cdc (
   input  logic       core_release_slot,
   input  logic       core_slip_req,
   input  logic       core_slip_dir,
-  input  logic [7:0] core_slip_target
+  input  logic [7:0] core_slip_target,
+  input  logic       core_slip_frame
 );
 
   // ====================================================================
@@ -200,6 +202,7 @@ module smp_cdc (
   logic       slip_req;
   logic       slip_dir;
   logic [7:0] slip_target;
+  logic       slip_frame;
   logic       slip_ack_seen;
   logic       slip_pending;
   logic       slip_open;
@@ -212,6 +215,7 @@ module smp_cdc (
     if (slip_send) begin
       slip_dir    <= core_slip_dir;
       slip_target <= core_slip_target;
+      slip_frame  <= core_slip_frame;
     end
   end
 
@@ -257,12 +261,14 @@ module smp_cdc (
       adc_slip_valid  <= 1'b0;
       adc_slip_dir    <= 1'b0;
       adc_slip_target <= 8'd0;
+      adc_slip_frame  <= 1'b0;
     end else begin
       adc_slip_seen  <= adc_slip_req;
       adc_slip_valid <= adc_slip_take;
       if (adc_slip_take) begin
         adc_slip_dir    <= slip_dir;
         adc_slip_target <= slip_target;
+        adc_slip_frame  <= slip_frame;
       end
     end
   end

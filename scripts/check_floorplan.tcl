@@ -94,15 +94,12 @@ foreach inst $macros {
     report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "fixed $wrapper" [$inst getPlacementStatus]
     report [expr {$x0 >= $core_lx && $y0 >= $core_ly && $x1 <= $core_ux && $y1 <= $core_uy}] \
         "inside $wrapper" [format "%.3f %.3f %.3f %.3f" {*}$box]
+    set step [expr {$grid * [$block getDbUnitsPerMicron]}]
     set on_grid 1
-    foreach value [list [$inst getLocation]] {
-        foreach coordinate $value {
-            if {abs($coordinate / ($grid * [$block getDbUnitsPerMicron]) - round($coordinate / ($grid * [$block getDbUnitsPerMicron]))) > 1e-6} {
-                set on_grid 0
-            }
-        }
+    foreach coordinate [$inst getLocation] {
+        if {abs($coordinate / $step - round($coordinate / $step)) > 1e-6} { set on_grid 0 }
     }
-    report $on_grid "grid $wrapper" [format "origin %.3f %.3f" [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
+    report $on_grid "snap $wrapper" [format "origin %.3f %.3f" [um [lindex [$inst getLocation] 0]] [um [lindex [$inst getLocation] 1]]]
 
     # Signal pins must face the central band: the side of the macro
     # nearer the core's middle.
@@ -278,7 +275,12 @@ if {[info exists clock_x]} {
 # ======================================================================
 
 set settings [read [open $config]]
-foreach {variable wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+foreach {variable wanted} {
+    MIN_ROUTING_LAYER     Metal2
+    MAX_ROUTING_LAYER     Metal5
+    FLOORPLAN_UTILIZATION 53
+    FLOORPLAN_ASPECT      4
+} {
     set value none
     regexp "export\\s+$variable\\s*\\??=\\s*(\\S+)" $settings -> value
     report [expr {$value eq $wanted}] "flow $variable" "$value in [file tail $config]"
@@ -313,6 +315,25 @@ foreach net [$block getNets] {
     }
 }
 report [expr {$top_shapes == 0}] "TopMetal2" "$top_shapes supply shapes"
+
+# Every macro supply pin on its net, and each net in one piece.
+set loose {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $wanted} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+report [expr {[llength $loose] == 0}] "macro supply pins" "[llength $loose] not on VDD or VSS [lrange $loose 0 3]"
+foreach net {VDD VSS} {
+    set connected [expr {![catch {check_power_grid -net $net} message]}]
+    report $connected "grid $net" [expr {$connected ? "all shapes connected" : $message}]
+}
 
 # ======================================================================
 # Verdict

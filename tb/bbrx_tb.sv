@@ -38,6 +38,7 @@ module bbrx_tb;
   localparam int FLAG_EXACT_LLR = 1;
   localparam int FLAG_EXACT_TW  = 2;
   localparam int FLAG_ERASURES  = 4;
+  localparam int FLAG_WL_SHIFT  = 8;
 
   localparam int DOMAIN_ADC  = 1;
   localparam int DOMAIN_CORE = 2;
@@ -136,12 +137,14 @@ module bbrx_tb;
   logic [63:0] tw_mem     [0:MAX_SYMBOLS-1];
 
   string test_name;
+  int    design_wl;
   bit    verbose;
   int    max_errors;
   int    word_count;
   int    beat_count;
   int    symbol_count;
   int    case_flags;
+  int    data_count;
   int    errors;
 
   // Symbol table fields
@@ -196,10 +199,22 @@ module bbrx_tb;
     $readmemh({base, ".adc.hex"}, adc_mem);
     $readmemh({base, ".beats.hex"}, beat_mem);
     $readmemh({base, ".sym.hex"}, sym_mem);
-    // Exact files hold the model at WL 12; other widths are checked by sign
-    if ($test$plusargs("no_exact")) case_flags = case_flags & ~(FLAG_EXACT_LLR | FLAG_EXACT_TW);
-    if (case_flags & FLAG_EXACT_LLR) $readmemh({base, ".llr.hex"}, llr_mem);
-    if (case_flags & FLAG_EXACT_TW) $readmemh({base, ".tw.hex"}, tw_mem);
+
+    // Exact files exist only for some word lengths
+    if (design_wl < 11 || design_wl > 14 || !case_flags[FLAG_WL_SHIFT + design_wl - 11])
+      case_flags = case_flags & ~(FLAG_EXACT_LLR | FLAG_EXACT_TW);
+    if (case_flags & FLAG_EXACT_LLR)
+      $readmemh($sformatf("%s.wl%0d.llr.hex", base, design_wl), llr_mem);
+    if (case_flags & FLAG_EXACT_TW)
+      $readmemh($sformatf("%s.wl%0d.tw.hex", base, design_wl), tw_mem);
+    if (case_flags & FLAG_EXACT_LLR)
+      $display("%s: WL %0d, exact LLRs and timing words", test_name, design_wl);
+    else
+      $display("%s: WL %0d, LLR signs only", test_name, design_wl);
+
+    data_count = 0;
+    for (int s = 0; s < symbol_count; s++)
+      if (sym_mem[8*s] == 64'd1) data_count++;
 
     // Every table must be complete
     if (word_count == 0 || adc_mem[word_count-1] == EMPTY || adc_mem[word_count] != EMPTY)
@@ -210,8 +225,9 @@ module bbrx_tb;
       fail("symbol file missing or of the wrong length");
     if ((case_flags & FLAG_EXACT_LLR) && (llr_mem[beat_count-1] == EMPTY || llr_mem[beat_count] != EMPTY))
       fail("exact LLR file missing or of the wrong length");
-    if ((case_flags & FLAG_EXACT_TW) && tw_mem[0] == EMPTY)
-      fail("exact timing-word file missing");
+    if ((case_flags & FLAG_EXACT_TW) &&
+        (data_count == 0 || tw_mem[data_count-1] == EMPTY || tw_mem[data_count] != EMPTY))
+      fail("exact timing-word file missing or of the wrong length");
     if (errors > 0) begin
       $finish;
       return;
@@ -565,12 +581,23 @@ module bbrx_tb;
         fail("cfg_ack rose with no request");
       if (!cfg_ack && previous_ack && previous_req)
         fail("cfg_ack fell while cfg_req was 1");
+      if (cfg_ack && previous_ack && !previous_req)
+        fail("cfg_ack still 1 a cycle after cfg_req fell");
     end
     previous_req = cfg_req;
     previous_ack = cfg_ack;
     if (armed && cfg_ack && (!rst_cfg_n || cfg_edges_since_rise <= 2) && cfg_edges_since_fall >= 2)
       fail("cfg_ack while the register port is in reset");
   end
+
+  // Accesses that wait for clk_core or clk_adc
+  function automatic bit needs_domain(bit we, logic [11:0] addr, logic [31:0] wdata);
+    if (addr >= 12'h200 && addr < 12'h400) return 1'b1;
+    if (addr >= 12'h001 && addr <= 12'h009) return we;
+    if (addr == REG_STATUS) return !we || wdata[1:0] != 2'd0;
+    if (addr >= REG_DROPS && addr <= 12'h015) return !we;
+    return 1'b0;
+  endfunction
 
   task automatic cfg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output int outcome);
@@ -601,6 +628,11 @@ module bbrx_tb;
         ack_time = $realtime;
         rdata   = cfg_rdata;
         outcome = ACCESS_DONE;
+        if (we && rdata != 32'd0)
+          fail($sformatf("cfg_rdata %08h for the write of %03h", rdata, addr));
+        if (!needs_domain(we, addr, wdata) && wait_cycles != 1)
+          fail($sformatf("access to %03h needs no other domain but took %0d cycles",
+                         addr, wait_cycles + 1));
         break;
       end
       if (++wait_cycles > CFG_TIMEOUT) break;
@@ -929,6 +961,7 @@ module bbrx_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
+    if (!$value$plusargs("wl=%d", design_wl)) design_wl = 11;
     load_case();
 
     // clk_core takes the given period, and the others keep their ratio to it

@@ -29,6 +29,7 @@ frame_len          in   8     FRAME.FRAME_LEN
 slip_valid         in   1     slip request, one cycle, with the two below
 slip_dir           in   1     1 shortening (287), 0 lengthening (289)
 slip_target        in   8     data symbol number of the window to move
+slip_frame         in   1     frame parity of the request
 buf_we             out  2     write enable of ``u_smp_buf0`` and ``u_smp_buf1``
 buf_addr           out  8     word address, 0 to 143
 buf_wdata          out  32    ``[15:0]`` first sample, ``[31:16]`` second
@@ -83,26 +84,36 @@ For the window that starts at sample ``d``, the detector keeps
 
 ``P(d) = sum over i = 0..127 of x(d+i) x(d+i+128)``
 
-``E(d) = sum over i = 0..127 of x(d+i+128)^2``
+``E(d) = sum over i = 0..127 of x(d+i+128)^2`` (later half)
+
+``F(d) = sum over i = 0..127 of x(d+i)^2`` (earlier half)
 
 as running sums that move by two samples a cycle. The entering and
 leaving terms are formed in the stage before the sums as
 
-``x(n-128) (x(n) - x(n-256))`` and ``x(n)^2 - x(n-128)^2``
+``x(n-128) (x(n) - x(n-256))``, ``x(n)^2 - x(n-128)^2`` and
+``x(n-128)^2 - x(n-256)^2``
 
 and their word totals in the stage after that, so each loop holds a
-single adder. The table gives the widths.
+single adder. ``F`` is kept as ``3F``, and the window energy
 
-==================  ========================  =====================
-Quantity            Range                     Format
-==================  ========================  =====================
-``x``               -15 to 15                 5 bits signed
-sample step of P    -450 to 450               10 bits signed
-sample step of E    -225 to 225               9 bits signed
-``P``               -28,800 to 28,800         16 bits signed
-``E``               0 to 28,800               15 bits unsigned
-``THRESHOLD x E``   below 2^23                23 bits unsigned
-==================  ========================  =====================
+``L = max(E, 3F/4)``
+
+is held as ``max(4E, 3F)`` in a register beside the sums, outside their
+loops. The table gives the widths.
+
+====================  ========================  =====================
+Quantity              Range                     Format
+====================  ========================  =====================
+``x``                 -15 to 15                 5 bits signed
+sample step of P      -450 to 450               10 bits signed
+sample step of E, F   -225 to 225               9 bits signed
+``P``                 -28,800 to 28,800         16 bits signed
+``E``                 0 to 28,800               15 bits unsigned
+``3F``                0 to 86,400               17 bits unsigned
+``4L``                0 to 115,200              17 bits unsigned
+``THRESHOLD x 4L``    below 2^25                25 bits unsigned
+====================  ========================  =====================
 
 The sums are exact integers, and the delay line and sums clear together
 at reset, so they never drift. They are tested once a word, at the even
@@ -110,12 +121,39 @@ window position ``d = 2q - 254`` closed by word ``q``, where words and
 samples are counted from reset and sample ``2q`` is ``[11:0]`` of word
 ``q``. A window hits when
 
-``P > 0``, ``E >= 64`` and ``128 P >= THRESHOLD x E``.
+``P > 0``, ``L >= 64`` and ``128 P >= THRESHOLD x L``,
 
-THRESHOLD is therefore in units of 1/128 of the energy, and its reset
-value 0x60 asks for a normalized correlation of 0.75. The energy floor of
-64 (an rms of 0.7 in units of ``x``, about 90 codes) keeps the tail of a
-frame that runs into silence from hitting.
+computed as ``512 P >= THRESHOLD x 4L`` without rounding. THRESHOLD is
+therefore in units of 1/128 of the window energy, and its reset value
+0x60 asks for a normalized correlation of 0.75. The floor of 64 (an rms
+of 0.7 in units of ``x``, about 90 codes) keeps noise in silence from
+hitting.
+
+The earlier half enters the test because of the tail of a frame that runs
+into silence. When the later half holds only the last ``m`` samples of the
+frame, ``E`` and ``P`` are sums over those ``m`` samples, and a test
+against ``E`` alone is the correlation of a handful of samples. At
+500 codes rms, the level of the generated test cases, ``x`` has an rms of
+4 and ``E`` passes 64 with ``m = 4``. Such windows hit often enough to
+detect a frame several hundred cycles early. With ``L`` the earlier half, which is still full,
+sets the scale. For ``E < 3F/4`` the ratio is at most
+
+``P / L <= sqrt(E F) / (3F/4) = (4/3) sqrt(E/F)``
+
+which stays below 0.75 for ``m < 41`` and above that needs a correlation
+of ``0.56 sqrt(128/m)`` between the two halves (0.65 at ``m = 96``),
+which the samples of a data symbol do not give. On the plateau both
+halves hold the same signal, and on the rise from silence ``F`` is the
+smaller, so ``L = E`` in both and the detection of a real frame is that
+of the later half alone. The factor 3/4 leaves room for noise between
+the halves on the plateau. A plain ``max(E, F)`` missed 10 more of the
+288 frames of the sweep in Section 6.1.4, all at THRESHOLD 0x50 and 0x70
+with SNR of 12 dB and below.
+
+Every even bin, pilots included, repeats after 128 samples within one
+symbol, so a symbol whose power lies mostly on even bins correlates with
+itself. With THRESHOLD 0x30 or 0x40 and data bins 18 dB below the pilots
+the tail can still hit. THRESHOLD should be 0x50 or more.
 
 6.1.4 Symbol timing
 ~~~~~~~~~~~~~~~~~~~
@@ -152,7 +190,29 @@ channels, THRESHOLD 0x30, 0x50 and 0x70 and eight seeds (288 frames).
 Where the frame was detected once, the training start fell from 10 to 4
 samples before the true start between the 5th and 95th percentiles. The
 extremes, 54 samples early and 22 late, occurred at 8 dB. A flat channel
-without noise gives 10 samples early.
+without noise gives 10 samples early. The test against ``L`` gives the
+same figures as a test against ``E`` alone, except that four frames that
+``E`` alone detected a second time on their tail are detected once.
+
+A second run sends four frames of three data symbols, each followed by
+two or three idle symbols, at 250, 500 and 1,000 codes rms, SNR 12, 18,
+30 and 48 dB, three channels, four seeds and THRESHOLD 0x50 and 0x60
+(1,152 frames). The table gives the outcome.
+
+==================================  ==============  ==============
+Outcome                             Test against E  Test against L
+==================================  ==============  ==============
+training within 8 words of its      1,110           1,141
+true start
+training 9 to 17 words off          10              10
+detection on the previous tail      31              0
+frame missed                        32              1
+==================================  ==============  ==============
+
+A detection on a tail also costs the frame that follows, because its
+synchronization symbol passes while the unit cuts the false frame.
+The detections 9 to 17 words off all have SNR of 18 dB or less, eight of
+them at 250 codes with the longest channel. Nine of the ten are late.
 
 6.1.5 Windows and buffer writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,9 +231,13 @@ The table gives the tag of each window.
 =========  =====  =====================  ===========================
 Window     kind   last                   index
 =========  =====  =====================  ===========================
-0          0      0                      0
+0          0      0                      frame parity in bit 0
 n >= 1     1      1 when n = FRAME_LEN   n - 1
 =========  =====  =====================  ===========================
+
+The frame parity is a flop of its own, 0 after reset and inverted at every
+detection, so the first frame after reset has parity 1. The frame counter
+is not used for it, because it saturates.
 
 Slots alternate between ``u_smp_buf0`` and ``u_smp_buf1``, starting after
 reset with slot 0. When a window starts, the unit checks ``slot_free`` of
@@ -207,25 +271,38 @@ window of data symbol ``slip_target`` starts 287 samples after the
 previous window, and with ``slip_dir = 0`` 289 samples after it. The two
 windows then share one sample, or one sample belongs to neither.
 
+Every request carries the parity of the frame that it was measured in
+(``slip_frame``), which pilot_track takes from the training tag. A request
+made near the end of a frame can reach clk_adc after the next frame has
+been detected, when frames follow each other without a gap, and its
+target index then names a symbol of the wrong frame. A request belongs to
+the frame being cut when ``slip_frame`` equals that frame's parity, and
+only such requests are used.
+
 Requests are kept in a table of eight windows, from the next window to
-start onward. A request is entered when it arrives while a frame is being
-cut (after the plateau search). It is used at the last word of the window
-before its target, which is where the stride is fixed. The table gives
-the outcome of every request.
+start onward. A request is entered when it belongs to the frame, arrives
+while the frame is being cut (after the plateau search) and names a data
+symbol below the frame's FRAME_LEN. It is used at the last word of the
+window before its target, which is where the stride is fixed. The table
+gives the outcome of every request. ``slip_count`` (SLIPS) counts the
+slips applied, and no other request.
 
 =======================================  ==================================
 Request                                  Outcome
 =======================================  ==================================
-target window not started, within 8      entered, then applied and
-                                         counted in ``slip_count``
+own frame, target within FRAME_LEN, not  entered, then applied and
+started, within 8 windows                counted
 same target as an earlier request        replaces the earlier request
-target already started, or starting in   ignored, assertion
-the cycle of the request
-target 8 or more windows ahead           ignored, assertion
-target beyond FRAME_LEN                  never used, cleared at frame end
-while searching or before the start      ignored
-shortening from an odd window with the   refused, not counted, the window
-queue full                               starts 288 samples after
+another frame's parity                   dropped
+target not below FRAME_LEN               dropped
+own frame, target already started or     dropped, assertion
+starting in the cycle of the request,
+or the frame already ended
+own frame, target 8 or more windows      dropped, assertion
+ahead
+while searching or before the start      dropped
+shortening from an odd window with the   refused, the window starts 288
+queue full                               samples after the previous one
 =======================================  ==================================
 
 pilot_track requests a slip for symbol ``n + 5`` after measuring symbol
@@ -233,6 +310,11 @@ pilot_track requests a slip for symbol ``n + 5`` after measuring symbol
 refuse a slip only after four shortening slips from odd windows in one
 frame without a gap. A 255-symbol frame at 100 ppm needs about 7.4 slips
 in one direction, half of them from odd windows.
+
+The parity restarts at 0 with ``rst_n``. A request from a frame cut by
+the reset that reaches clk_adc after the next frame has been detected
+therefore belongs to that frame when the two parities happen to agree,
+and is used if its target has not started.
 
 6.1.7 Latency and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -270,12 +352,17 @@ reg_port has sent the settings again (Section 6.11).
 6.1.9 Assertions
 ~~~~~~~~~~~~~~~~
 
-Two immediate assertions check slip requests made while a frame is cut.
-One fires for a target that has started, or starts in the cycle of the
-request, and one for a target eight or more windows ahead.
+Two immediate assertions check slip requests of the own frame whose
+target lies below FRAME_LEN. One fires for a target that has started,
+starts in the cycle of the request, or belongs to a frame that has ended,
+and one for a target eight or more windows ahead. Requests of another
+frame raise no assertion, because back-to-back frames produce them in
+normal operation.
 
 6.1.10 Size
 ~~~~~~~~~~~
 
-Yosys with the slow-corner library gives 5,168 cells, of which 1,935 are
-flops and 1,290 of those the delay line.
+Yosys with the slow-corner library gives 5,710 cells, of which 2,002 are
+flops and 1,290 of those the delay line. The worst register-to-register
+path in OpenSTA on that netlist, without wires, has 1.9 ns of slack at
+the slow corner.

@@ -55,19 +55,54 @@ A bin with ``bin_tag[9] = 0`` is a training bin. Its estimate is
 14-bit frame, ``hf = h 2^(14-WL)``, so that the stored word means the same
 for every ``WL``.
 
-The noise is estimated per block of eight bins, ``8b`` to ``8b+7``. Each
-block has four difference pairs, ``(8b, 8b+1)``, ``(8b+2, 8b+3)``,
-``(8b+4, 8b+5)`` and ``(8b+6, 8b+7)``. In block 0 the pair ``(0, 1)`` is
-replaced by ``(1, 2)``, because bin 0 carries no training value. For a
-channel that changes little between neighbouring bins, each difference has
-the noise of two bins, so the four squared magnitudes sum to
-``8 sigma^2``. The block value, used for all eight bins, is
+The FFT window starts ``D0 = 2 ADVANCE + 8`` samples ahead of the symbol
+body (``ADVANCE`` above 16 acts as 16), so every estimate carries the
+linear phase ``exp(-j 2 pi k D0 / 256)``, plus a few samples of detector
+error and channel delay. The noise estimate removes the known part with
+the rotation ``h'(k) = hf(k) exp(j 2 pi k D0 / 256)`` and then takes the
+second difference
 
-``sigma^2 = max(NOISE_FLOOR, floor(sum |hf(a) - hf(b)|^2 / 8))``.
+``s(k) = 2 h'(k) - h'(k-1) - h'(k+1)``,
 
-A channel that varies within the block raises the estimate, which errs on
-the safe side for the MMSE weight. ``NOISE_FLOOR`` is in frame units
-squared (16 is one ``WL`` 12 LSB squared).
+which cancels a constant and any remaining linear phase to first order.
+For white noise of variance ``sigma^2`` per bin, ``E|s|^2 = 6 sigma^2``. A
+residual delay of ``d`` samples leaves ``|s|^2 / |h|^2`` of about
+``(2 pi d / 256)^4``, which for ``d = 4`` biases the estimate by about
+-48 dB of the bin power. A first difference over the uncorrected ramp
+reads about -11 dB of the bin power at ``D0 = 16``.
+
+The rotation is applied relative to the centre bin, which gives the same
+magnitude with one constant a symbol:
+
+``s(k) exp(-j 2 pi k D0 / 256) = 2 hf(k) - (C u + j S v) / 512``,
+
+with ``u = hf(k+1) + hf(k-1)``, ``v = hf(k+1) - hf(k-1)`` and ``C + j S``
+the value of ``512 exp(j 2 pi D0 / 256)`` rounded per part, taken from a
+17-entry table by ``ADVANCE`` (``model/chan_est.py`` holds the table). The
+four products are exact and each part of the bracket is rounded half up:
+
+``g_re = floor((C u_re - S v_im + 256) / 512)``,
+``g_im = floor((C u_im + S v_re + 256) / 512)``, ``s = 2 hf(k) - g``.
+
+Each part of the 9-bit constant is within ``2^-10`` of its value, which
+moves ``s`` by at most about ``2^-9 |h|`` and reads as at most -62 dB of
+the bin power, well under the residual-delay term above.
+
+The centres are bins 2 to 62 and 65 to 126, whose neighbours both carry a
+training value and lie in the same half of the spectrum. Bins 1 and 127
+therefore enter only as neighbours, and bins 63 and 64, which arrive in
+different streams, enter only as neighbours of 62 and 65. Each block of
+eight bins, ``8b`` to ``8b+7``, sums ``w(k) |s(k)|^2`` over the centres
+that it contains. The weights ``w(2) = 3``, ``w(62) = w(65) = w(126) = 2``
+and ``w(k) = 1`` otherwise give every block a total weight of eight. The
+block value, used for all eight bins, is
+
+``sigma^2 = min(2^29 - 1, max(NOISE_FLOOR, floor(683 sum / 2^15)))``,
+
+where ``683 / 2^15`` is ``1/48`` within 0.05%. A channel that curves within
+the block raises the estimate, which errs on the safe side for the MMSE
+weight. ``NOISE_FLOOR`` is in frame units squared (16 is one ``WL`` 12 LSB
+squared). The weight itself uses the unrotated ``hf(k)``.
 
 6.5.3 MMSE weight and scale
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -111,21 +146,29 @@ leading-one position of ``x`` and ``f`` the next three bits:
 and ``L = 63`` when ``N = 0``. The logarithm is within 0.09 of ``log2``, so
 ``S`` is within about 1 dB. Bin 0 and every bin with ``P = 0`` get the word 0.
 Note that the MMSE weight scales the constellation by
-``|h|^2 / D``, which approaches ``1/(1 + KAPPA/256)`` at high SNR. The bin
-gains of the bit-loading table should include that factor when ``KAPPA`` is
-not 0.
+``|h|^2 / D``, which approaches ``1/(1 + KAPPA/256)`` at high SNR. At a bin
+SNR of 20 dB the remaining factor ``sigma^2 / P`` costs 0.04 dB, so the bin
+gains of the bit-loading table need only include ``1/(1 + KAPPA/256)`` when
+``KAPPA`` is not 0.
 
 6.5.4 Order, latency and budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Training bins arrive in pair order, two streams interleaved: bins 0 to 63
-rising and bins 127 to 65 falling, with bin 64 second. A block is complete
-once its last pair has arrived, so every estimate passes an 18-entry delay
-line before its weight is formed, and the block value is ready when the
-first bin of the block leaves the line. Bin 64 belongs to the block of bins
-65 to 71, which arrive last, so it is held and inserted again after bin 65.
-Each block keeps two noise values per stream, so a block's value stays
-readable while the next block of the same stream is summed.
+rising and bins 127 to 65 falling, with bin 64 second. They must arrive in
+128 consecutive cycles, which ``rfft_split`` guarantees, because the delay
+line shifts every cycle. Bin 64 belongs to the block of bins 64 to 71,
+which arrive last, so it is held and inserted again into the falling
+stream two cycles after bin 65. Neighbours in a stream are then always two
+entries apart.
+
+The last term of a block needs the bin that arrives 16 cycles after the
+block's first bin, and the block value is in its register 11 cycles after
+that bin is inserted. The weight pipeline reads the value four cycles
+after a bin leaves the delay line, so the line holds 23 entries, the
+fewest for which every block value is ready. Each stream keeps two block values, so a
+block's value stays readable while the next block of the same stream is
+summed.
 
 The following table gives the timing, counted from the cycle in which the
 first training bin is on ``bin_*``.
@@ -133,15 +176,15 @@ first training bin is on ``bin_*``.
 ===============================================  ==========
 Event                                            Cycle
 ===============================================  ==========
-First port A write (bin 0)                       31
-Writes, one a cycle, in arrival order            31 to 159
-Last write (bin 64)                              160
+First port A write (bin 0)                       37
+Writes, one a cycle, in arrival order            37 to 165
+Last write (bin 64)                              166
 Earliest ``eq_sym_start`` of data symbol 0       271
 ===============================================  ==========
 
 The earliest data-symbol start is the 141-cycle spacing plus the 130 cycles
 from the symbol's first bin to its ``ready_valid`` and ``sym_start``, so
-the last write is 111 cycles ahead of it. A training symbol may follow
+the last write is 105 cycles ahead of it. A training symbol may follow
 another 141 cycles later. The delay line then shifts both, and the second
 symbol's first write comes after the first symbol's last.
 
@@ -178,8 +221,11 @@ The equalizer issues its first read of a symbol two cycles after its
 ``sym_start``, so the first data symbol of a frame reads the new bank and
 the previous bank is never read again. Training writes never meet an
 equalizer read on one address, because they go to the other bank.
-Decision-directed writes are covered in Section 6.9. ``KAPPA`` and
-``NOISE_FLOOR`` are sampled with the first bin of a training symbol.
+Decision-directed writes are covered in Section 6.9. ``KAPPA``,
+``NOISE_FLOOR`` and ``ADVANCE`` (input ``window``) are sampled with the
+first bin of a training symbol. ``ADVANCE`` must then still hold the value
+with which ``fft128`` started that symbol, which is the case when it is
+changed between frames.
 
 6.5.6 Reset
 ~~~~~~~~~~~
@@ -201,6 +247,9 @@ Pair order                                      A training bin index differs
                                                 from the pair order
 Reinsertion slot                                A training bin arrives in one of
                                                 the two cycles that insert bin 64
+Contiguous arrival                              A training symbol's bins are not
+                                                on ``bin_*`` in consecutive
+                                                cycles
 Weights ready                                   A data symbol's ``eq_sym_start``
                                                 comes before the last training
                                                 write of the frame

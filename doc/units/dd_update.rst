@@ -70,8 +70,8 @@ equalizer reads bin ``k + 22``. The next symbol reads bin ``k`` at least
 Training writes go to the other bank (Section 6.5.5).
 
 ``DD_EN`` and ``STEP`` are sampled when bin 0 of a symbol enters
-``dd_update``, ``13 + R`` cycles after the equalizer's ``sym_start``
-(20 at ``WL`` 12).
+``dd_update``, ``WL + 13`` cycles after the equalizer's ``sym_start``
+(25 at ``WL`` 12).
 
 6.9.4 Reset
 ~~~~~~~~~~~

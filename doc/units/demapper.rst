@@ -11,8 +11,20 @@ count and gain, to ``dd_update``. It also serves the register port's access
 to ``u_bitload`` and decides, once a symbol, whether the LLR buffer has
 room for it.
 
-6.8.1 Constellation
-~~~~~~~~~~~~~~~~~~~
+6.8.1 Bit-loading entry and constellation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_bitload`` holds four profiles of 128 entries, profile ``p`` and bin
+``k`` at address ``{p, k}``. The following table gives the 16-bit entry.
+
+==========  =====  ==========================================================
+Field       Bits   Meaning
+==========  =====  ==========================================================
+bits        3:0    bits of the bin, 0 to 10, larger values act as 10
+gain        15:4   bin gain ``g``, unsigned, in ``Z`` units at ``WL`` 12
+==========  =====  ==========================================================
+
+Bin 0 and the pilot bins have 0 bits whatever the entry says.
 
 A bin with ``b`` bits (1 to 10) carries rectangular QAM with
 ``bI = ceil(b/2)`` in-phase and ``bQ = floor(b/2)`` quadrature bits. Each
@@ -38,11 +50,9 @@ Level      Bits, m = 2      Bits, m = 3
 ``-7g``                     100
 =========  ===============  ===============
 
-``g`` is the bin gain of the table entry (``[15:4]``) in ``Z`` units at
-``WL`` 12, so ``g = 1024`` is the training amplitude after equalization. In
-the 14-bit frame used below, ``zf = Z 2^(14-WL)`` and the level unit is
-``4g``. Bin 0 and the pilot bins 8, 24, ..., 120 have 0 bits whatever the
-entry says, and an entry above 10 acts as 10.
+``g = 1024`` is the training amplitude after equalization. In the 14-bit
+frame used below, ``zf = Z 2^(14-WL)`` and the level unit is ``4g``. The
+pilot bins are 8, 24, ..., 120.
 
 6.8.2 LLRs
 ~~~~~~~~~~
@@ -87,7 +97,7 @@ of bins with 0 bits, are 0. ``out_bits`` is the bin's bit count.
 
 ``PROFILE``, ``SHIFT`` and ``slot_free`` are sampled with the first bin of
 a data symbol (``in_first``), which follows the equalizer's ``sym_start``
-by ``10 + R`` cycles (17 at ``WL`` 12). The table is read at
+by ``WL + 10`` cycles (22 at ``WL`` 12). The table is read at
 ``{PROFILE, k}``. When ``slot_free`` is 0, the whole symbol is dropped. It
 is still passed on bin by bin with ``out_drop`` 1, its true ``out_bits``
 and all LLR fields 0, so that ``llr_out`` can count the erasure beats.

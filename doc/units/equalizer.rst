@@ -55,9 +55,9 @@ The rotation is exact integer arithmetic, reproduced by
    ``x -= y >> i``, ``y += x >> i`` (both from the old values) and
    ``r -= A(i)``, otherwise the opposite signs. The shifts are arithmetic.
    ``A(i) = round(2^16 atan(2^-i) / (2 pi))`` is 8192, 4836, 2555, 1297,
-   651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 for ``i = 0`` to 14. The
-   directions depend on ``r`` alone and are formed one stage ahead of
-   ``x`` and ``y``.
+   651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1 for ``i = 0`` to 14. Each
+   pipeline stage does one iteration, and its direction is the sign of
+   ``r`` as held in the stage's input flops.
 4. ``Yrot = floor((x G + 2^17) / 2^18)`` for each part, held to ``WL``
    bits, with ``G = 19896 = 2^14 + 2^12 - 2^9 - 2^6 - 2^3``. ``G / 2^15``
    is the inverse CORDIC gain 0.607253 within 1.3e-4.
@@ -81,27 +81,29 @@ rounded half up.
 ~~~~~~~~~~~~~
 
 The following table gives the pipeline, with ``c`` the cycle of the
-``u_reorder_buf`` read of a bin and ``R = ceil((WL + 1) / 2)`` the number of
-CORDIC stages (7 at ``WL`` 12), each doing two iterations.
+``u_reorder_buf`` read of a bin and ``R = WL + 1`` the number of CORDIC
+stages (13 at ``WL`` 12), each doing one iteration.
 
 ==========================================  ===============
 Step                                        Cycle
 ==========================================  ===============
 Bin read data registered                    c + 2
-Quadrant step                               c + 3
-CORDIC input, first two directions          c + 4
-CORDIC output                               c + 4 + R
-``u_weights`` read issued                   c + 3 + R
-Gain, weight data registered                c + 5 + R
-Sums ahead of the products                  c + 6 + R
-Products, complex sums                      c + 7 + R, c + 8 + R
-``out_*`` valid                             c + 9 + R
+Quadrant step, CORDIC input                 c + 3
+``u_weights`` read issued                   c + 2 + R
+CORDIC output                               c + 3 + R
+Gain, weight data registered                c + 4 + R
+Sums ahead of the products                  c + 5 + R
+Products                                    c + 6 + R
+Complex sums with the rounding term         c + 7 + R
+``out_*`` valid                             c + 8 + R
 ==========================================  ===============
 
-At ``WL`` 12, ``out_first`` follows ``sym_start`` by 17 cycles and
-``out_valid`` is high for 128 consecutive cycles with ``out_bin`` 0 to
-127. ``out_weight`` is the word read, ``out_bank`` its bank and ``out_tag``
-the symbol's tag.
+``out_first`` follows ``sym_start`` by ``WL + 10`` cycles (22 at ``WL``
+12), and ``out_valid`` is high for 128 consecutive cycles with ``out_bin``
+0 to 127. ``out_weight`` is the word read, ``out_bank`` its bank and
+``out_tag`` the symbol's tag. The reads of a symbol are contiguous, so
+``out_bin`` and the weight address are counts restarted by the symbol's
+first bin, and the bank and tag are taken from the symbol's first read.
 
 6.7.5 Reset
 ~~~~~~~~~~~

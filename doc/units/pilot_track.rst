@@ -42,6 +42,7 @@ tw_strobe         out   1     one cycle, together with ``rot_valid``
 slip_req          out   1     slip request, one cycle
 slip_dir          out   1     1 shortening (287 samples), 0 lengthening (289)
 slip_target       out   8     data symbol index at which the slip applies
+slip_frame        out   1     frame parity taken from the training tag
 phase_status      out   16    measured common phase, read as PHASE
 ================  ====  ====  ===================================================
 
@@ -188,7 +189,11 @@ the following hold: TRACK_EN is set, no slip is pending, ``n <= 250``, and
 a sample). ``slip_req`` is then asserted for one cycle, together with
 ``rot_valid``, with ``slip_target = n + 5`` and ``slip_dir = 1`` for a
 positive slope (shortening, the window of symbol ``n + 5`` starts one
-sample early) or 0 for a negative slope (lengthening).
+sample early) or 0 for a negative slope (lengthening). ``slip_frame`` is
+the frame parity, ``bin_tag[0]`` of the last training symbol, which lets
+adc_front drop a request that reaches it after the next frame has been
+detected. Targets past the end of the frame are requested too, and
+adc_front drops them.
 
 The slip stays pending until the update of symbol ``n + 4``, which
 predicts symbol ``n + 5`` and adds the step of the slip.
@@ -214,7 +219,8 @@ that symbol's measurement and update.
 Case              Behaviour
 ================  =================================================================
 Training symbol   References stored, all four loop registers cleared, a pending
-                  slip dropped. No update, ``tw_word`` keeps its value.
+                  slip dropped, frame parity taken from ``bin_tag[0]``. No
+                  update, ``tw_word`` keeps its value.
 Data, TRACK_EN 1  Update as in Sections 6.6.5 to 6.6.7.
 Data, TRACK_EN 0  The loop registers are cleared and the update carries
                   ``rot_phase = rot_slope = 0`` and ``tw_word = 0``. No slip is
@@ -254,8 +260,8 @@ pilot and receives one pilot every 32 cycles.
 6.6.10 Reset
 ~~~~~~~~~~~~
 
-Reset clears the loop registers, the references, a pending slip and every
-output, so ``tw_word`` and ``phase_status`` read 0 and no update is issued
+Reset clears the loop registers, the references, the frame parity, a
+pending slip and every output, so ``tw_word`` and ``phase_status`` read 0 and no update is issued
 until a data symbol has been measured. The core ignores data symbols until
 the next training symbol, so the references are always those of the
 current frame when they are used.

@@ -35,7 +35,8 @@ Signal                             Bits  From    To      Scheme
 ``core_hand_seen``                 1     core    adc     toggle_sync
 ``core_held``                      2     core    adc     sync_2ff each
 ``slip_req``                       1     core    adc     toggle_sync
-``slip_dir``, ``slip_target``      9     core    adc     held bus, slip_req
+``slip_dir``, ``slip_target``,     10    core    adc     held bus, slip_req
+``slip_frame``
 ``adc_slip_seen``                  1     adc     core    toggle_sync
 ``u_smp_buf0``, ``u_smp_buf1``     32    adc     core    sample buffers
 =================================  ====  ======  ======  ====================
@@ -68,10 +69,12 @@ follow the held bits, which read 1 until they are synchronized.
 6.2.4 Slip requests
 ~~~~~~~~~~~~~~~~~~~
 
-``core_slip_req`` stores direction and target in a held bus and toggles
-``slip_req``. The clk_adc side pulses ``adc_slip_valid`` for one cycle with
-``adc_slip_dir`` and ``adc_slip_target`` on the difference and returns its
-seen level. A request made while the previous one is open is dropped.
+``core_slip_req`` stores direction, target and frame parity in a held bus
+and toggles ``slip_req``. The clk_adc side pulses ``adc_slip_valid`` for
+one cycle with ``adc_slip_dir``, ``adc_slip_target`` and
+``adc_slip_frame`` on the difference and returns its seen level. A
+request made while the previous one is open is dropped. smp_cdc does not
+look at the frame parity, which adc_front checks (Section 6.1.6).
 
 6.2.5 Reset partnership
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -146,4 +149,4 @@ open, and one for ``core_release`` of a slot that the core does not hold.
 6.2.8 Size
 ~~~~~~~~~~
 
-Yosys with the slow-corner library gives 159 cells, of which 79 are flops.
+Yosys with the slow-corner library gives 163 cells, of which 81 are flops.

@@ -1,14 +1,11 @@
 # ----------------------------------------------------------------------
-# bad_floorplan.tcl : flipped macro and south port for the floorplan check
+# bad_floorplan.tcl : failing input for the floorplan check
 # ----------------------------------------------------------------------
-
-# Generates the failing input of the floorplan check from a placed
-# database: u_weights is mirrored so that its pins face the north edge,
-# and cfg_ack is moved to the south edge, where no port may sit.
 
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]
 
+# Mirror u_weights, so its pins face the north edge
 foreach inst [$block getInsts] {
     if {[string match "*u_weights*u_macro" [$inst getName]]} { set weights $inst }
 }
@@ -18,6 +15,7 @@ $weights setOrient MX
 $weights setLocation {*}$location
 $weights setPlacementStatus FIRM
 
+# Move cfg_ack to the south edge
 set pin   [lindex [[$block findBTerm cfg_ack] getBPins] 0]
 set box   [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]

@@ -1,0 +1,162 @@
+.. ======================================================================
+.. design_review.rst : Review findings of the Newbridge-BBRX plan
+.. ======================================================================
+
+===========================================
+Newbridge-BBRX design review, findings
+===========================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second review later added four cases (C1 to C4). Each finding below holds
+for the plan as it stood. The table gives the failing case, its severity,
+the fix and the run or check that covers it. Run names are the testbench
+runs of the verification plan (``verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A reset of one domain alone after an odd number of hand-overs flips
+       its toggle, and the partner takes the flip as a transfer: a
+       half-written buffer is transformed, a phantom register write lands,
+       or a release arrives that was never sent.
+     - high
+     - Each domain's reset state is synchronized into its partners. A
+       receiver leaving reset takes the request level as seen, and a sender
+       drops a pending transfer while its partner is in reset
+       (specification 7.1, units 6.2 and 6.11).
+     - runs reset_adc, reset_core, reset_cfg at both toggle parities, with
+       an access in the first cycle after release
+   * - R2
+     - With rst_core_n held alone, the register port acknowledges a
+       bit-loading write that is lost, and the core's settings return to
+       reset values while read-back shows the host's.
+     - high
+     - An access that needs a domain in reset waits until that domain is
+       out of reset and has received every setting again (interface 5.1
+       and 7).
+     - runs reset_core and reset_adc (accesses during the reset, read-back
+       after it)
+   * - R3
+     - A weight word of 2 WL + 8 bits overflows 32 bits at WL 13 and 14,
+       and at WL 12 an LMS increment of a sixth of an LSB rounds away.
+     - high
+     - Every memory word format is fixed for WL 11 to 14. The weight is an
+       11-bit mantissa pair with a shared exponent, and the update uses
+       dithered rounding (units 6.5 and 6.9).
+     - run tracking, and the bench built at WL 14 as well as at the chosen
+       WL 11
+   * - R4
+     - Back-to-back frames: training writes and decision-directed writes
+       need weight port A in the same cycles, and one write a cycle is
+       lost.
+     - medium
+     - One arbiter on port A. Training wins, updates are suspended from
+       the first training write until the bank swap, and each write
+       carries its bank (unit 6.5).
+     - run back_to_back
+   * - R5
+     - With clk_adc 100 ppm fast, a slip and a late synchronizer, symbols
+       reach the core 141 cycles apart, not 144, and a write-back up to
+       143 cycles after its read meets the next read.
+     - medium
+     - The minimum spacing of 141 cycles is derived (specification 3.2)
+       and every stage is budgeted under it. A write-back lands 22 cycles
+       after its read (unit 6.9).
+     - runs slip_short and slip_long; the equalizer assertion that no
+       weight address is read and written in one cycle
+   * - R6
+     - The pilot correction reaches the rotator at bin 8 of the next
+       symbol, so one symbol is rotated with two corrections.
+     - medium
+     - The update is held and loaded at the first bin of the next symbol.
+       The pilots of data symbol n correct symbol n + 1 (units 6.6 and
+       6.7).
+     - assertions in equalizer (holding register changes only at a first
+       bin) and pilot_track (28-cycle loop budget), on every run
+   * - R7
+     - The first macro rows did not fit a 3,400 um core and two macros
+       overlapped.
+     - high
+     - Rows repacked with 40 um channels and a 445 um pin gap, positions
+       derived from the core width by script (specification 8).
+     - the CI floorplan check and the placed layout picture
+   * - R8
+     - The unit estimates did not add up to the planned size, and the
+       area model left out scan, the clock tree and repair buffers.
+     - medium
+     - The first synthesis replaced the estimates. It gave far more cells
+       than planned at every WL, so WL was set to 11 and the planned size
+       corrected (specification 8.1).
+     - first synthesis, recorded in runs/
+   * - R9
+     - The adc_capture offset was sized from the tree mean instead of the
+       clk_adc pin, and one value in nanoseconds cannot hold at both
+       corners.
+     - medium
+     - The group is bounded by its arrival after the pin, with a value at
+       every corner (specification 7.3).
+     - the offset check after routing at every corner, and adc input hold
+       slack in sign-off
+   * - R10
+     - In shift mode the reset synchronizer's scan flops drive the domain
+       reset and clear it in mid-shift.
+     - medium
+     - reset_sync bypasses to the reset port in test_mode (specification
+       7.1).
+     - scan shift simulation through all six chains
+   * - C1
+     - rst_core_n pulses for 4 ns while reg_port waits for a clk_core
+       answer. The internal reset can fall between two clk_cfg edges, so
+       reg_port never sees it and the access hangs.
+     - high
+     - Each domain holds a reset-occurred flag until every partner has
+       acknowledged it, and no transfer starts before then (units 6.2 and
+       6.11).
+     - run reset_core (4 ns pulse during a pending access)
+   * - C2
+     - A symbol dropped on LLR-buffer overflow leaves the decoder a whole
+       symbol of LLRs out of step for every later codeword.
+     - high
+     - Every symbol starts a new beat, and a dropped symbol is replaced in
+       place by the same number of beats of zero LLRs (interface 3.1).
+     - run overflow (erasure beats at the dropped symbol's place)
+   * - C3
+     - A reset of the sending domain alone drops its toggle while the
+       receiver runs, and the toggle can resolve a cycle ahead of the
+       partner's reset state, so a transfer is created.
+     - medium
+     - The synchronized request is delayed two flops more than the
+       partner's reset state, and while that state shows reset the
+       request level is taken as seen (unit 6.2).
+     - run reset_adc with the toggle at 1; the smp_cdc assertion on a
+       transfer while the partner is in reset
+   * - C4
+     - An asynchronous reset assertion moves the bit-loading table's
+       address and enable pins inside their setup window and can corrupt
+       the table, which no reset restores.
+     - medium
+     - reset_sync captures the port asynchronously and asserts the
+       internal reset from a clocked flop, so the path through the
+       cleared flops to the SRAM pins is timed (specification 7.1).
+     - setup check from the reset flops to the u_bitload pins at every
+       corner; run reset_core with table read-back
+
+2. Not a fault
+==============
+
+One reviewer read the cell ceiling of 64,000 as a limit on synthesis
+beyond sign-off's ratio of 1.5. The ceiling is the planned-size setting,
+and the synthesized netlist may hold 1.5 times it, so nothing changed.
+One total of 0.97 mm2 of SRAM was wrong: the nine LEF outlines give
+0.878 mm2.

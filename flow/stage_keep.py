@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+# ======================================================================
+# stage_keep.py : Keep or clear flow stages by input content
+# ======================================================================
+"""Decides, stage by stage, whether a saved database still holds.
+
+    stage_keep.py RESULTS_DIR LAST_STAGE CORES
+
+The flow's make rules compare dates, and a fresh checkout gives every
+source a new date. Each stage here has a digest of its inputs' content,
+chained to the stage before it. Where the digest matches the one saved
+with the stage's results, the results are touched in stage order so that
+make takes them as up to date. Where it differs, the stage's results and
+every later stage's are removed, and make rebuilds them.
+"""
+
+import hashlib
+import json
+import os
+import sys
+
+STAGES = [
+    ("synth",     "1_", ["design.json", "flow/config.mk", "constraints/bbrx_func.sdc"]),
+    ("floorplan", "2_", ["flow/core_size.tcl", "flow/macro_rows.tcl", "flow/macros.tcl",
+                         "flow/pins.tcl", "flow/rows.tcl", "flow/pdn.tcl", "flow/tracks.tcl",
+                         "flow/fastroute.tcl"]),
+    ("place",     "3_", []),
+    ("cts",       "4_", ["flow/post_cts.tcl", "constraints/bbrx_shift.sdc"]),
+    ("route",     "5_", []),
+    ("final",     "6_", []),
+]
+
+
+def digest(previous, paths, extra):
+    hash_ = hashlib.sha256(previous.encode())
+    hash_.update(extra.encode())
+    for path in paths:
+        hash_.update(path.encode())
+        with open(path, "rb") as source:
+            hash_.update(source.read())
+    return hash_.hexdigest()
+
+
+def main():
+    results, last, cores = sys.argv[1], sys.argv[2], sys.argv[3]
+    names = [name for name, _, _ in STAGES]
+    with open("design.json") as handle:
+        rtl = json.load(handle)["files"]
+
+    os.makedirs(results, exist_ok=True)
+    previous = ""
+    clearing = False
+    for name, prefix, inputs in STAGES[:names.index(last) + 1]:
+        paths = (rtl if name == "synth" else []) + [p for p in inputs if os.path.exists(p)]
+        current = digest(previous, paths, f"cores={cores}")
+        previous = current
+        stamp = os.path.join(results, f".digest_{name}")
+        outputs = sorted(f for f in os.listdir(results) if f.startswith(prefix))
+
+        saved = open(stamp).read().strip() if os.path.exists(stamp) else None
+        if clearing or saved != current or not outputs:
+            clearing = True
+            for output in outputs:
+                os.remove(os.path.join(results, output))
+            with open(stamp, "w") as handle:
+                handle.write(current + "\n")
+            if outputs:
+                print(f"stage {name}: inputs changed, results cleared")
+            continue
+
+        for output in outputs:
+            os.utime(os.path.join(results, output))
+        print(f"stage {name}: inputs unchanged, results kept")
+
+
+if __name__ == "__main__":
+    main()
