@@ -205,16 +205,19 @@ Setting         Used from
 RX_EN           the next detection, and a frame in progress continues
 THRESHOLD       the next sample
 FRAME_LEN       the next detected frame
-ADVANCE         the next symbol that fft128 starts
-KAPPA, NOISE    the next training symbol
+ADVANCE         the next symbol that fft128 starts, and in chan_est the next
+                training symbol's first bin
+KAPPA, NOISE    the next training symbol's first bin
 LOOP, TRACK_EN  the next symbol that pilot_track starts
-DD_EN, STEP     the next symbol that the equalizer starts
-PROFILE, SHIFT  the next data symbol that the demapper starts
+DD_EN, STEP     WL + 13 cycles after the equalizer starts a data symbol
+PROFILE, SHIFT  WL + 10 cycles after the equalizer starts a data symbol
 BITLOAD entry   the next read of that entry by the demapper
 ==============  ============================================================
 
-PROFILE should be changed between frames, and a profile in use should not
-be rewritten, because a symbol can then mix old and new entries.
+PROFILE and ADVANCE should be changed between frames, and a profile in use
+should not be rewritten, because a symbol can then mix old and new
+entries, and a training symbol can be transformed with one advance and
+estimated with another.
 
 6. Shared resources
 ===================

@@ -48,3 +48,16 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds both test inputs low"
+
+# ----------------------------------------------------------------------
+# The bench again at the top of the word-length range
+# ----------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "bbrx_tb"
+files    = ["tb/bbrx_tb.sv"]
+defines  = ["BBRX_WL=14"]
+plusargs = ["+test=workload +wl=14", "+test=registers +wl=14", "+test=reset_adc +wl=14",
+            "+test=reset_core +wl=14", "+test=reset_cfg +wl=14", "+test=overflow +wl=14",
+            "+test=back_to_back +wl=14", "+test=profiles +wl=14", "+test=tracking +wl=14",
+            "+test=slip_short +wl=14", "+test=slip_long +wl=14"]
