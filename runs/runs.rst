@@ -1,0 +1,22 @@
+.. ======================================================================
+.. runs.rst : Table of flow runs of Newbridge-BBRX
+.. ======================================================================
+
+======================
+Newbridge-BBRX runs
+======================
+
+Each row is one run of the flow. WNS and TNS are setup slack of clk_core
+at the slow corner, hold is the worst hold slack at the fast corner, all
+in ns. Overflow is global-route overflow and DRC the router's violation
+count. Area is the standard-cell area after the last stage, without
+macros. A dash means the run did not reach the stage that gives the
+figure. The records beside this table describe each run.
+
+=====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
+Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area (mm2)  Note
+=====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
+01     9bba451     synthesis  -          -       -        -         -      1.273       WL 11 and 12 counts
+02     snapshot    placement  +0.567     0.0     -0.335   0         -      1.455       ideal clocks, WL 12
+03     10c725d     placement  +0.626     0.0     -0.334   0         -      1.452       ideal clocks, WL 11
+=====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
