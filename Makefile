@@ -44,7 +44,7 @@ early: place
 # Landing checks
 # ======================================================================
 
-ci: bench place check-floorplan test-check-floorplan early
+ci: bench mutants place check-floorplan test-check-floorplan early
 
 # ======================================================================
 # Full sign-off

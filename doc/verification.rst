@@ -154,11 +154,8 @@ For every case without a reset of clk_adc or clk_core, the generator runs
 the reference chain model (``model/chain.py``) at WL 11 and WL 14, and
 writes the exact beats and timing words of WL 11. When the model gives
 another number of beats than the transmitted bits need, the case gets no
-exact files and the generator says so. The ``profiles`` run writes PROFILE
-between frames, which ``chain.expect`` does not model. Its files are put
-together from one model run per profile, each frame taking the beats of
-the run with its own profile. This is exact because DD_EN is 0 there, and
-only the demapper then reads PROFILE.
+exact files and the generator says so. Where a case writes PROFILE
+between frames, the model is given the profile of each frame in order.
 
 The generator also prints, for each word length, how many sign-checked
 LLRs of the model's own output are wrong, over the first frame for the
@@ -332,7 +329,7 @@ after its reset port rises.
 =======
 
 The eleven runs below take about 1.7 ms of simulated time together. On the
-RTL with Verilator each takes under 0.25 s, and all eleven take about 1.3 s
+RTL with Verilator each takes under 0.45 s, and all eleven take about 2.3 s
 in each build.
 
 The following table gives each run's stimulus and what it checks beyond
@@ -354,12 +351,15 @@ Run                Stimulus                                    Checks
                    the table window in all four profiles,      writes to read-only registers ignored,
                    two frames while profile 3 is rewritten     W1C of a clear STATUS, table access
                    and read                                    beside demapper reads
-``reset_adc``      rst_adc_n held after an odd number of       symbols kept and dropped (Section 3.4),
-                   hand-overs (toggle at 1) while ID and       ID and FRAME acknowledged at once during
-                   FRAME are read and FRAME_LEN is written,    the reset, the held write acknowledged
-                   then a 600 ns pulse after an even number,   after the release and used by the next
-                   words presented in the first cycle after    frame, FRAMES cleared, every setting read
-                   each                                        back
+``reset_adc``      before the stream, 30 pulses of 4 ns each   each FRAME write read back (Section 4.4).
+                   followed by a FRAME write after a delay     Symbols kept and dropped (Section 3.4),
+                   of 0 to 116 clk_core cycles. Then           ID and FRAME acknowledged at once during
+                   rst_adc_n held after an odd number of       the reset, the held write acknowledged
+                   hand-overs (toggle at 1) while ID and       after the release and used by the next
+                   FRAME are read and FRAME_LEN is written,    frame, FRAMES cleared, every setting read
+                   then a 600 ns pulse after an even number,   back
+                   words presented in the first cycle after
+                   each
 ``reset_core``     rst_core_n held after an odd number of      delivery from the next frame, LLR read at
                    hand-overs while LLR is read and a table    once during the reset, both table writes
                    entry is written, then a 4 ns pulse while   acknowledged after the core is out of
@@ -367,9 +367,12 @@ Run                Stimulus                                    Checks
                    an even number                              ``tw_word`` 0 and DROPS 0 after the reset,
                                                                every setting and all 128 entries of the
                                                                profile in use read back at the end
-``reset_cfg``      rst_cfg_n after an odd number of transfers  access abandoned, reset values read back,
-                   to both domains with a core write in        table not reset, a request in the first
-                   progress, then after an even number         cycle served, the stream unaffected
+``reset_cfg``      before the stream, 20 pulses of 4 ns each   each FRAME write read back (Section 4.4).
+                   followed by a FRAME write after a delay     Access abandoned, reset values read back,
+                   of 0 to 38 clk_core cycles. Then rst_cfg_n  table not reset, a request in the first
+                   after an odd number of transfers to both    cycle served, the stream unaffected
+                   domains with a core write in progress,
+                   then after an even number
 ``overflow``       ``llr_ready`` 0 for eight symbols, then     erasure beats, later symbols in their
                    50% and 70% duty, profile 0 at 6 bits       place, DROPS equal to the erased symbols
                                                                and at least 2, LLR_OVERFLOW set, kept
@@ -380,15 +383,17 @@ Run                Stimulus                                    Checks
                    channel
 ``profiles``       one frame in each profile, PROFILE written  every constellation from 1 to 10 bits,
                    between frames, profile 0 all 1024-QAM,     codes 11 to 15 as 10, 0-bit bins give no
-                   gaps on ``adc_valid``                       LLRs
+                   profile 1 a strong comb (Section 4.3),      LLRs, saturation in the fourth FFT stage
+                   gaps on ``adc_valid``
 ``tracking``       one frame of 48 symbols of 64-QAM, taps     decision-directed tracking with DD.STEP 2
                    drifting from (0.85, 0.2, 0.05) to          (Section 4.2)
                    (0.95, 0.05, -0.08) over the stream
 ``slip_short``     receiver 100 ppm slow against the           SLIPS exactly 4, TIMING positive, clk_adc
                    transmitter, two frames of 64 symbols,      100 ppm fast against clk_core, so that
                    profile 2 graded from 10 bits to 1 bit      symbols can reach the core 141 cycles apart
-``slip_long``      receiver 100 ppm fast, otherwise as         SLIPS exactly 4, TIMING negative, clk_adc
-                   ``slip_short``                              100 ppm slow against clk_core
+``slip_long``      receiver 100 ppm fast, one frame of 160     SLIPS exactly 5, TIMING negative, clk_adc
+                   symbols, otherwise as ``slip_short``        100 ppm slow against clk_core, symbol
+                                                               indices and a slip target above 127
 =================  ==========================================  ==========================================
 
 4.1 Slips
@@ -396,9 +401,12 @@ Run                Stimulus                                    Checks
 
 At 100 ppm the timing offset drifts by 0.029 samples a symbol. pilot_track
 requests a slip when the predicted offset passes half a sample, and the
-model applies the slips at data symbols 20 and 55 of each 64-symbol frame.
-The second slip of a frame moves a window that starts at an odd sample,
-which exercises the write queue of adc_front in the shortening direction.
+model applies the slips at data symbols 20 and 55 of each 64-symbol frame,
+and at 20, 55, 89, 124 and 159 in the 160-symbol frame of ``slip_long``.
+The last of these needs bit 7 of the symbol index in the tag, in the slip
+target and in the update that the equalizer matches. The second slip of a
+frame moves a window that starts at an odd sample, which exercises the
+write queue of adc_front in the shortening direction.
 The model gives the same count at WL 11 and WL 14, and the generator stops
 if they differ, so SLIPS is checked exactly. A positive ``tw_word`` means
 that clk_adc runs slow against the transmitter (1,887 at 100 ppm).
@@ -429,6 +437,38 @@ DD_EN 0              381           360
 
 The run uses DD_EN 1 and STEP 2. ``python3 model/gen_cases.py tracking``
 prints these figures.
+
+4.3 FFT saturation
+------------------
+
+An OFDM symbol is close to Gaussian, and the scaling of fft128 keeps it
+well inside the word at every stage, so on the link of Section 2.1 no
+stage saturates in the other runs. Profile 1 of the ``profiles`` run therefore loads
+bins 1, 17, ..., 113 with QPSK at bin gain 0xFFF, 5.7 times the QPSK unit
+gain, and every other bin with QPSK at unit gain. The eight strong bins
+repeat every 16 bins, so the samples that the fourth stage adds, 16 apart,
+add in phase. At WL 11 the two data symbols of that frame saturate four
+differences of the fourth stage in the model, while the LED stays inside
+its range. The split pairs bin ``k`` with bin ``128 - k``, so
+bins 15, 31, ..., 127 share the saturated outputs and carry BPSK only,
+which keeps their signs correct. The saturated values are checked through
+the exact LLRs of the run.
+
+4.4 Settings sent again after a reset
+-------------------------------------
+
+After a reset of clk_cfg or clk_adc alone, the register file sends the
+clk_adc settings again before any other transfer. A write of FRAME that
+arrives while that transfer is out, or just after it, must be sent on its
+own and read back. The time from the release to the end of that transfer
+is not specified, so ``reset_cfg`` and ``reset_adc`` sweep the delay of the
+write after a 4 ns reset pulse. The steps are 2 clk_core cycles after a
+clk_cfg reset and 4 after a clk_adc reset, both shorter than one transfer
+of 10 clk_cfg cycles. Both sweeps reach past the end of the settings
+transfer, which lies one access time before the acknowledgement of an
+access made in the first cycle after the reset. Delay 0 is that access.
+The sweeps run before the stream starts, so the frames that follow are
+unaffected.
 
 5. Review findings
 ==================
@@ -484,12 +524,52 @@ clk_core                                       ``reset_core`` check signs, count
 Exact LLRs and timing words at WL 14           the mutant check cannot build WL 14, so only
                                                signs, counts and registers are checked there
 WL 12 and WL 13                                no build
-STATUS.SAMPLE_OVERFLOW set                     no stimulus within the specification overruns the
-                                               sample buffers, so the bit is only read as 0
+STATUS.SAMPLE_OVERFLOW set, and the slot       no stimulus within the specification overruns the
+held by the core against a new window          sample buffers, so the bit is only read as 0. In
+                                               the RTL a window is first dropped with clk_core
+                                               10% slower than clk_adc, where symbols reach the
+                                               core 130 cycles apart and pilot_track, which
+                                               needs 137, no longer gives defined updates
 PHASE                                          not compared
 Acceptance of the first adc word after a       the word is presented, but the loss of one idle
 reset                                          word is not visible at the ports
 Sampling offsets beyond 100 ppm                outside the requirements
+Time from a clk_cfg or clk_adc reset to the    not specified, so only the outcome of the access
+first acknowledged access                      is checked
 R7 to R10                                      floorplan check, synthesis record, offset check and
                                                the scan shift simulation
 =============================================  ===================================================
+
+7. Mutant check
+===============
+
+With both builds the sign-off mutant check catches 24 of the 30 mutants
+drawn over all modules and 18 of the 20 drawn in control logic. The bar
+for all modules is 26, so the check fails. No proof of equivalence
+finishes on this design, and the six survivors below stay. Five of them
+change no port under any input that the specification allows, and the
+sixth changes only a time that the specification does not give.
+
+==========================================  ==================================================
+Survivor                                    Why no run catches it
+==========================================  ==================================================
+Last rotator of fft128, valid stuck at 1    the stage after it starts a symbol only at
+                                            position 1 of a count that moves only with valid
+                                            data, so the fault shows only if a clk_core reset
+                                            leaves that count at 1, which no run places
+pilot_track symbol index bit 7 inverted     the flop then toggles every cycle, and every read
+                                            of the index falls an odd number of cycles after
+                                            the load, so each read sees the right value, also
+                                            for the indices above 127 of ``slip_long``
+Detector ``sum_valid`` without reset        its input is cleared by the same reset, which
+                                            always lasts at least two cycles
+Slot 0 never marked held by the core        the core releases a slot before the front end
+                                            can ask for it again, unless clk_core is 10%
+                                            slow (Section 6)
+Slip table direction, constant bit 7        a direction counts only with its valid bit, and
+                                            both are written together
+Register-port reset flag cleared without    the first access that needs clk_adc after a
+waiting for the acknowledgement             clk_cfg reset is acknowledged two clk_cfg cycles
+                                            earlier (20 instead of 22 cycles), with the same
+                                            outcome
+==========================================  ==================================================

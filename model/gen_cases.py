@@ -162,6 +162,30 @@ def clipped(table, kappa):
     return [entry(e & 0xF, int(round(tx.bin_gain(e) * 256 / (256 + kappa)))) for e in table]
 
 
+COMB_BIN  = 1
+COMB_GAIN = 0xFFF
+
+
+def profile_comb():
+    """QPSK throughout, with bins 1, 17, ..., 113 at the largest bin gain.
+
+    The eight strong bins repeat every 16 bins, so their samples 16 apart add
+    in phase at the output of the fourth FFT stage, which then saturates on
+    some symbols while the LED stays inside its range. The split pairs bin k
+    with bin 128 - k, so bins 15, 31, ..., 127 take the saturation error as
+    well and carry BPSK only.
+    """
+    table = [entry(0)]
+    for k in range(1, tx.BINS):
+        if k % 16 == COMB_BIN:
+            table.append(entry(2, COMB_GAIN))
+        elif k % 16 == 16 - COMB_BIN:
+            table.append(entry(1))
+        else:
+            table.append(entry(2))
+    return table
+
+
 def profile_odd():
     codes = [1, 3, 5, 7, 9, 10, 0, 6, 2, 8, 4, 10]
     return [entry(0)] + [entry(codes[k % len(codes)]) for k in range(1, tx.BINS)]
@@ -185,7 +209,6 @@ class Case:
         self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
         self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
         self.frame_settings = []
-        self.profile_changes = False
         self.figures = []
 
     # stream
@@ -281,8 +304,6 @@ class Case:
     def expected(self, wl):
         if not self.exact:
             return None
-        if self.profile_changes:
-            return expect_by_profile(self, wl)
         return chain.expect(self, wl=wl)
 
     # files
@@ -370,28 +391,19 @@ def sign_errors(beats, llr_beats):
     return errors
 
 
-def expect_by_profile(case, wl):
-    """Exact files of a case that writes PROFILE between frames.
+def resend_sweep(case, domain, delays):
+    """Resets one domain alone, then writes FRAME after each delay in turn.
 
-    With DD_EN clear only the demapper reads PROFILE, so the chain is run
-    once for each profile and every frame takes its beats from the run
-    with its own profile.
+    The settings go out again once the link is back, and a write that
+    arrives just after them must still reach clk_adc and read back.
     """
-    assert not case.settings[CTRL] & DD_EN
-    profiles = [entry["profile"] for entry in case.frame_settings]
-    frames = [case.data_symbols(frame) for frame in range(len(profiles))]
-    beats = []
-    timing = None
-    for frame, profile in enumerate(profiles):
-        ctrl = (case.settings[CTRL] & ~0x30) | (profile << 4)
-        result = case.model(wl, {CTRL: ctrl})
-        counts = [len(symbols) * tx.beat_count(case.tables[profile]) for symbols in frames]
-        if len(result["beats"]) != sum(counts) or timing not in (None, result["tw"]):
-            return None
-        first = sum(counts[:frame])
-        beats += result["beats"][first:first + counts[frame]]
-        timing = result["tw"]
-    return {"llr": beats, "tw": timing}
+    for step, delay in enumerate(delays):
+        value = 5 + (step & 1)
+        case.reset(domain, width_ps=4000)
+        if delay:
+            case.op(OP_CYCLES, delay)
+        case.write(FRAME, value)
+        case.read(FRAME, value)
 
 
 def program(case, profiles, settings):
@@ -514,6 +526,7 @@ def case_reset_adc():
     case.render()
 
     case.exact = False
+    resend_sweep(case, DOMAIN_ADC, range(0, 120, 4))
     program(case, {1: case.tables[1]},
             {FRAME: 5, WINDOW: 6, CLIP: KAPPA, LLR: 4, DETECT: 0x60,
              CTRL: RX_EN | TRACK_EN | DD_EN | (1 << 4)})
@@ -626,6 +639,7 @@ def case_reset_cfg():
         case.idle(8)
     case.render()
 
+    resend_sweep(case, DOMAIN_CFG, range(0, 40, 2))
     program(case, {0: case.tables[0]}, {FRAME: 5, CTRL: RX_EN | TRACK_EN})
     case.start()
 
@@ -726,8 +740,8 @@ def case_back_to_back():
 
 def case_profiles():
     case = Case("profiles", tx.Link(taps=(0.9, 0.1), seed=81), 82,
-                "four profiles, every size from 1 to 10 bits, adc_valid gaps")
-    tables = {0: profile_uniform(10), 1: profile_sloped(), 2: profile_sizes(), 3: profile_odd()}
+                "four profiles, every size from 1 to 10 bits, strong comb, adc_valid gaps")
+    tables = {0: profile_uniform(10), 1: profile_comb(), 2: profile_sizes(), 3: profile_odd()}
     case.tables.update(tables)
     case.idle(LEAD_IN)
     for profile in range(4):
@@ -737,7 +751,6 @@ def case_profiles():
     gaps = {int(w): 1 + int(rng.integers(0, 3)) for w in rng.integers(0, 200 * WORDS_A_SYMBOL, 60)}
     case.render(gaps)
 
-    case.profile_changes = True
     program(case, tables, {FRAME: 2, CTRL: RX_EN | TRACK_EN})
     case.start()
     for profile in range(1, 4):
@@ -793,22 +806,22 @@ def profile_graded():
     return table
 
 
-def slip_case(name, sco_ppm, adc_ppm, core_ppm, note):
+def slip_case(name, sco_ppm, adc_ppm, core_ppm, frames, frame_len, note):
     case = Case(name, tx.Link(sco_ppm=sco_ppm, taps=(0.9, 0.15), seed=101), 102, note)
     case.adc_ppm = adc_ppm
     case.core_ppm = core_ppm
     case.tables[2] = profile_graded()
     case.idle(LEAD_IN)
-    for _ in range(2):
-        case.frame(2, SLIP_FRAME)
+    for _ in range(frames):
+        case.frame(2, frame_len)
         case.idle(2)
     case.render()
 
     program(case, {2: case.tables[2]},
-            {FRAME: SLIP_FRAME, CTRL: RX_EN | TRACK_EN | DD_EN | (2 << 4)})
+            {FRAME: frame_len, CTRL: RX_EN | TRACK_EN | DD_EN | (2 << 4)})
     case.start()
     case.drain()
-    case.read(FRAMES, 2)
+    case.read(FRAMES, frames)
 
     # SLIPS is exact when every word length gives the same count
     counts = {case.model(wl)["handed"]["slips"] for wl in BUILD_WLS}
@@ -823,19 +836,22 @@ def slip_case(name, sco_ppm, adc_ppm, core_ppm, note):
 
 
 # At 100 ppm the timing offset drifts by 0.029 samples a symbol, so a
-# 64-symbol frame passes half a sample twice and slips twice.
+# 64-symbol frame slips twice. The 160-symbol frame slips five times, the
+# last time at data symbol 159, so that symbol indices pass 127.
 SLIP_FRAME = 64
+LONG_FRAME = 160
 SLIP_PPM   = 100
 
 
 def case_slip_short():
-    return slip_case("slip_short", SLIP_PPM, 0, 100,
+    return slip_case("slip_short", SLIP_PPM, 0, 100, 2, SLIP_FRAME,
                      "receiver slow, shortening slips, clk_adc 100 ppm fast against clk_core")
 
 
 def case_slip_long():
-    return slip_case("slip_long", -SLIP_PPM, 100, 0,
-                     "receiver fast, lengthening slips, clk_adc 100 ppm slow against clk_core")
+    return slip_case("slip_long", -SLIP_PPM, 100, 0, 1, LONG_FRAME,
+                     "receiver fast, lengthening slips in one frame of 160 symbols, clk_adc 100 ppm "
+                     "slow against clk_core")
 
 
 CASES = [case_workload, case_registers, case_reset_adc, case_reset_core, case_reset_cfg,
