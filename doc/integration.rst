@@ -24,17 +24,17 @@ budgets that the chip must meet are the requirements'. They count from the
 mean arrival of the block's clock at its registers, except the sample bus,
 which counts from the clk_adc pin.
 
-==============================  =======  ==========================================
-Ports                           Clock    Budget at the block
-==============================  =======  ==========================================
-adc_data, adc_valid             clk_adc  valid 3.75 ns after the pin edge to 0.5 ns
-                                         after the next
-llr_data, llr_valid             clk_core output delay 4.2 ns
-llr_ready                       clk_core input delay 4.2 ns
-cfg_*                           clk_cfg  9 ns in and out
-tw_word, tw_strobe              clk_core output delay 3.3 ns
-scan_in, scan_out               scan     16 ns in and out at 25 MHz
-==============================  =======  ==========================================
+==============================  ========  ==========================================
+Ports                           Clock     Budget at the block
+==============================  ========  ==========================================
+adc_data, adc_valid             clk_adc   valid 3.75 ns after the pin edge to 0.5 ns
+                                          after the next
+llr_data, llr_valid             clk_core  output delay 4.2 ns
+llr_ready                       clk_core  input delay 4.2 ns
+cfg_*                           clk_cfg   9 ns in and out
+tw_word, tw_strobe              clk_core  output delay 3.3 ns
+scan_in, scan_out               scan      16 ns in and out at 25 MHz
+==============================  ========  ==========================================
 
 clk_adc, clk_core and clk_cfg are asynchronous to each other. Every
 crossing inside the block is bounded by a maximum delay and has no hold

@@ -2,9 +2,9 @@
 .. 02_first_placement.rst : First floorplan and placement of the full RTL
 .. ======================================================================
 
-===================================
+=====================================
 Run 02: first floorplan and placement
-===================================
+=====================================
 
 Synthesis, floorplan and global placement were run on the full RTL as it
 stood at about 05:15 (the 32 files of design.json, copied to
@@ -29,7 +29,7 @@ Placed cells                                   105,305 (4,449 buffers, 11,122 ti
 Setup WNS, clk_core / clk_adc / clk_cfg        +0.567 / +1.652 / +6.236 ns
 Hold WNS at the fast corner, before the tree   -0.335 / -0.142 / +0.068 ns
 Global route overflow                          none
-Routing use, Metal2 / Metal3 / Metal4 / Metal5 42.9% / 29.9% / 6.0% / 1.7%
+Routing use, Metal2 to Metal5                  42.9%, 29.9%, 6.0%, 1.7%
 Runtime of ``make place``                      9 min 55 s
 =============================================  ==============================
 

@@ -15,22 +15,23 @@ with ideal clocks, 3% setup uncertainty and 5% derates.
 The following table gives the figures, with run 02 (WL 12, an earlier
 tree) for comparison.
 
-=============================================  ==============  ==============
-Item                                           Run 02          Run 03
-=============================================  ==============  ==============
-Synthesized logic cells (flops)                89,736 (13,084) 88,941 (13,038)
-Synthesized logic area                         1.340 mm2       1.339 mm2
-Die                                            4,142.88 x      4,142.88 x
-                                               1,035.72 um     1,035.72 um
-Placed cells (buffers, ties)                   105,305         104,368
-                                               (4,449, 11,122) (4,370, 11,057)
-Setup WNS clk_core / clk_adc / clk_cfg (ns)    +0.567 / +1.652 +0.626 / +1.325
-                                               / +6.236        / +6.249
-Hold WNS at fast, before the tree (ns)         -0.335          -0.334
-Global route overflow                          0               0
-Metal2 / Metal3 usage                          42.9% / 29.9%   42.7% / 30.2%
-Runtime (synthesis to placement)               9 min 55 s      12 min 11 s
-=============================================  ==============  ==============
+=============================================  ================  ================
+Item                                           Run 02            Run 03
+=============================================  ================  ================
+Synthesized logic cells (flops)                89,736 (13,084)   88,941 (13,038)
+Synthesized logic area                         1.340 mm2         1.339 mm2
+Die (um)                                       4,142.88 x        4,142.88 x
+                                               1,035.72          1,035.72
+Placed cells                                   105,305           104,368
+Buffers and ties after placement               4,449 and 11,122  4,370 and 11,057
+Setup WNS clk_core (ns)                        +0.567            +0.626
+Setup WNS clk_adc (ns)                         +1.652            +1.325
+Setup WNS clk_cfg (ns)                         +6.236            +6.249
+Hold WNS at fast, before the tree (ns)         -0.335            -0.334
+Global route overflow                          0                 0
+Metal2 / Metal3 usage                          42.9% / 29.9%     42.7% / 30.2%
+Runtime (synthesis to placement)               9 min 55 s        12 min 11 s
+=============================================  ================  ================
 
 WL 11 gives no smaller block than WL 12 here, because chan_est grew by
 about 5,600 cells with the new noise estimate between the two runs. The

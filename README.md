@@ -18,19 +18,21 @@ gives each target of the requirements against what has been measured.
 |---|---|---|---|
 | Throughput, clk_core cycles a symbol | at most 144 | 143.28 | bench workload, signoff, f9efaad |
 | Bench, 11 runs, exact LLRs against the model | pass | pass | signoff bench, f9efaad |
-| Setup at the slow corner, placed, ideal clocks | within 5% of the period (-0.42 ns) | +0.567 ns clk_core | runs/02 |
+| Setup at the slow corner, placed, ideal clocks | within 5% of the period (-0.42 ns) | +0.626 ns clk_core (no scan flops yet) | runs/03, 10c725d |
 | Hold at slow and fast | 0 | not measured (no clock tree yet) | |
 | Insertion delay clk_core, clk_adc | 2.7 ns | not measured | |
 | Skew outside scheduled groups | 0.6 ns, 0.5 ns | not measured | |
 | Scheduled offsets after routing | within 0.15 ns | not measured | |
 | Hold buffers | under 8% of cell area | not measured | |
-| Outline | 4:1 | 4.000:1 | runs/02 |
-| Starting utilization | 53% | 53.1% | runs/02 |
-| Planned size | 32,000 cells | 84,582 logic cells at WL 11 (planned size corrected) | runs/01 |
-| Signal layers | Metal2 to Metal5 | Metal2 to Metal5 | floorplan check, runs/02 |
+| Outline | 4:1 | 4.000:1, die 4,142.88 x 1,035.72 um | runs/03, 10c725d |
+| Starting utilization | 53% | 53.1% at the floorplan, 56% placed | runs/03, 10c725d |
+| Planned size | 32,000 cells | 88,941 synthesized logic cells at WL 11 (planned size corrected) | runs/01, runs/03 |
+| Signal layers | Metal2 to Metal5 | Metal2 to Metal5 | floorplan check, runs/03 |
 | Grid layers | Metal5, TopMetal1 | Metal1 rails, TopMetal1 straps, Metal5 over the SRAMs | floorplan check |
 | Static IR drop | 2.5% a rail | not measured | |
-| Sign-off | SIGNOFF PASS | lock, design, bench pass; the rest not run | |
+| Mutants | 26 of 30, 14 of 20 control | 24 of 30, 18 of 20 (open) | signoff mutants, 0363ad9 |
+| Coverage | 90% lines and branches | 98.7% lines, 97.0% branches | signoff coverage, 0363ad9 |
+| Sign-off | SIGNOFF PASS | lock, design, bench pass; mutants open; the rest not run | |
 
 ## Tools
 
