@@ -73,7 +73,7 @@ runs of the verification plan (``verification.rst``).
      - The minimum spacing of 141 cycles is derived (specification 3.2)
        and every stage is budgeted under it. A write-back lands 22 cycles
        after its read (unit 6.9).
-     - runs slip_short and slip_long; the equalizer assertion that no
+     - runs slip_short and slip_long; the top-level assertion that no
        weight address is read and written in one cycle
    * - R6
      - The pilot correction reaches the rotator at bin 8 of the next
@@ -149,8 +149,9 @@ runs of the verification plan (``verification.rst``).
      - reset_sync captures the port asynchronously and asserts the
        internal reset from a clocked flop, so the path through the
        cleared flops to the SRAM pins is timed (specification 7.1).
-     - setup check from the reset flops to the u_bitload pins at every
-       corner; run reset_core with table read-back
+     - setup check from the reset flops through the cleared flops to the
+       u_bitload pins (run 03, timed through clear arcs); run reset_core
+       with read-back of the whole profile
 
 2. Not a fault
 ==============
