@@ -23,6 +23,7 @@ MAX_BITS    = 10
 FRAME       = 14
 STEP_RATIO  = [16, 19, 23, 27]
 GAIN_BITS   = 8
+FRACTION    = 4
 SHIFT_TOP   = 6
 LLR_TOP     = 15
 
@@ -38,27 +39,34 @@ def axis_bits(bits):
 
 
 def scale_factor(gain, scale, shift):
-    """Mantissa a (8 bits) and shift s with g S 2^(SHIFT - 21) = a 2^(s - 4).
+    """Mantissa a (8 bits) and shift s with g S 2^(SHIFT - 21) = a 2^(s - 6).
 
-    From s = 6 on, any distance of one frame unit already saturates the
-    LLR, so larger shifts are held at 6.
+    The level is kept with FRACTION bits below the quarter step. From
+    s = 6 on, any distance of one frame unit already saturates the LLR,
+    so larger shifts are held at 6.
     """
     product = gain * STEP_RATIO[scale & 3]
     spare = max(0, product.bit_length() - GAIN_BITS)
-    return product >> spare, min(SHIFT_TOP, spare + (scale >> 2) + shift - 23)
+    return product >> spare, min(SHIFT_TOP, spare + (scale >> 2) + shift + FRACTION - 23)
 
 
-def quarter(value, shift):
+def align(value, shift):
     """value * 2^shift, floored."""
     if shift >= 0:
         return value << shift
     return value >> -shift
 
 
+def round_llr(q):
+    """floor(q / 2^(FRACTION + 2) + 1/2), held to the LLR range."""
+    half = 1 << (FRACTION + 1)
+    return max(-LLR_TOP, min(LLR_TOP, (q + half) >> (FRACTION + 2)))
+
+
 def axis_llrs(q, gain_q, count):
     out = []
     for j in range(count):
-        out.append(max(-LLR_TOP, min(LLR_TOP, (q + 2) >> 2)))
+        out.append(round_llr(q))
         q = abs(q) - (gain_q << (count - 1 - j)) if j < count - 1 else q
     return out
 
@@ -70,9 +78,9 @@ def llrs(z, bits, gain, scale, shift, wl=12):
     mantissa, exponent = scale_factor(gain, scale, shift)
     z_re = int(z[0]) << (FRAME - wl)
     z_im = int(z[1]) << (FRAME - wl)
-    q_re = quarter(z_re * mantissa, exponent)
-    q_im = quarter(z_im * mantissa, exponent)
-    gain_q = quarter((gain << 2) * mantissa, exponent)
+    q_re = align(z_re * mantissa, exponent)
+    q_im = align(z_im * mantissa, exponent)
+    gain_q = align((gain << 2) * mantissa, exponent)
     return axis_llrs(q_re, gain_q, count_i) + axis_llrs(q_im, gain_q, count_q)
 
 

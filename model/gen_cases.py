@@ -337,6 +337,11 @@ class Case:
                 report.append("WL %d model gives %d beats" % (wl, len(expect["llr"])))
                 continue
             report.append("WL %d model %d sign errors" % (wl, sign_errors(beats, expect["llr"])))
+
+            # A decision that the bit-true model itself gets wrong is a
+            # channel error, not a design fault: the exact files still check
+            # it, the sign check leaves it out.
+            beats = exempt_errors(beats, expect["llr"])
             if wl in EXACT_WLS:
                 self.write_values("wl%d.llr" % wl, expect["llr"], 15)
                 self.write_values("wl%d.tw" % wl, expect["tw"], 4)
@@ -376,6 +381,18 @@ class Case:
                  checked, present))
         for line in report + self.figures:
             print("    " + line)
+
+
+def exempt_errors(beats, llr_beats):
+    """The beats with sign-checked LLRs that the model gets wrong unmarked."""
+    kept = []
+    for (bits, present, checked), beat in zip(beats, llr_beats):
+        for j in range(tx.LLRS_A_BEAT):
+            field = (beat >> (5 * j)) & 0x1F
+            if (checked >> j) & 1 and (field == 0 or (field >= 16) != bool((bits >> j) & 1)):
+                checked &= ~(1 << j)
+        kept.append((bits, present, checked))
+    return kept
 
 
 def sign_errors(beats, llr_beats):

@@ -299,6 +299,9 @@ module demapper #(
   end
 
   // Keep the top eight bits of g x ratio and move the rest to the exponent
+  // (the offset of 19 keeps four bits below the quarter step). The sample
+  // and the step sizes are floored separately, and those bits hold the error
+  // under half an LLR step, where it rounds to 0 and cannot flip a sign.
   logic [4:0]        length3;
   logic [3:0]        spare3;
   logic [7:0]        mantissa3;
@@ -313,7 +316,7 @@ module demapper #(
     end
     spare3    = (length3 > 5'd8) ? 4'(length3 - 5'd8) : 4'd0;
     mantissa3 = 8'(scaled_gain3 >> spare3);
-    exponent3 = $signed({2'b00, spare3}) + $signed({2'b00, scale3}) + $signed({2'b00, shift3}) - 6'sd23;
+    exponent3 = $signed({2'b00, spare3}) + $signed({2'b00, scale3}) + $signed({2'b00, shift3}) - 6'sd19;
 
     // From a shift of 6 on, one frame unit of distance already saturates
     // the LLR, so the shift is held there and the recursion stays exact
@@ -374,7 +377,7 @@ module demapper #(
     product5_gain <= $signed({1'b0, gain4, 2'b00}) * $signed({1'b0, mantissa4});
   end
 
-  function automatic logic signed [QW-1:0] quarter(input logic signed [22:0] value,
+  function automatic logic signed [QW-1:0] align(input logic signed [22:0] value,
                                                    input logic signed [5:0]  exponent);
     if (!exponent[5]) begin
       return QW'(value) <<< exponent[4:0];
@@ -399,25 +402,25 @@ module demapper #(
 
   always_ff @(posedge clk) begin
     info6     <= info5;
-    level6_re <= quarter(product5_re, exponent5);
-    level6_im <= quarter(product5_im, exponent5);
-    unit6     <= quarter(product5_gain, exponent5);
+    level6_re <= align(product5_re, exponent5);
+    level6_im <= align(product5_im, exponent5);
+    unit6     <= align(product5_gain, exponent5);
   end
 
   // ====================================================================
   // Piecewise-linear recursion, one bit of each axis a stage
   // ====================================================================
 
-  // floor((q + 2) / 4) held to -15 to +15. Every q outside -62 to 61 is at
-  // a limit, so only the low seven bits go through the adder.
+  // floor((q + 32) / 64) held to -15 to +15. Every q outside -992 to 991 is
+  // at a limit, so only the low eleven bits go through the adder.
   function automatic logic [4:0] round_llr(input logic signed [QW-1:0] value);
-    logic signed [6:0] low;
-    logic signed [7:0] rounded;
-    low     = value[6:0];
-    rounded = (8'(low) + 8'sd2) >>> 2;
-    if (!value[QW-1] && (value[QW-2:6] != '0 || low > 7'sd61)) begin
+    logic signed [10:0] low;
+    logic signed [11:0] rounded;
+    low     = value[10:0];
+    rounded = (12'(low) + 12'sd32) >>> 6;
+    if (!value[QW-1] && (value[QW-2:10] != '0 || low > 11'sd991)) begin
       return 5'd15;
-    end else if (value[QW-1] && (value[QW-2:6] != '1 || low < -7'sd62)) begin
+    end else if (value[QW-1] && (value[QW-2:10] != '1 || low < -11'sd992)) begin
       return 5'b10001;
     end else begin
       return 5'(rounded);

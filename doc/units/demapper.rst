@@ -80,13 +80,23 @@ exact integer, reproduced by ``model/demapper.py``:
 1. ``gk = g K(L[1:0])`` with ``K`` = 16, 19, 23, 27 (``2^(f/4)`` in
    sixteenths).
 2. ``a`` is the top 8 bits of ``gk`` and ``e = min(6, sp + L[5:2] + SHIFT -
-   23)``, where ``sp`` is the number of bits dropped (0 when ``gk < 256``).
-   From ``e = 6`` on, a distance of one frame unit already saturates the
-   LLR, so the limit changes no output.
-3. ``Q(1) = floor(zf a 2^e)`` and ``G = floor(4g a 2^e)``, in quarters of
-   an output step.
+   19)``, where ``sp`` is the number of bits dropped (0 when ``gk < 256``).
+   ``a`` is at least 16 when ``g`` is not 0, so from ``e = 6`` on a distance
+   of one frame unit already saturates the LLR and the limit changes no
+   output.
+3. ``Q(1) = floor(zf a 2^e)`` and ``G = floor(4g a 2^e)``, in 64ths of an
+   output step.
 4. ``Q(j+1) = |Q(j)| - G 2^(m-j)``, exact in 34 bits.
-5. ``LLR(j) = floor((Q(j) + 2) / 4)``, held to -15 to +15.
+5. ``LLR(j) = floor((Q(j) + 32) / 64)``, held to -15 to +15.
+
+When ``e`` is negative, ``Q(1)`` and ``G`` are floored separately, and
+``Q(j)`` can differ from ``D(j) a 2^e`` by less than ``2^m - 1`` (31 for
+1024-QAM), which is under half an output step. Step 5 rounds every ``Q(j)``
+from -32 to 31 to 0. So every LLR is either 0 or has the sign of ``D(j)``,
+at every ``SHIFT`` and scale, and a point exactly on a decision boundary
+(``D(j) = 0``) gives 0. Each LLR is within 1 of
+``floor(D(j) a 2^(e-6) + 1/2)`` held to -15 to +15, and equal to it when
+``e`` is 0 or more.
 
 LLR ``i`` of the bin goes to ``out_llr[5i+4:5i]``, in-phase bits from the
 most significant first, then quadrature bits. Unused fields, and all fields
