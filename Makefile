@@ -7,7 +7,7 @@ CONFIG   = signoff/bbrx.toml
 SIGNOFF  = signoff run $(CONFIG)
 JOBS    ?= 8
 
-.PHONY: all ci bench mutants coverage cases early signoff clean
+.PHONY: all ci bench mutants coverage cases early signoff clean reset-paths test-reset-paths
 
 all: place
 
@@ -41,10 +41,25 @@ early: place
 	$(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb -j $(JOBS) --out build/signoff-early
 
 # ======================================================================
+# Reset assertion paths to the SRAM pins
+# ======================================================================
+
+RESET_DB ?= $(FLOW_RESULTS)/3_place.odb
+RESET_ENV = SLOW_LIBS="$(call flow_setting,SLOW_LIB_FILES)" RESET_DB=$(RESET_DB) \
+            RESET_SDC=constraints/bbrx_func.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+
+reset-paths:
+	$(RESET_ENV) $(OPENROAD) scripts/reset_paths.tcl
+
+# The check must fail where 5 ns of slack is asked of paths that have less.
+test-reset-paths:
+	! $(RESET_ENV) REQUIRED_SLACK=5.0 $(OPENROAD) scripts/reset_paths.tcl
+
+# ======================================================================
 # Landing checks
 # ======================================================================
 
-ci: bench mutants place check-floorplan test-check-floorplan early
+ci: bench mutants place check-floorplan test-check-floorplan reset-paths test-reset-paths early
 
 # ======================================================================
 # Full sign-off

@@ -149,9 +149,9 @@ runs of the verification plan (``verification.rst``).
      - reset_sync captures the port asynchronously and asserts the
        internal reset from a clocked flop, so the path through the
        cleared flops to the SRAM pins is timed (specification 7.1).
-     - setup check from the reset flops through the cleared flops to the
-       u_bitload pins (run 03, timed through clear arcs); run reset_core
-       with read-back of the whole profile
+     - ``make reset-paths``, the setup check from each reset flop through
+       the cleared flops to every SRAM pin (run 03); run reset_core with
+       read-back of the whole profile
 
 2. Not a fault
 ==============

@@ -46,7 +46,14 @@ does not time through the clear arcs of the cleared flops by default, so
 no path from ``u_rst_core.held_n`` to the SRAM pins was reported. With
 ``sta_preset_clear_arcs_enabled`` set, the path from the reset flop through
 ``u_equalizer.out_valid`` to ``u_bitload.u_macro/A_MEN`` is timed with
-2.80 ns of slack, and the address pins have 4.37 ns. The functional SDC now
-sets the variable, so the flow and sign-off time these paths.
+2.80 ns of slack, and the address pins have 4.37 ns. Setting the variable in
+the functional SDC was tried and dropped: it also times every path from a
+reset flop through a clear arc into the D pins of other flops, which stay
+in reset themselves, and after scan insertion those paths missed by up to
+0.51 ns and would have drawn repair. The own check ``make reset-paths``
+(``scripts/reset_paths.tcl``) times only the paths that end at SRAM pins.
+On this database every SRAM is reached from its domain's reset flop, with
+at least 2.01 ns of slack (u_llr_lo, B_MEN), and ``make test-reset-paths``
+shows it failing when 5 ns is asked.
 
 Not run: scan, the clock tree, routing.
