@@ -153,6 +153,33 @@ runs of the verification plan (``verification.rst``).
        the cleared flops to every SRAM pin (run 03); run reset_core with
        read-back of the whole profile
 
+1.1 Found during implementation
+-------------------------------
+
+The crossing work found one more case, which is open. The table gives it
+in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - rst_cfg_n is asserted in the clk_core cycle that captures a
+       bit-loading write from reg_port. The held bus on the clk_cfg side
+       has an asynchronous reset, so the core can capture a mix of old
+       and cleared address and data bits and write a wrong entry, which
+       no reset restores.
+     - medium
+     - open: hold the bus's flops out of the clk_cfg reset, or clear the
+       request before the bus, as smp_cdc does
+     - not covered; the crossings check does not judge reset-domain
+       crossings
+
 2. Not a fault
 ==============
 
