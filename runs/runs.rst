@@ -19,4 +19,5 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 01     9bba451     synthesis  -          -       -        -         -      1.273       WL 11 and 12 counts
 02     snapshot    placement  +0.567     0.0     -0.335   0         -      1.455       ideal clocks, WL 12
 03     10c725d     placement  +0.626     0.0     -0.334   0         -      1.452       ideal clocks, WL 11
+04     76a0605     final      +0.591     0.0     -0.287   0         0      1.598       trial, no scan
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
