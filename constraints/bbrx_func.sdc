@@ -87,6 +87,25 @@ set_output_delay {*}$cfg_outside -max 9.0 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
 # ======================================================================
+# Scan ports
+# ======================================================================
+
+# scan_in reaches only the scan inputs of the flops, which scan_en
+# deselects in functional operation, so its budget times no path here.
+# Every chain starts on a clk_core flop, and the budget is the shift
+# mode's share of 40% of the period.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -max 3.333 $scan_inputs
+set_input_delay {*}$core_outside -min 0.0   $scan_inputs
+
+# Each scan_out follows the last flop of its chain, which may sit in
+# any domain and is not read in functional operation. Bounded by the
+# shortest functional period.
+set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] 8.333
+# Not observed in functional operation, so no hold relation.
+set_false_path -hold -to [get_ports {scan_out[*]}]
+
+# ======================================================================
 # Clock-domain crossings
 # ======================================================================
 

@@ -10,6 +10,8 @@ if {$::env(REMOVE_ABC_BUFFERS)} {
 }
 
 # Synthesized area
+# Each flop is counted at the area of its scan twin (sg13g2_sdf* for
+# sg13g2_df*), which replaces it right after the floorplan.
 set block       [ord::get_db_block]
 set cell_area   0.0
 set macro_area  0.0
@@ -17,6 +19,9 @@ set cell_count  0
 set dbu         [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regsub {^sg13g2_df} [$master getName] sg13g2_sdf twin]} {
+        set master [[ord::get_db] findMaster $twin]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]

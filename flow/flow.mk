@@ -24,7 +24,7 @@ KEEP = python3 flow/stage_keep.py $(FLOW_RESULTS)
 # Stages
 # ======================================================================
 
-.PHONY: synth floorplan place cts route final
+.PHONY: synth floorplan place cts grt route final
 
 synth:
 	$(KEEP) synth $(FLOW_CORES)
@@ -42,6 +42,10 @@ cts:
 	$(KEEP) cts $(FLOW_CORES)
 	$(ORFS) cts
 
+grt:
+	$(KEEP) route $(FLOW_CORES)
+	$(ORFS) grt
+
 route:
 	$(KEEP) route $(FLOW_CORES)
 	$(ORFS) route
@@ -54,7 +58,7 @@ final:
 # Checks and reports
 # ======================================================================
 
-.PHONY: check-floorplan test-check-floorplan place-report place-image
+.PHONY: check-floorplan test-check-floorplan place-report place-image scan-shift test-scan-shift
 
 check-floorplan:
 	FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
@@ -85,3 +89,60 @@ place-image:
 	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_WORK)/3_place.def \
 	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
 	    -rd out=$(FLOW_WORK)/bbrx_placed.png -rd width=1600
+
+# Shift through every chain of the placed database, or of SCAN_DB.
+SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB) $(FLOW_WORK)/scan_shift $(FLOW_CORES)
+
+# The simulation must fail on chain 3 alone when one of its scan inputs
+# is inverted.
+test-scan-shift:
+	mkdir -p $(FLOW_WORK)/tests
+	SCAN_DB=$(SCAN_DB) BAD_DB=$(FLOW_WORK)/tests/broken_chain.odb \
+	    $(OPENROAD) tests/cases/broken_chain.tcl
+	! scripts/scan_shift.sh $(FLOW_WORK)/tests/broken_chain.odb $(FLOW_WORK)/tests/scan_shift $(FLOW_CORES)
+	grep -q "^FAIL chain 3" $(FLOW_WORK)/tests/scan_shift/shift.log
+	test $$(grep -c "^FAIL chain" $(FLOW_WORK)/tests/scan_shift/shift.log) -eq 1
+
+# Insertion delay, skew, scheduled offsets and hold buffers, one corner
+# a session, as sign-off times them.
+CLOCK_DB   ?= $(FLOW_RESULTS)/4_cts.odb
+SRAM_NAMES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+kit_libs    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+              $(foreach m,$(SRAM_NAMES),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_$(2).lib)
+
+CLOCK_LIBS_slow    = $(call kit_libs,slow_1p08V_125C,slow_1p08V_125C)
+CLOCK_LIBS_typical = $(call kit_libs,typ_1p20V_25C,typ_1p20V_25C)
+CLOCK_LIBS_fast    = $(call kit_libs,fast_1p32V_m40C,fast_1p32V_m55C)
+
+.PHONY: clock-report
+
+clock-report: clock-report-slow clock-report-typical clock-report-fast
+
+clock-report-%:
+	mkdir -p $(FLOW_WORK)/clock_report
+	CLOCK_CORNER=$* CLOCK_DB=$(CLOCK_DB) CLOCK_LIBS="$(CLOCK_LIBS_$*)" \
+	    BBRX_SDC=$(CURDIR)/constraints/bbrx_func.sdc BBRX_FLOW=$(CURDIR)/flow \
+	    BBRX_SCHEDULE=$(CURDIR)/constraints/skew_schedule.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(OPENROAD) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report/$*.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL|     |CLOCK)" $(FLOW_WORK)/clock_report/$*.log; exit $$status
+
+# Unknown control outputs after reset, on the final netlist once there
+# is one, else on the synthesized one.
+FOUR_STATE_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(FLOW_RESULTS)/1_2_yosys.v)
+FOUR_STATE_WORK    ?= $(CURDIR)/build/four-state
+
+.PHONY: four-state test-four-state
+
+four-state:
+	scripts/four_state.sh $(FOUR_STATE_NETLIST) $(FOUR_STATE_WORK)/netlist
+
+# The check must fail on llr_valid alone when that flop loads an unknown.
+test-four-state:
+	mkdir -p $(FOUR_STATE_WORK)
+	python3 tests/cases/four_state_bad.py $(FOUR_STATE_NETLIST) llr_valid $(FOUR_STATE_WORK)/bad_netlist.v
+	! scripts/four_state.sh $(FOUR_STATE_WORK)/bad_netlist.v $(FOUR_STATE_WORK)/bad
+	grep -q "^FAIL  llr_valid " $(FOUR_STATE_WORK)/bad/run.log
+	test $$(grep -c "^FAIL " $(FOUR_STATE_WORK)/bad/run.log) -eq 1

@@ -23,9 +23,10 @@ STAGES = [
     ("synth",     "1_", ["design.json", "flow/config.mk", "constraints/bbrx_func.sdc"]),
     ("floorplan", "2_", ["flow/core_size.tcl", "flow/macro_rows.tcl", "flow/macros.tcl",
                          "flow/pins.tcl", "flow/rows.tcl", "flow/pdn.tcl", "flow/tracks.tcl",
-                         "flow/fastroute.tcl"]),
-    ("place",     "3_", []),
-    ("cts",       "4_", ["flow/post_cts.tcl", "constraints/bbrx_shift.sdc"]),
+                         "flow/fastroute.tcl", "flow/scan_replace.tcl"]),
+    ("place",     "3_", ["flow/scan_stitch.tcl", "flow/pre_resize.tcl"]),
+    ("cts",       "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_groups.tcl",
+                         "constraints/skew_schedule.tcl", "constraints/bbrx_shift.sdc"]),
     ("route",     "5_", []),
     ("final",     "6_", []),
 ]

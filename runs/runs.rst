@@ -20,4 +20,6 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 02     snapshot    placement  +0.567     0.0     -0.335   0         -      1.455       ideal clocks, WL 12
 03     10c725d     placement  +0.626     0.0     -0.334   0         -      1.452       ideal clocks, WL 11
 04     76a0605     final      +0.591     0.0     -0.287   0         0      1.598       trial, no scan
+05     76a0605     tree       -0.070     -0.16   -0.539   0         -      1.792       scan, first tree
+06     tree 08:30  placement  +0.416     0.0     -0.291   -         -      1.663       CI with scan
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================

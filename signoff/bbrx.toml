@@ -2,14 +2,19 @@
 # bbrx.toml : Newbridge-BBRX sign-off configuration
 # ----------------------------------------------------------------------
 
-include = "signoff/bbrx.limits.toml"
+include = ["signoff/bbrx.limits.toml", "signoff/bbrx.crossings.toml"]
 design  = "design.json"
 patience = 4
 
+# A trial on an earlier stage or another flow folder: -D stage=3_place
+[vars]
+results = "build/flow/results/ihp-sg13g2/bbrx/base"
+stage   = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/bbrx/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/bbrx/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/bbrx/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb   = "$results/$stage.odb"
+gds   = "$results/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Macros
@@ -49,6 +54,30 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; functional mode holds both test inputs low"
 
+# Lockup latches sit wherever a chain passes from one clock tree to
+# another (scan_stitch.tcl).
+[[allow]]
+what   = "latch"
+names  = ["u_scan_lockup_*"]
+reason = "scan lockup latches between clock trees, open while the launching clock is low"
+
+# Shift budgets of the specification, Section 8.6. In functional mode
+# scan_in keeps the same 40% share of the clk_core period.
+[[timing.port]]
+name     = "scan_in"
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name     = "scan_in"
+modes    = ["func"]
+input_ns = [0.0, 3.333]
+
+[[timing.port]]
+name      = "scan_out"
+modes     = ["shift"]
+output_ns = [0.0, 16.0]
+
 # ----------------------------------------------------------------------
 # The bench again at the top of the word-length range
 # ----------------------------------------------------------------------
@@ -61,3 +90,21 @@ plusargs = ["+test=workload +wl=14", "+test=registers +wl=14", "+test=reset_adc 
             "+test=reset_core +wl=14", "+test=reset_cfg +wl=14", "+test=overflow +wl=14",
             "+test=back_to_back +wl=14", "+test=profiles +wl=14", "+test=tracking +wl=14",
             "+test=slip_short +wl=14", "+test=slip_long +wl=14"]
+
+# ----------------------------------------------------------------------
+# Planted faults for the project's own checks
+# ----------------------------------------------------------------------
+
+# The top-level assertion that no weight address is read and written in
+# one cycle fires on this fault (back_to_back, tracking and others).
+[[fault]]
+patch = "tests/faults/weight_collision.patch"
+fails = "bench"
+
+# ----------------------------------------------------------------------
+# Registers clocked apart for pin timing
+# ----------------------------------------------------------------------
+
+[[timing.offset]]
+name   = ["u_adc_front.capture_data*", "u_adc_front.capture_valid*"]
+reason = "adc_capture group: the sample bus is valid only until 0.5 ns after the clk_adc pin edge, so its capture flops hang on a short branch from the pin, ahead of the tree mean (constraints/skew_schedule.tcl)"
