@@ -55,5 +55,8 @@ it.
 
 ``test_mode`` and ``scan_en`` must be 0 in operation. In shift mode both
 are 1, the resets are inactive and one 25 MHz clock drives all three clock
-ports. Six chains run from ``scan_in`` to ``scan_out``, all on the north
-edge. Scan is not inserted yet.
+ports. Six chains of 2,171 or 2,172 scan flops run from ``scan_in`` to
+``scan_out``, all on the north edge, with a lockup latch where a chain
+enters the clk_adc or clk_cfg flops. Scan is inserted in the flow after
+synthesis, so the RTL ties ``scan_out`` to 0 and the netlist drives it from
+the last flop of each chain.

@@ -573,3 +573,25 @@ waiting for the acknowledgement             clk_cfg reset is acknowledged two cl
                                             earlier (20 instead of 22 cycles), with the same
                                             outcome
 ==========================================  ==================================================
+
+8. Checks on netlists and layouts
+=================================
+
+Besides the testbench, the project runs its own checks on the netlist and
+the layout, each with a make target, and each shown failing on a planted
+input. The table lists them.
+
+======================  ==================================================  =========================
+Target                  What it checks                                      Planted failure
+======================  ==================================================  =========================
+``check-floorplan``     utilization, macros, keep-outs, pin sides,          ``test-check-floorplan``
+                        orientation, routing layers, supply connection
+``scan-shift``          ones, zeros and walking patterns through every      ``test-scan-shift``
+                        chain of the placed or final netlist
+``reset-paths``         each reset flop through the cleared flops to every  ``test-reset-paths``
+                        SRAM pin, at the slow corner
+``four-state``          no control output unknown after reset, in Icarus    ``test-four-state``
+                        (``four_state.rst``)
+``clock-report``        insertion delay, skew outside groups, scheduled     failed on the first tree
+                        offsets and hold-buffer area, at every corner       (run 05)
+======================  ==================================================  =========================
