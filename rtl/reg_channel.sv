@@ -46,7 +46,6 @@ module reg_channel (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req            <= 1'b0;
-      op             <= OP_SETTINGS;
       in_flight      <= 1'b0;
       flight_resend  <= 1'b0;
       resend         <= 1'b1;
@@ -70,10 +69,17 @@ module reg_channel (
         end
       end else if (send_resend || send_access) begin
         req           <= ~req;
-        op            <= send_resend ? OP_SETTINGS : access_op;
         in_flight     <= 1'b1;
         flight_resend <= send_resend;
       end
+    end
+  end
+
+  // The operation travels with the held bus, so it keeps its value
+  // through a reset of this side as the bus does.
+  always_ff @(posedge clk) begin
+    if (rst_n && (send_resend || send_access)) begin
+      op <= send_resend ? OP_SETTINGS : access_op;
     end
   end
 

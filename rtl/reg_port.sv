@@ -277,28 +277,30 @@ module reg_port #(
   logic        adc_ack;
   logic [15:0] adc_response;
 
+  // The held bus has no reset. A clk_cfg reset that lands in the cycle
+  // in which clk_core or clk_adc captures a transfer then cannot hand
+  // over a mix of old and cleared bits.
+  always_ff @(posedge clk_cfg) begin
+    if (state == IDLE && start) begin
+      access_write  <= write;
+      access_addr   <= cfg_addr;
+      access_data   <= cfg_wdata[15:0];
+      access_op     <= decode_op;
+      access_select <= decode_select;
+      access_clear  <= cfg_wdata[1:0];
+    end
+  end
+
   always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       state         <= IDLE;
       cfg_ack       <= 1'b0;
-      access_write  <= 1'b0;
-      access_addr   <= 12'd0;
-      access_data   <= 16'd0;
-      access_op     <= OP_SETTINGS;
-      access_select <= 2'd0;
-      access_clear  <= 2'b00;
       access_id     <= 1'b0;
       access_result <= 16'd0;
     end else begin
       case (state)
         IDLE: begin
           if (start) begin
-            access_write  <= write;
-            access_addr   <= cfg_addr;
-            access_data   <= cfg_wdata[15:0];
-            access_op     <= decode_op;
-            access_select <= decode_select;
-            access_clear  <= cfg_wdata[1:0];
             access_id     <= (cfg_addr == 12'h000) && !write;
             access_result <= (is_setting && !write) ? readback : 16'd0;
             if (needs_core || needs_adc) begin
