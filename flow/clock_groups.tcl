@@ -90,11 +90,11 @@ proc bbrx_sta_pin {iterm} {
     return [get_pins [bbrx_pin_name $iterm]]
 }
 
-# Latest rising arrival of the clock at a pin, in ns, over the corners
-# loaded.
+# Rising arrival of the clock at a pin, in ns, midway between its early
+# and late arrival as sign-off's mean arrival counts it.
 proc bbrx_arrival {iterm} {
     set pin [bbrx_sta_pin $iterm]
-    return [get_property $pin arrival_max_rise]
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
 }
 
 # ======================================================================

@@ -92,24 +92,13 @@ export POST_GLOBAL_PLACE_TCL = $(BBRX_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL        = $(BBRX_FLOW)/pre_resize.tcl
 
 # ======================================================================
-# Clock tree
+# Clock tree, routing and finishing
 # ======================================================================
 
-# The kit's fanout limit of 8 binds the tree too. On this 4.3 mm core,
-# buffers every 300 um bring the clk_core mean at the slow corner down
-# to 2.1 ns, from 2.9 ns at 100 um.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 300
-
-# Port budgets follow the built tree, so timing is repaired only after
-# the hook has sourced the constraints again.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(BBRX_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
-
-# Scheduled clock groups, read by both tree hooks
-export BBRX_SCHEDULE = $(BBRX_ROOT)/constraints/skew_schedule.tcl
-export PRE_CTS_TCL   = $(BBRX_FLOW)/pre_cts.tcl
+# Later stages keep their settings apart, so that a change there keeps
+# the synthesized and placed databases.
+include $(BBRX_FLOW)/config_cts.mk
+include $(BBRX_FLOW)/config_route.mk
 
 # ======================================================================
 # Routing
@@ -117,10 +106,3 @@ export PRE_CTS_TCL   = $(BBRX_FLOW)/pre_cts.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-
-# ======================================================================
-# Finishing
-# ======================================================================
-
-# Decap cells break Metal1 spacing on this kit.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -3,6 +3,15 @@
 # ----------------------------------------------------------------------
 
 source $::env(BBRX_FLOW)/clock_groups.tcl
+source $::env(BBRX_FLOW)/clock_trunk.tcl
+
+# Branch balance
+# The tree builder balances each branch alone, so branches of one clock
+# with fewer sinks come out early. They get buffers at their roots.
+set_propagated_clock [all_clocks]
+foreach clock {clk_core clk_adc} {
+    bbrx_balance_branches $clock [dict get $::bbrx_branches $clock]
+}
 
 # Scheduled groups
 # The offsets are built ahead of timing repair, so that repair sees

@@ -20,14 +20,14 @@ import os
 import sys
 
 STAGES = [
-    ("synth",     "1_", ["design.json", "flow/config.mk", "constraints/bbrx_func.sdc"]),
+    ("synth",     "1_", ["flow/config.mk", "constraints/bbrx_func.sdc"]),
     ("floorplan", "2_", ["flow/core_size.tcl", "flow/macro_rows.tcl", "flow/macros.tcl",
                          "flow/pins.tcl", "flow/rows.tcl", "flow/pdn.tcl", "flow/tracks.tcl",
                          "flow/fastroute.tcl", "flow/scan_replace.tcl"]),
     ("place",     "3_", ["flow/scan_stitch.tcl", "flow/pre_resize.tcl"]),
-    ("cts",       "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_groups.tcl",
+    ("cts",       "4_", ["flow/config_cts.mk", "flow/clock_trunk.tcl", "flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_groups.tcl",
                          "constraints/skew_schedule.tcl", "constraints/bbrx_shift.sdc"]),
-    ("route",     "5_", []),
+    ("route",     "5_", ["flow/config_route.mk"]),
     ("final",     "6_", []),
 ]
 
@@ -45,15 +45,19 @@ def digest(previous, paths, extra):
 def main():
     results, last, cores = sys.argv[1], sys.argv[2], sys.argv[3]
     names = [name for name, _, _ in STAGES]
+    # Only the sources and the top of design.json reach synthesis.
     with open("design.json") as handle:
-        rtl = json.load(handle)["files"]
+        design = json.load(handle)
+    rtl = design["files"]
+    sources = json.dumps({"top": design["top"], "files": rtl, "inc": design.get("inc", [])}, sort_keys=True)
 
     os.makedirs(results, exist_ok=True)
     previous = ""
     clearing = False
     for name, prefix, inputs in STAGES[:names.index(last) + 1]:
         paths = (rtl if name == "synth" else []) + [p for p in inputs if os.path.exists(p)]
-        current = digest(previous, paths, f"cores={cores}")
+        extra = f"cores={cores}" + (sources if name == "synth" else "")
+        current = digest(previous, paths, extra)
         previous = current
         stamp = os.path.join(results, f".digest_{name}")
         outputs = sorted(f for f in os.listdir(results) if f.startswith(prefix))

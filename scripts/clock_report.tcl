@@ -12,7 +12,17 @@ read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(BBRX_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Extracted parasitics of this corner once routed, else placement
+# estimates
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    if {![file exists $::env(CLOCK_SPEF)]} { error "No parasitics file $::env(CLOCK_SPEF)." }
+    read_spef $::env(CLOCK_SPEF)
+    puts "Parasitics: $::env(CLOCK_SPEF)"
+} else {
+    estimate_parasitics -placement
+    puts "Parasitics: placement estimates"
+}
 report_worst_slack -max
 
 source $::env(BBRX_FLOW)/clock_groups.tcl
@@ -33,15 +43,21 @@ proc report {ok item text} {
 # Sink arrivals
 # ======================================================================
 
-# Rising arrival at every register and macro clock pin, by clock.
+# Rising arrival at every register and macro clock pin, by clock. The
+# late arrival, with its derate, bounds the insertion delay. Skew and
+# offsets are read midway between early and late, as sign-off's mean
+# arrival is.
 set arrivals {}
+set late_arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} continue
     set root [bbrx_clock_root [$iterm getNet]]
     if {$root eq ""} continue
-    set value [get_property $pin arrival_max_rise]
-    dict set arrivals $root [bbrx_pin_name $iterm] $value
+    set late [get_property $pin arrival_max_rise]
+    set middle [expr {([get_property $pin arrival_min_rise] + $late) / 2.0}]
+    dict set arrivals $root [bbrx_pin_name $iterm] $middle
+    dict set late_arrivals $root [bbrx_pin_name $iterm] $late
 }
 
 set grouped {}
@@ -64,7 +80,7 @@ foreach clock {clk_core clk_adc clk_cfg} {
         report 0 "$clock tree" "no sinks"
         continue
     }
-    set all   [dict values [dict get $arrivals $clock]]
+    set all   [dict values [dict get $late_arrivals $clock]]
     set plain {}
     set registers {}
     dict for {name value} [dict get $arrivals $clock] {
