@@ -231,7 +231,7 @@ $enable_buffer setLocation [$enable_box xMin] [expr {[$enable_box yMin] - 20 * $
 $enable_buffer setPlacementStatus PLACED
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
 set tie_master   [[ord::get_db] findMaster sg13g2_tiehi]
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set out_master    [[ord::get_db] findMaster sg13g2_and2_2]
 set hop_master    [[ord::get_db] findMaster sg13g2_buf_1]
 set hop_limit     [expr {100 * $dbu}]
 set latches 0
@@ -311,17 +311,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # scan_out is tied low in the RTL. Its tie, and any buffer after it,
-    # go. A buffer beside the last flop drives the port, so that the
-    # flop's functional output never carries the wire to the pin.
+    # go. A gate beside the last flop drives the port, so that the flop's
+    # functional output never carries the wire to the pin. The gate holds
+    # scan_out low in functional mode, where the last flop of a chain may
+    # have no reset and would show an unknown after reset.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set old_net  [$out_port getNet]
     $out_port disconnect
     if {$old_net ne "NULL"} {
         bbrx_remove_tie $old_net "scan_out\[$chain\]"
     }
-    set buffer [odb::dbInst_create $block $buffer_master "u_scan_out_$chain"]
+    set buffer [odb::dbInst_create $block $out_master "u_scan_out_$chain"]
     set out    [odb::dbNet_create $block "scan_out_$chain"]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect $scan_enable
     [$buffer findITerm X] connect $out
     $out_port connect $out
     $buffer setLocation {*}[$launch_inst getLocation]

@@ -59,6 +59,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             set net [[$inst findITerm D] getNet]
         } elseif {[$master findMTerm A] ne "NULL" && [llength [$master getMTerms]] <= 4} {
             set net [[$inst findITerm A] getNet]
+        } elseif {[string match "u_scan_out_*" [$inst getName]] && $pin eq "X"} {
+            # scan_out gate, held open by scan_en
+            set net [[$inst findITerm A] getNet]
         } else {
             set ending "[$inst getName]/$pin"
             break
