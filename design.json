@@ -85,6 +85,7 @@
       "+test=reset_adc",
       "+test=reset_core",
       "+test=reset_cfg",
+      "+test=reset_cfg_capture",
       "+test=overflow",
       "+test=back_to_back",
       "+test=profiles",

@@ -175,10 +175,16 @@ in the same form.
        and cleared address and data bits and write a wrong entry, which
        no reset restores.
      - medium
-     - open: hold the bus's flops out of the clk_cfg reset, or clear the
-       request before the bus, as smp_cdc does
-     - not covered; the crossings check does not judge reset-domain
-       crossings
+     - The held bus (``access_write``, ``access_addr``, ``access_data``,
+       ``access_op``, ``access_select``, ``access_clear`` and the
+       channels' ``op``) is kept out of the clk_cfg reset, so a capture
+       takes the whole transfer or, with the link already down, none
+       (unit 6.11).
+     - run reset_cfg_capture: 48 rst_cfg_n pulses across the clk_core
+       capture of table writes, three of them on its edge, each entry old
+       or new and no other entry changed. Zero-delay simulation cannot
+       show a mix, and the run also passes on the port before the fix
+       (verification plan, Section 4.5).
 
 2. Not a fault
 ==============

@@ -30,8 +30,9 @@ plus 3 ms.
 ``+period_ns`` gives the period of clk_core (8.333 ns when absent). clk_adc
 has the same nominal period and clk_cfg 20/8.333 of it. A case may stretch
 clk_adc or clk_core by a number of ppm, so no clock is ever faster than its
-constraint. Clock edges are placed at multiples of the exact period, so
-rounding to the 1 ps precision never accumulates.
+constraint, and may start clk_cfg a number of picoseconds late. Clock edges
+are placed at multiples of the exact period, so rounding to the 1 ps
+precision never accumulates.
 
 Every input changes 1 ns after the rising edge of its own clock, inside the
 window that the port budgets leave. Outputs are sampled at the rising edge.
@@ -203,7 +204,7 @@ background access that ``POST`` starts.
 Operation  Action
 =========  =======================================================================
 CASE       counts of stream cycles, beats and symbols, and flags
-CLOCKS     clk_adc and clk_core stretch in ppm
+CLOCKS     clk_adc and clk_core stretch in ppm, clk_cfg start delay in ps
 WRITE      register write, waits for ``cfg_ack``
 READ       register read, compares under a mask
 START      starts the sample stream
@@ -221,6 +222,9 @@ DROPS      reads DROPS and STATUS and compares them with the erasures seen
 TIMING     reads TIMING and compares it with the last ``tw_word``
 SYMBOL     waits until a given symbol has left the LLR port
 RANGE      register read, compared with a lowest and a highest value
+CAPTURE    BITLOAD write from a set clk_cfg phase, cut by a 4 ns rst_cfg_n pulse at
+           a set delay, then the entry read back (Section 4.5)
+ENTRIES    reads back every bit-loading entry whose last value the bench knows
 =========  =======================================================================
 
 3. Checks
@@ -328,8 +332,8 @@ after its reset port rises.
 4. Runs
 =======
 
-The eleven runs below take about 1.7 ms of simulated time together. On the
-RTL with Verilator each takes under 0.45 s, and all eleven take about 2.3 s
+The twelve runs below take about 2.2 ms of simulated time together. On the
+RTL with Verilator each takes under 0.5 s, and all twelve take about 3.1 s
 in each build.
 
 The following table gives each run's stimulus and what it checks beyond
@@ -338,63 +342,72 @@ every LLR and timing word with the model. The two reset runs set KAPPA to
 8, so their bit-loading tables carry the bin gains scaled by 256/264, as
 the channel estimator section requires, and they use LLR.SHIFT 4.
 
-=================  ==========================================  ==========================================
-Run                Stimulus                                    Checks
-=================  ==========================================  ==========================================
-``workload``       five frames of 16 data symbols, profile 1   ``FIGURE symbol_cycles``, the mean clk_core
-                   (2 to 8 bits), one idle symbol between      cycles between the first beats of
-                   frames, clk_core 0.5% slower than clk_adc,  successive data symbols of a frame. Every
-                   ``llr_ready`` always 1                      symbol delivered, FRAMES, DROPS, STATUS,
-                                                               TIMING
-``registers``      reset values, every writable bit both       read-back with full masks, unlisted
-                   ways, unlisted and read-only addresses,     addresses read 0 and are acknowledged,
-                   the table window in all four profiles,      writes to read-only registers ignored,
-                   two frames while profile 3 is rewritten     W1C of a clear STATUS, table access
-                   and read                                    beside demapper reads
-``reset_adc``      before the stream, 30 pulses of 4 ns each   each FRAME write read back (Section 4.4).
-                   followed by a FRAME write after a delay     Symbols kept and dropped (Section 3.4),
-                   of 0 to 116 clk_core cycles. Then           ID and FRAME acknowledged at once during
-                   rst_adc_n held after an odd number of       the reset, the held write acknowledged
-                   hand-overs (toggle at 1) while ID and       after the release and used by the next
-                   FRAME are read and FRAME_LEN is written,    frame, FRAMES cleared, every setting read
-                   then a 600 ns pulse after an even number,   back
-                   words presented in the first cycle after
-                   each
-``reset_core``     rst_core_n held after an odd number of      delivery from the next frame, LLR read at
-                   hand-overs while LLR is read and a table    once during the reset, both table writes
-                   entry is written, then a 4 ns pulse while   acknowledged after the core is out of
-                   another table write is on its way, after    reset and used by later frames,
-                   an even number                              ``tw_word`` 0 and DROPS 0 after the reset,
-                                                               every setting and all 128 entries of the
-                                                               profile in use read back at the end
-``reset_cfg``      before the stream, 20 pulses of 4 ns each   each FRAME write read back (Section 4.4).
-                   followed by a FRAME write after a delay     Access abandoned, reset values read back,
-                   of 0 to 38 clk_core cycles. Then rst_cfg_n  table not reset, a request in the first
-                   after an odd number of transfers to both    cycle served, the stream unaffected
-                   domains with a core write in progress,
-                   then after an even number
-``overflow``       ``llr_ready`` 0 for eight symbols, then     erasure beats, later symbols in their
-                   50% and 70% duty, profile 0 at 6 bits       place, DROPS equal to the erased symbols
-                                                               and at least 2, LLR_OVERFLOW set, kept
-                                                               by a table write with data bit 0 set
-                                                               and by a STATUS write of 0, cleared by 1
-``back_to_back``   six frames of three data symbols with no    every symbol, a training symbol right
-                   gap, profile 3, DD_EN set, three-tap        after a data symbol
-                   channel
-``profiles``       one frame in each profile, PROFILE written  every constellation from 1 to 10 bits,
-                   between frames, profile 0 all 1024-QAM,     codes 11 to 15 as 10, 0-bit bins give no
-                   profile 1 a strong comb (Section 4.3),      LLRs, saturation in the fourth FFT stage
-                   gaps on ``adc_valid``
-``tracking``       one frame of 48 symbols of 64-QAM, taps     decision-directed tracking with DD.STEP 2
-                   drifting from (0.85, 0.2, 0.05) to          (Section 4.2)
-                   (0.95, 0.05, -0.08) over the stream
-``slip_short``     receiver 100 ppm slow against the           SLIPS exactly 4, TIMING positive, clk_adc
-                   transmitter, two frames of 64 symbols,      100 ppm fast against clk_core, so that
-                   profile 2 graded from 10 bits to 1 bit      symbols can reach the core 141 cycles apart
-``slip_long``      receiver 100 ppm fast, one frame of 160     SLIPS exactly 5, TIMING negative, clk_adc
-                   symbols, otherwise as ``slip_short``        100 ppm slow against clk_core, symbol
-                                                               indices and a slip target above 127
-=================  ==========================================  ==========================================
+=====================  ==========================================  ==========================================
+Run                    Stimulus                                    Checks
+=====================  ==========================================  ==========================================
+``workload``           five frames of 16 data symbols, profile 1   ``FIGURE symbol_cycles``, the mean clk_core
+                       (2 to 8 bits), one idle symbol between      cycles between the first beats of
+                       frames, clk_core 0.5% slower than clk_adc,  successive data symbols of a frame. Every
+                       ``llr_ready`` always 1                      symbol delivered, FRAMES, DROPS, STATUS,
+                                                                   TIMING
+``registers``          reset values, every writable bit both       read-back with full masks, unlisted
+                       ways, unlisted and read-only addresses,     addresses read 0 and are acknowledged,
+                       the table window in all four profiles,      writes to read-only registers ignored,
+                       two frames while profile 3 is rewritten     W1C of a clear STATUS, table access
+                       and read                                    beside demapper reads
+``reset_adc``          before the stream, 30 pulses of 4 ns each   each FRAME write read back (Section 4.4).
+                       followed by a FRAME write after a delay     Symbols kept and dropped (Section 3.4),
+                       of 0 to 116 clk_core cycles. Then           ID and FRAME acknowledged at once during
+                       rst_adc_n held after an odd number of       the reset, the held write acknowledged
+                       hand-overs (toggle at 1) while ID and       after the release and used by the next
+                       FRAME are read and FRAME_LEN is written,    frame, FRAMES cleared, every setting read
+                       then a 600 ns pulse after an even number,   back
+                       words presented in the first cycle after
+                       each
+``reset_core``         rst_core_n held after an odd number of      delivery from the next frame, LLR read at
+                       hand-overs while LLR is read and a table    once during the reset, both table writes
+                       entry is written, then a 4 ns pulse while   acknowledged after the core is out of
+                       another table write is on its way, after    reset and used by later frames,
+                       an even number. Then five pairs of          ``tw_word`` 0 and DROPS 0 after the reset,
+                       one-symbol frames, the first of each cut    the second frame of each pair delivered
+                       by a 4 ns pulse 145 to 149 stream cycles    whole, every setting and all 128 entries
+                       after the last word of its training symbol  of the profile in use read back at the end
+                       (Section 4.5)
+``reset_cfg``          before the stream, 20 pulses of 4 ns each   each FRAME write read back (Section 4.4).
+                       followed by a FRAME write after a delay     Access abandoned, reset values read back,
+                       of 0 to 38 clk_core cycles. Then rst_cfg_n  table not reset, a request in the first
+                       after an odd number of transfers to both    cycle served, the stream unaffected
+                       domains with a core write in progress,
+                       then after an even number
+``reset_cfg_capture``  every table entry written, then 48 table    each entry swept holds its old or its new
+                       writes, each cut by a 4 ns pulse of         value, both outcomes occur, every other
+                       rst_cfg_n 39.6 to 98.35 ns after            entry keeps its last written value, exact
+                       ``cfg_req`` rises, with clk_core 40 ppm     LLRs of the frame
+                       slow and clk_cfg started 2.5 ns late
+                       (Section 4.5). Then one frame of two data
+                       symbols in profile 0
+``overflow``           ``llr_ready`` 0 for eight symbols, then     erasure beats, later symbols in their
+                       50% and 70% duty, profile 0 at 6 bits       place, DROPS equal to the erased symbols
+                                                                   and at least 2, LLR_OVERFLOW set, kept
+                                                                   by a table write with data bit 0 set
+                                                                   and by a STATUS write of 0, cleared by 1
+``back_to_back``       six frames of three data symbols with no    every symbol, a training symbol right
+                       gap, profile 3, DD_EN set, three-tap        after a data symbol
+                       channel
+``profiles``           one frame in each profile, PROFILE written  every constellation from 1 to 10 bits,
+                       between frames, profile 0 all 1024-QAM,     codes 11 to 15 as 10, 0-bit bins give no
+                       profile 1 a strong comb (Section 4.3),      LLRs, saturation in the fourth FFT stage
+                       gaps on ``adc_valid``
+``tracking``           one frame of 48 symbols of 64-QAM, taps     decision-directed tracking with DD.STEP 2
+                       drifting from (0.85, 0.2, 0.05) to          (Section 4.2)
+                       (0.95, 0.05, -0.08) over the stream
+``slip_short``         receiver 100 ppm slow against the           SLIPS exactly 4, TIMING positive, clk_adc
+                       transmitter, two frames of 64 symbols,      100 ppm fast against clk_core, so that
+                       profile 2 graded from 10 bits to 1 bit      symbols can reach the core 141 cycles apart
+``slip_long``          receiver 100 ppm fast, one frame of 160     SLIPS exactly 5, TIMING negative, clk_adc
+                       symbols, otherwise as ``slip_short``        100 ppm slow against clk_core, symbol
+                                                                   indices and a slip target above 127
+=====================  ==========================================  ==========================================
 
 4.1 Slips
 ---------
@@ -470,11 +483,74 @@ access made in the first cycle after the reset. Delay 0 is that access.
 The sweeps run before the stream starts, so the frames that follow are
 unaffected.
 
+4.5 Resets on a capture
+-----------------------
+
+The clk_cfg reset asserts on a clk_cfg edge, while clk_core takes a
+register transfer on a clk_core edge. ``reset_cfg_capture`` places the two
+at many relative times. With clk_core 40 ppm slow, 12 clk_core periods
+equal 5 clk_cfg periods to within 0.5 ps for the first 300 us of a run,
+and clk_cfg starts 2.5 ns after clk_core, so every fifth rising edge of
+clk_cfg falls on a rising edge of clk_core at the 1 ps precision. The
+sweep runs between 155 us and 190 us, and an attempt that finds no shared
+edge within 20 clk_cfg cycles fails.
+
+Every bit-loading entry is written first, and the bench keeps the last
+value written to each. Each of the 48 attempts then waits for a shared
+edge, starts a BITLOAD write 1 to 5 clk_cfg cycles later and pulses
+rst_cfg_n for 4 ns at a delay after ``cfg_req`` rises. The delay steps by
+1.25 ns from 39.6 ns to 98.35 ns while the start cycles through the five
+phases. The write carries the complement of the old entry. The swept
+entries lie outside profile 0 and have five of their nine index bits set,
+so no swept index is a bit subset of another. After each attempt the entry
+is read back and must hold its old or its new value, and the new one if
+the write was acknowledged. After the sweep every entry is read back
+against the bench's copy, and a frame in profile 0 is compared with the
+model's exact LLRs.
+
+The table gives the outcomes measured on the RTL, with the time from the
+internal clk_cfg reset to the clk_core edge that takes the write, as
+found with a probe in a copy of the design.
+
+=================================  ========  =========================================
+Internal reset                     Attempts  Entry afterwards
+=================================  ========  =========================================
+15.0 to 16.7 ns before the take    6         new value
+before the take would have come,   10        old value, the core saw the link down
+no take                                      first
+1.7 ns before the take             3         new value
+on the clk_core edge of the take   3         new value
+1.7 to 25.0 ns after the take      26        new value
+=================================  ========  =========================================
+
+In zero-delay simulation every flop that the reset clears changes in the
+same instant, so a capture sees either all the old bits or all the cleared
+ones. The run therefore checks the handshake's outcome and that no other
+entry changes, but it cannot show the mixed capture of design review item
+I1, which needs the reset-to-output delay of the held bus to fall inside
+the setup window of the clk_core flops. With the register port as it was
+before the fix (held bus cleared by rst_cfg_n), the run passes as well. In
+the nine attempts where the write is taken after the reset, the core then
+sees the operation cleared to SETTINGS and takes the reset settings
+instead of writing the entry, which is also a permitted outcome (19 old
+values, 29 new). Clearing only the low four address bits and the low data
+byte under the reset, as a stand-in for a mixed capture, fails the run
+with eight entries written that were not swept.
+
+The short clk_core pulses of ``reset_core`` assert the internal reset on
+five consecutive clk_core edges around the one at which fft128 passes the
+second output of a training symbol into its last stage. At WL 11 the
+pulse placed after stream cycle 147, counted from the symbol's last word,
+lands on that edge, as measured on the RTL. A valid flag of the last
+rotator that the reset fails to clear starts a false symbol only there,
+and the frame after it then fails. The offsets follow the RTL's latency,
+so a change of the FFT pipeline needs them measured again.
+
 5. Review findings
 ==================
 
-The table gives the runs that cover each finding of the design review and
-each of its four further cases.
+The table gives the runs that cover each finding of the design review,
+each of its four further cases and the case found during implementation.
 
 ======  ==========================================  ===========================================
 Item    Case                                        Runs
@@ -504,6 +580,10 @@ C3      reset of the sending domain alone creates   ``reset_adc`` (symbol hand-o
 C4      asynchronous reset assertion corrupts the   ``reset_core`` (every entry of the profile
         bit-loading table                           in use read back and used after both
                                                     resets), ``reset_cfg``
+I1      clk_cfg reset in the clk_core cycle that    ``reset_cfg_capture`` (every entry old or
+        takes a table write hands over a mix of     new, no other entry changed), which cannot
+        old and cleared bits                        show a mix in zero-delay simulation
+                                                    (Section 4.5)
 ======  ==========================================  ===========================================
 
 6. Not covered
@@ -536,6 +616,10 @@ reset                                          word is not visible at the ports
 Sampling offsets beyond 100 ppm                outside the requirements
 Time from a clk_cfg or clk_adc reset to the    not specified, so only the outcome of the access
 first acknowledged access                      is checked
+A mix of held-bus bits taken at a clk_cfg      zero-delay simulation changes every cleared flop
+reset (I1)                                     in one instant (Section 4.5). The fix keeps the
+                                               held bus out of the reset, which is seen in the
+                                               RTL and not checked by a run
 R7 to R10                                      floorplan check, synthesis record, offset check and
                                                the scan shift simulation
 =============================================  ===================================================
@@ -543,20 +627,21 @@ R7 to R10                                      floorplan check, synthesis record
 7. Mutant check
 ===============
 
-With both builds the sign-off mutant check catches 24 of the 30 mutants
-drawn over all modules and 18 of the 20 drawn in control logic. The bar
-for all modules is 26, so the check fails. No proof of equivalence
-finishes on this design, and the six survivors below stay. Five of them
-change no port under any input that the specification allows, and the
-sixth changes only a time that the specification does not give.
+With both builds and the twelve runs of Section 4, the sign-off mutant
+check (``signoff run signoff/bbrx.toml --only mutants``) catches 25 of the
+30 mutants drawn over all modules and 17 of the 20 drawn in control logic.
+The bars are 26 and 14, so the check fails on all modules. The mutant of
+fft128's last rotator with its valid flag stuck at 1 is caught by the
+short clk_core pulses of ``reset_core`` (Section 4.5), which place a reset
+on the edge at which that flag would start a false symbol. No proof of
+equivalence finishes on this design, and the five survivors over all
+modules below stay. Four of them change no port under any input that the
+specification allows, and the fifth changes only a time that the
+specification does not give.
 
 ==========================================  ==================================================
 Survivor                                    Why no run catches it
 ==========================================  ==================================================
-Last rotator of fft128, valid stuck at 1    the stage after it starts a symbol only at
-                                            position 1 of a count that moves only with valid
-                                            data, so the fault shows only if a clk_core reset
-                                            leaves that count at 1, which no run places
 pilot_track symbol index bit 7 inverted     the flop then toggles every cycle, and every read
                                             of the index falls an odd number of cycles after
                                             the load, so each read sees the right value, also
@@ -572,6 +657,21 @@ Register-port reset flag cleared without    the first access that needs clk_adc 
 waiting for the acknowledgement             clk_cfg reset is acknowledged two clk_cfg cycles
                                             earlier (20 instead of 22 cycles), with the same
                                             outcome
+==========================================  ==================================================
+
+The control logic meets its bar. Its three survivors are listed below.
+
+==========================================  ==================================================
+Survivor                                    Why no run catches it
+==========================================  ==================================================
+reg_port ``access_clear`` loaded in every   the host holds ``cfg_wdata`` until ``cfg_ack``,
+cycle but the one that starts an access     so a domain always takes the same clear bits. After
+                                            an abandoned STATUS write the clear may take
+                                            effect or not in either case
+Table request registers of the clk_core     the held bus does not move between the take and
+side loaded in every cycle but the take     the next cycle, in which the demapper copies them
+chan_est ``train_we`` without reset         its input is cleared by the same reset, which
+                                            always lasts at least two cycles
 ==========================================  ==================================================
 
 8. Checks on netlists and layouts

@@ -73,7 +73,7 @@ DD_EN    = 0x04
 
 OP_END     = 0x00
 OP_CASE    = 0x01   # words, beats, symbols, flags
-OP_CLOCKS  = 0x02   # clk_adc and clk_core stretch in ppm
+OP_CLOCKS  = 0x02   # clk_adc and clk_core stretch in ppm, clk_cfg delay in ps
 OP_WRITE   = 0x03   # address, data
 OP_READ    = 0x04   # address, expected, mask
 OP_START   = 0x05   # start the sample stream
@@ -88,6 +88,8 @@ OP_DROPS   = 0x0D   # DROPS and STATUS.LLR_OVERFLOW against the erasures seen
 OP_TIMING  = 0x0E   # TIMING against the last tw_word
 OP_SYMBOL  = 0x0F   # wait until a symbol has left the LLR port
 OP_RANGE   = 0x10   # address, lowest and highest value
+OP_CAPTURE = 0x11   # table address, new entry, reset delay in ps, clk_cfg cycles
+OP_ENTRIES = 0x12   # entries known at least, reset attempts
 
 FLAG_EXACT_LLR = 0x1
 FLAG_EXACT_TW  = 0x2
@@ -205,6 +207,7 @@ class Case:
         self.exact = True
         self.adc_ppm = 0
         self.core_ppm = 0
+        self.cfg_delay_ps = 0
         self.tables = {}
         self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
         self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
@@ -238,8 +241,8 @@ class Case:
                 if s.kind == tx.DATA and (frame is None or s.frame == frame)]
 
     # script
-    def op(self, code, a=0, b=0, c=0):
-        self.script.append((code, a, b, c))
+    def op(self, code, a=0, b=0, c=0, d=0):
+        self.script.append((code, a, b, c, d))
 
     def count(self, addr, we):
         for domain in transfer_domains(addr, we):
@@ -268,8 +271,12 @@ class Case:
     def reset(self, domain, width_ps=200000, mode=0):
         self.op(OP_RESET, domain, width_ps, mode)
         if domain == DOMAIN_CFG:
-            self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
-            self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
+            self.reset_values()
+
+    def reset_values(self):
+        """Register file after a clk_cfg reset."""
+        self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
+        self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
 
     def read_settings(self):
         for addr in SETTINGS:
@@ -351,8 +358,8 @@ class Case:
             out.write(self.header("script"))
             out.write("// %s\n" % self.note)
             lines = [(OP_CASE, len(self.words), len(beats), len(self.symbols), self.flags),
-                     (OP_CLOCKS, self.adc_ppm, self.core_ppm, 0, 0)]
-            lines += [(code, a, b, c, 0) for code, a, b, c in self.script]
+                     (OP_CLOCKS, self.adc_ppm, self.core_ppm, self.cfg_delay_ps, 0)]
+            lines += self.script
             lines.append((OP_END, 0, 0, 0, 0))
             for line in lines:
                 out.write("%02x %08x %08x %08x %08x\n" % line)
@@ -581,6 +588,14 @@ def case_reset_adc():
     return case
 
 
+# Stream cycles, counted from the last word of a training symbol, after
+# which reset_core pulses rst_core_n. The internal reset then falls on five
+# consecutive clk_core edges around the one at which fft128 passes the
+# second output of the symbol into its last stage, which offset 147 hits
+# at WL 11. The values follow the RTL's pipeline latency.
+FFT_HAND_OFFSETS = (145, 146, 147, 148, 149)
+
+
 def case_reset_core():
     case = Case("reset_core", tx.Link(seed=41), 42,
                 "clk_core reset alone after odd and even hand-overs, 4 ns pulse during an access")
@@ -595,6 +610,11 @@ def case_reset_core():
     for table in (sent[0], sent[0], sent[1], sent[1], sent[2], sent[2]):
         case.frame(1, 6, table)
         case.idle(3)
+    for _ in FFT_HAND_OFFSETS:
+        case.frame(1, 1, sent[2])
+        case.idle(1)
+        case.frame(1, 1, sent[2])
+        case.idle(4)
     case.render()
 
     case.exact = False
@@ -632,11 +652,23 @@ def case_reset_core():
     case.read(BITLOAD + 128 + 20, third[20])
     case.read_settings()
 
+    # Pairs of short frames, the first cut by a 4 ns pulse one clk_core
+    # cycle later than in the previous pair, the second delivered whole
+    case.at(case.middle(case.data_symbols(5)[0]))
+    case.write(FRAME, 1)
+    for step, offset in enumerate(FFT_HAND_OFFSETS):
+        frame = 6 + 2 * step
+        training = [s for s in case.symbols if s.frame == frame and s.kind == tx.TRAINING][0]
+        case.at(training.end_cycle + offset)
+        case.reset(DOMAIN_CORE, width_ps=4000)
+    case.read(DROPS, 0)
+    case.read_settings()
+
     case.drain()
-    case.read(FRAMES, 6)
+    case.read(FRAMES, 6 + 2 * len(FFT_HAND_OFFSETS))
     case.read(SLIPS, 0)
 
-    # Every entry of the profile survives both reset assertions
+    # Every entry of the profile survives every reset assertion
     for k, value in enumerate(third):
         case.read(BITLOAD + 128 + k, value)
 
@@ -687,6 +719,65 @@ def case_reset_cfg():
     case.read(SLIPS, 0)
     case.read(DROPS, 0)
     case.read(STATUS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
+# With clk_core 40 ppm slow, 12 of its periods equal 5 clk_cfg periods to
+# within 0.5 ps for the first 300 us. Starting clk_cfg 2.5 ns late then
+# puts every fifth rising edge of clk_cfg on a rising edge of clk_core at
+# the 1 ps precision.
+CAPTURE_CORE_PPM     = 40
+CAPTURE_CFG_DELAY_PS = 2500
+CAPTURE_ATTEMPTS     = 48
+CAPTURE_FIRST_PS     = 39600
+CAPTURE_STEP_PS      = 1250
+
+
+def capture_entries(count):
+    """Table indices outside profile 0 with five bits set.
+
+    No index is a bit subset of another, so a write that reaches the table
+    with some address bits cleared never lands on another swept entry.
+    """
+    indices = [k for k in range(128, 512) if bin(k).count("1") == 5]
+    step = len(indices) / count
+    return [indices[int(i * step)] for i in range(count)]
+
+
+def case_reset_cfg_capture():
+    case = Case("reset_cfg_capture", tx.Link(seed=111), 112,
+                "rst_cfg_n swept across the clk_core capture of bit-loading writes")
+    case.core_ppm = CAPTURE_CORE_PPM
+    case.cfg_delay_ps = CAPTURE_CFG_DELAY_PS
+    rng = np.random.default_rng(113)
+    case.tables[0] = profile_sloped()
+    case.tables[0][0] = entry(0, 0x5A5)
+    for profile in range(1, 4):
+        case.tables[profile] = [int(v) for v in rng.integers(1, 0x10000, tx.BINS)]
+    case.idle(LEAD_IN)
+    case.frame(0, 2)
+    case.idle(2)
+    case.render()
+
+    for profile in range(4):
+        case.load_table(profile, case.tables[profile])
+
+    # Reset delays step through 60 ns while the start edge cycles through
+    # the five clk_cfg phases against clk_core
+    for step, index in enumerate(capture_entries(CAPTURE_ATTEMPTS)):
+        old = case.tables[index // 128][index % 128]
+        delay = CAPTURE_FIRST_PS + step * CAPTURE_STEP_PS
+        case.op(OP_CAPTURE, BITLOAD + index, old ^ 0xFFFF, delay, 1 + step % 5)
+    case.reset_values()
+    case.op(OP_ENTRIES, 512, CAPTURE_ATTEMPTS)
+
+    program(case, {}, {FRAME: 2, CTRL: RX_EN | TRACK_EN})
+    case.start()
+    case.drain()
+    case.read(FRAMES, 1)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
     case.op(OP_TIMING)
     return case
 
@@ -872,8 +963,8 @@ def case_slip_long():
 
 
 CASES = [case_workload, case_registers, case_reset_adc, case_reset_core, case_reset_cfg,
-         case_overflow, case_back_to_back, case_profiles, case_tracking, case_slip_short,
-         case_slip_long]
+         case_reset_cfg_capture, case_overflow, case_back_to_back, case_profiles, case_tracking,
+         case_slip_short, case_slip_long]
 
 
 

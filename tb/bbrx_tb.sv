@@ -17,23 +17,25 @@ module bbrx_tb;
 
   localparam logic [63:0] EMPTY = '1;
 
-  localparam int OP_END    = 'h00;
-  localparam int OP_CASE   = 'h01;
-  localparam int OP_CLOCKS = 'h02;
-  localparam int OP_WRITE  = 'h03;
-  localparam int OP_READ   = 'h04;
-  localparam int OP_START  = 'h05;
-  localparam int OP_AT     = 'h06;
-  localparam int OP_RESET  = 'h07;
-  localparam int OP_READY  = 'h08;
-  localparam int OP_DRAIN  = 'h09;
-  localparam int OP_POST   = 'h0A;
-  localparam int OP_JOIN   = 'h0B;
-  localparam int OP_CYCLES = 'h0C;
-  localparam int OP_DROPS  = 'h0D;
-  localparam int OP_TIMING = 'h0E;
-  localparam int OP_SYMBOL = 'h0F;
-  localparam int OP_RANGE  = 'h10;
+  localparam int OP_END     = 'h00;
+  localparam int OP_CASE    = 'h01;
+  localparam int OP_CLOCKS  = 'h02;
+  localparam int OP_WRITE   = 'h03;
+  localparam int OP_READ    = 'h04;
+  localparam int OP_START   = 'h05;
+  localparam int OP_AT      = 'h06;
+  localparam int OP_RESET   = 'h07;
+  localparam int OP_READY   = 'h08;
+  localparam int OP_DRAIN   = 'h09;
+  localparam int OP_POST    = 'h0A;
+  localparam int OP_JOIN    = 'h0B;
+  localparam int OP_CYCLES  = 'h0C;
+  localparam int OP_DROPS   = 'h0D;
+  localparam int OP_TIMING  = 'h0E;
+  localparam int OP_SYMBOL  = 'h0F;
+  localparam int OP_RANGE   = 'h10;
+  localparam int OP_CAPTURE = 'h11;
+  localparam int OP_ENTRIES = 'h12;
 
   localparam int FLAG_EXACT_LLR = 1;
   localparam int FLAG_EXACT_TW  = 2;
@@ -57,12 +59,18 @@ module bbrx_tb;
   localparam int ACCESS_ABANDONED = 2;
   localparam int ACCESS_TIMEOUT   = 3;
 
-  localparam logic [11:0] REG_STATUS = 12'h010;
-  localparam logic [11:0] REG_DROPS  = 12'h011;
-  localparam logic [11:0] REG_TIMING = 12'h014;
+  localparam logic [11:0] REG_STATUS  = 12'h010;
+  localparam logic [11:0] REG_DROPS   = 12'h011;
+  localparam logic [11:0] REG_TIMING  = 12'h014;
+  localparam logic [11:0] REG_BITLOAD = 12'h200;
+
+  localparam int TABLE_ENTRIES = 512;
 
   // Inputs change this long after the edge that launches them
   localparam real DRIVE_NS = 1.0;
+
+  // rst_cfg_n pulse on a table write, shorter than a clk_cfg period
+  localparam real CAPTURE_PULSE_NS = 4.0;
 
   // A symbol that ends this close to an adc reset edge has no defined fate
   localparam int ADC_MARGIN = 40;
@@ -242,6 +250,7 @@ module bbrx_tb;
   real adc_period;
   real core_period;
   real cfg_period;
+  real cfg_delay;
   bit  clocks_on;
 
   // Edges are placed at multiples of the exact period, so rounding to
@@ -269,7 +278,7 @@ module bbrx_tb;
     clk_cfg = 1'b0;
     wait (clocks_on);
     for (longint n = 1; ; n++) begin
-      #(n * cfg_period / 2.0 - $realtime);
+      #(cfg_delay + n * cfg_period / 2.0 - $realtime);
       clk_cfg = ~clk_cfg;
     end
   end
@@ -569,6 +578,10 @@ module bbrx_tb;
   int  post_outcome;
   logic [31:0] post_rdata;
 
+  // Last value written to each bit-loading entry, where it is known
+  logic [15:0] table_image [0:TABLE_ENTRIES-1];
+  bit          table_known [0:TABLE_ENTRIES-1];
+
   // Protocol checks
   logic previous_req;
   logic previous_ack;
@@ -655,6 +668,12 @@ module bbrx_tb;
     end else if (outcome == ACCESS_TIMEOUT) begin
       fail($sformatf("no cfg_ack for the %s of %03h", we ? "write" : "read", addr));
     end
+
+    // An abandoned table write may or may not have taken effect
+    if (we && addr[11:9] == 3'b001) begin
+      table_image[addr[8:0]] = wdata[15:0];
+      table_known[addr[8:0]] = (outcome == ACCESS_DONE);
+    end
     host_busy = 1'b0;
   endtask
 
@@ -704,6 +723,81 @@ module bbrx_tb;
     end
     set_reset(domain, 1'b1);
     domain_edge(domain);
+  endtask
+
+  // ====================================================================
+  // Reset on a table write
+  // ====================================================================
+
+  real core_rise_time;
+  int  capture_outcome;
+  int  capture_kept;
+  int  capture_taken;
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+
+  // The request starts a given number of clk_cfg cycles after an edge that
+  // clk_cfg shares with clk_core. The internal reset, which asserts on a
+  // clk_cfg edge, can then fall on the clk_core edge that takes the write.
+  task automatic capture_attempt(logic [11:0] addr, logic [15:0] value, int delay_ps, int phase);
+    logic [15:0] previous_entry;
+    logic [31:0] rdata;
+    real         edge_time;
+    int          edges;
+
+    if (addr[11:9] != 3'b001 || !table_known[addr[8:0]]) begin
+      fail($sformatf("case resets a write of entry %03h, whose value it has not set", addr));
+      return;
+    end
+    previous_entry = table_image[addr[8:0]];
+
+    // Shared edge
+    edges = 0;
+    do begin
+      @(posedge clk_cfg);
+      edge_time = $realtime;
+      #(DRIVE_NS / 2.0);
+      if (++edges > 20) begin
+        fail("no clk_cfg edge meets a clk_core edge");
+        return;
+      end
+    end while (core_rise_time != edge_time);
+    repeat (phase - 1) @(posedge clk_cfg);
+
+    // Write and reset
+    capture_outcome = ACCESS_NONE;
+    fork
+      begin
+        logic [31:0] data;
+        int outcome;
+        cfg_access(1'b1, addr, {16'd0, value}, data, outcome);
+        capture_outcome = outcome;
+      end
+    join_none
+    wait (cfg_req);
+    #(delay_ps / 1000.0);
+    rst_cfg_n = 1'b0;
+    #(CAPTURE_PULSE_NS);
+    rst_cfg_n = 1'b1;
+    wait (capture_outcome != ACCESS_NONE);
+    domain_edge(DOMAIN_CFG);
+
+    // The entry holds one of the two values, whole
+    cfg_read(addr, rdata);
+    if (rdata == {16'd0, value}) begin
+      capture_taken++;
+    end else if (rdata == {16'd0, previous_entry} && capture_outcome != ACCESS_DONE) begin
+      capture_kept++;
+    end else begin
+      fail($sformatf("entry %03h reads %08h after a reset %0d ps into its write, old %04h, new %04h%s",
+                     addr, rdata, delay_ps, previous_entry, value,
+                     capture_outcome == ACCESS_DONE ? ", write acknowledged" : ""));
+    end
+    table_image[addr[8:0]] = rdata[15:0];
+    table_known[addr[8:0]] = 1'b1;
+    if (verbose)
+      $display("%0.3f ns: entry %03h, phase %0d, reset %0d ps after the request, %s", $realtime,
+               addr, phase, delay_ps, rdata[15:0] == value ? "new value" : "old value");
   endtask
 
   // ====================================================================
@@ -768,10 +862,12 @@ module bbrx_tb;
       int a;
       int b;
       int c;
+      int d;
       op = int'(script_mem[5*pc]);
       a  = int'(script_mem[5*pc+1]);
       b  = int'(script_mem[5*pc+2]);
       c  = int'(script_mem[5*pc+3]);
+      d  = int'(script_mem[5*pc+4]);
       case (op)
         OP_END: return;
 
@@ -875,6 +971,30 @@ module bbrx_tb;
           end
         end
 
+        OP_CAPTURE: capture_attempt(a[11:0], b[15:0], c, d);
+
+        OP_ENTRIES: begin
+          int known;
+          known = 0;
+          for (int k = 0; k < TABLE_ENTRIES; k++) begin
+            if (!table_known[k]) continue;
+            known++;
+            cfg_read(REG_BITLOAD + 12'(k), rdata);
+            if (rdata != {16'd0, table_image[k]})
+              fail($sformatf("entry %03h reads %08h, last written %04h",
+                             REG_BITLOAD + 12'(k), rdata, table_image[k]));
+          end
+          if (known < a)
+            fail($sformatf("%0d table entries known, the case needs %0d", known, a));
+
+          // Both outcomes must occur, or the resets missed the capture
+          if (capture_kept + capture_taken != b || (b > 0 && (capture_kept == 0 || capture_taken == 0)))
+            fail($sformatf("%0d resets kept the old entry and %0d wrote the new one, of %0d",
+                           capture_kept, capture_taken, b));
+          $display("%s: %0d entries read back, %0d resets kept the old entry, %0d wrote the new one",
+                   test_name, known, capture_kept, capture_taken);
+        end
+
         default: begin
           fail($sformatf("unknown script operation %02h at line %0d", op, pc));
           return;
@@ -923,6 +1043,14 @@ module bbrx_tb;
     previous_ack = 1'b0;
     post_start   = 0.0;
     ack_time     = 0.0;
+    core_rise_time  = -1.0;
+    capture_outcome = ACCESS_NONE;
+    capture_kept    = 0;
+    capture_taken   = 0;
+    for (int k = 0; k < TABLE_ENTRIES; k++) begin
+      table_image[k] = 16'd0;
+      table_known[k] = 1'b0;
+    end
     for (int d = 1; d <= 3; d++) begin
       fall_time[d] = 0.0;
       rise_time[d] = 0.0;
@@ -970,8 +1098,9 @@ module bbrx_tb;
     core_period = period_ns * (1.0 + real'(core_ppm) * 1.0e-6);
     adc_period  = period_ns * (1.0 + real'(adc_ppm) * 1.0e-6);
     cfg_period  = period_ns * 20.0 / 8.333;
-    $display("%s: clk_adc %0.4f ns, clk_core %0.4f ns, clk_cfg %0.3f ns, %0d words, %0d beats",
-             test_name, adc_period, core_period, cfg_period, word_count, beat_count);
+    cfg_delay   = real'(script_mem[8]) / 1000.0;
+    $display("%s: clk_adc %0.4f ns, clk_core %0.4f ns, clk_cfg %0.3f ns from %0.3f ns, %0d words, %0d beats",
+             test_name, adc_period, core_period, cfg_period, cfg_delay, word_count, beat_count);
     clocks_on = 1'b1;
 
     limit_ns = longint'(real'(word_count) * adc_period * 3.0) + 3_000_000;
