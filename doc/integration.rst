@@ -60,3 +60,101 @@ ports. Six chains of 2,171 or 2,172 scan flops run from ``scan_in`` to
 enters the clk_adc or clk_cfg flops. Scan is inserted in the flow after
 synthesis, so the RTL ties ``scan_out`` to 0 and the netlist drives it from
 the last flop of each chain.
+
+5. Hand-off views
+=================
+
+``make handoff`` writes the views into ``build/handoff/`` from the final
+database of the flow. Each view is written by a step of its own, and a
+step whose input is missing or whose tool command fails stops the target
+with a non-zero exit. The views are listed in the table below.
+
+========================================  ==========================================  ======================================
+File                                      Contents                                    Use
+========================================  ==========================================  ======================================
+``bbrx.gds``                              final layout of the flow                    chip assembly, DRC and LVS
+``bbrx.lef``                              abstract, every layer in use blocked        chip floorplan and routing
+                                          over the outline
+``bbrx.v``                                netlist without filler cells                chip netlist, simulation
+``bbrx_power.v``                          the same netlist with VDD and VSS           LVS and power-aware simulation
+``bbrx_slow.spef`` and so on              extracted parasitics, one file a corner     flat chip timing
+``bbrx_func_slow.lib`` and so on          timing model, one file a mode and corner    chip timing with the block as one cell
+``bbrx_func.sdc``, ``bbrx_shift.sdc``     constraints of each mode                    flat chip timing and port budgets
+``skew_schedule.tcl``                     scheduled clock offsets                     flat chip timing
+``bbrx_skew_schedule.txt``                built offsets and the slack they buy        review of the schedule
+========================================  ==========================================  ======================================
+
+5.1 Corners
+-----------
+
+The views are written at three corners. The SRAMs have no -40 C view, so
+their -55 C view stands in at the fast corner. The platform's OpenRCX
+rules describe the nominal process only. The slow and fast extractions
+are therefore scaled from the nominal one by the spread that the kit's
+own maximum and minimum OpenRCX rules show against its nominal rules.
+Those rule files are not used directly, because their nominal
+capacitance is about twice that of the platform's rules. The factors are
+given in the following table.
+
+=========  ===================  ===================  ============  ===========
+Corner     Standard cells       SRAMs                Resistance    Capacitance
+=========  ===================  ===================  ============  ===========
+slow       1.08 V, 125 C        1.08 V, 125 C        1.016         1.114
+typical    1.20 V, 25 C         1.20 V, 25 C         1.0           1.0
+fast       1.32 V, -40 C        1.32 V, -55 C        0.984         0.877
+=========  ===================  ===================  ============  ===========
+
+Sign-off extracts its own parasitics and does not read these files.
+
+5.2 Timing models
+-----------------
+
+Each model is written by ``write_timing_model`` in an OpenROAD session of
+its own, with only that corner's libraries loaded, so that no other
+corner's delays enter it. The session reads the mode's constraints with
+``::clock_tree_built`` set to 1, so the clocks are propagated and the
+clock-to-output, setup and hold arcs include the built tree. Its
+``max_clock_tree_path`` and ``min_clock_tree_path`` arcs give the
+insertion delay of each clock.
+
+The constraints set ``sg13g2_buf_4`` as the driving cell of every input,
+clock ports included. That command is skipped while the model is
+written, because the driver would otherwise be counted into every arc
+and would delay the clocks as well. The chip's own drivers take its
+place. The 5% derates of the constraints are part of every arc, so the
+chip must not derate the block's cell again. Input and output delays are
+not part of a model, and the port budgets of section 2 still apply.
+
+The constraints count the port budgets from the mean clock arrival with
+``at_mean_arrival``, which they take from ``/opt/signoff/sdc.tcl``. A
+chip session that reads them must have that file, and must set
+``::clock_tree_built`` to 1 once the tree is built.
+
+5.3 Skew schedule report
+------------------------
+
+``bbrx_skew_schedule.txt`` gives, for every group of
+``skew_schedule.tcl`` at each corner, the written value and the built
+arrival of each sink, against the clock pin or against the mean arrival
+at the clock's other registers as the group states. Below it stands the
+worst slack of the paths launched at the sinks and of the paths captured
+at them, for setup at the slow corner and for hold at the slow and fast
+corners.
+
+The slack that an offset buys is found in the same session. The sinks'
+clock pins are first held at their built arrivals with
+``set_clock_latency``, and then moved to the reference arrival. The
+difference of the two is the slack bought, and the column of the moved
+case is the built slack less that difference. Holding the sinks at fixed
+arrivals in both cases keeps the common-path credit of the built tree
+out of the difference. A group timed against the pin is also moved to
+the mean arrival of its clock, where the balanced tree would have placed
+it.
+
+5.4 Earlier databases
+---------------------
+
+``HANDOFF_DB`` names another database, and ``HANDOFF_PARASITICS=placement``
+times a database that is not routed from placement estimates. The SPEF
+and GDS steps then fail, as they must, and ``make -k handoff`` writes the
+other views.

@@ -27,31 +27,31 @@ KEEP = python3 flow/stage_keep.py $(FLOW_RESULTS)
 .PHONY: synth floorplan place cts grt route final
 
 synth:
-	$(KEEP) synth $(FLOW_CORES)
+	$(KEEP) synth
 	$(ORFS) synth
 
 floorplan:
-	$(KEEP) floorplan $(FLOW_CORES)
+	$(KEEP) floorplan
 	$(ORFS) floorplan
 
 place:
-	$(KEEP) place $(FLOW_CORES)
+	$(KEEP) place
 	$(ORFS) place
 
 cts:
-	$(KEEP) cts $(FLOW_CORES)
+	$(KEEP) cts
 	$(ORFS) cts
 
 grt:
-	$(KEEP) route $(FLOW_CORES)
+	$(KEEP) route
 	$(ORFS) grt
 
 route:
-	$(KEEP) route $(FLOW_CORES)
+	$(KEEP) route
 	$(ORFS) route
 
 final:
-	$(KEEP) final $(FLOW_CORES)
+	$(KEEP) final
 	$(ORFS) finish
 
 # ======================================================================
@@ -117,17 +117,48 @@ CLOCK_LIBS_slow    = $(call kit_libs,slow_1p08V_125C,slow_1p08V_125C)
 CLOCK_LIBS_typical = $(call kit_libs,typ_1p20V_25C,typ_1p20V_25C)
 CLOCK_LIBS_fast    = $(call kit_libs,fast_1p32V_m40C,fast_1p32V_m55C)
 
-.PHONY: clock-report
+# Parasitics of each corner, from sign-off's extraction once routed;
+# placement estimates where none is given.
+CLOCK_SPEF_slow    ?=
+CLOCK_SPEF_typical ?=
+CLOCK_SPEF_fast    ?=
+
+.PHONY: clock-report test-clock-report
 
 clock-report: clock-report-slow clock-report-typical clock-report-fast
 
 clock-report-%:
 	mkdir -p $(FLOW_WORK)/clock_report
-	CLOCK_CORNER=$* CLOCK_DB=$(CLOCK_DB) CLOCK_LIBS="$(CLOCK_LIBS_$*)" \
+	CLOCK_CORNER=$* CLOCK_DB=$(CLOCK_DB) CLOCK_LIBS="$(CLOCK_LIBS_$*)" CLOCK_SPEF="$(CLOCK_SPEF_$*)" \
 	    BBRX_SDC=$(CURDIR)/constraints/bbrx_func.sdc BBRX_FLOW=$(CURDIR)/flow \
 	    BBRX_SCHEDULE=$(CURDIR)/constraints/skew_schedule.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
 	    $(OPENROAD) scripts/clock_report.tcl > $(FLOW_WORK)/clock_report/$*.log 2>&1; \
 	    status=$$?; grep -E "^(ok|FAIL|     |CLOCK)" $(FLOW_WORK)/clock_report/$*.log; exit $$status
+
+# The report must fail on a sink behind twenty delay cells, on hold
+# cells worth a tenth of the cell area and on a misstated offset.
+test-clock-report:
+	mkdir -p $(FLOW_WORK)/tests
+	CLOCK_DB=$(CLOCK_DB) BAD_DB=$(FLOW_WORK)/tests/bad_clock_tree.odb \
+	    $(OPENROAD) tests/cases/bad_clock_tree.tcl
+	CLOCK_CORNER=slow CLOCK_DB=$(FLOW_WORK)/tests/bad_clock_tree.odb CLOCK_LIBS="$(CLOCK_LIBS_slow)" \
+	    BBRX_SDC=$(CURDIR)/constraints/bbrx_func.sdc BBRX_FLOW=$(CURDIR)/flow \
+	    BBRX_SCHEDULE=$(CURDIR)/tests/cases/bad_skew_schedule.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	    $(OPENROAD) scripts/clock_report.tcl > $(FLOW_WORK)/tests/bad_clock_tree.log 2>&1; \
+	    status=$$?; grep -E "^(ok|FAIL|CLOCK)" $(FLOW_WORK)/tests/bad_clock_tree.log; \
+	    test $$status -ne 0 && \
+	    grep -q "^FAIL clk_core insertion" $(FLOW_WORK)/tests/bad_clock_tree.log && \
+	    grep -q "^FAIL clk_core skew" $(FLOW_WORK)/tests/bad_clock_tree.log && \
+	    grep -q "^FAIL offset sram_read" $(FLOW_WORK)/tests/bad_clock_tree.log && \
+	    grep -q "^FAIL hold buffers" $(FLOW_WORK)/tests/bad_clock_tree.log
+
+# Supply feed points for sign-off, at the chip's TopMetal2 crossings.
+# The file is committed, so it is written again whenever the grid moves.
+.PHONY: feed-points
+
+feed-points:
+	FEED_DB=$(FLOW_RESULTS)/2_floorplan.odb FEED_POINTS=signoff/bbrx.power.toml \
+	    $(OPENROAD) scripts/feed_points.tcl
 
 # Unknown control outputs after reset, on the final netlist once there
 # is one, else on the synthesized one.
@@ -146,3 +177,83 @@ test-four-state:
 	! scripts/four_state.sh $(FOUR_STATE_WORK)/bad_netlist.v $(FOUR_STATE_WORK)/bad
 	grep -q "^FAIL  llr_valid " $(FOUR_STATE_WORK)/bad/run.log
 	test $$(grep -c "^FAIL " $(FOUR_STATE_WORK)/bad/run.log) -eq 1
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# Views of the final database. HANDOFF_DB may name an earlier stage, and
+# HANDOFF_PARASITICS=placement times one that is not routed from its
+# placement, in which case the SPEF and GDS steps fail.
+HANDOFF_DB         ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_PARASITICS ?= spef
+HANDOFF_DIR        ?= $(CURDIR)/build/handoff
+HANDOFF_LOGS        = $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS     = slow typical fast
+HANDOFF_MODES       = func shift
+
+# The platform's OpenRCX rules describe the nominal process only, so
+# the slow and fast extractions are scaled from them (resistance, then
+# capacitance) by the spread of the kit's own maximum and minimum rules
+# against its nominal ones. Those rule files are not used directly,
+# because their nominal capacitance is about twice the platform's.
+HANDOFF_RULES       = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+HANDOFF_RC_slow     = 1.016 1.114
+HANDOFF_RC_typical  = 1.0   1.0
+HANDOFF_RC_fast     = 0.984 0.877
+
+handoff_parasitics = $(if $(filter placement,$(HANDOFF_PARASITICS)),placement,$(HANDOFF_DIR)/bbrx_$(1).spef)
+handoff_needs_spef = $(if $(filter placement,$(HANDOFF_PARASITICS)),,handoff-spef)
+
+HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+
+# A session's log is shown from its end when it fails.
+handoff_run = $(HANDOFF_ENV) $(OPENROAD) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || \
+              { grep -v ODB-0227 $(HANDOFF_LOGS)/$(2).log | tail -n 30; exit 1; }
+
+HANDOFF_LIBERTY = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-lib-$(m)-$(c)))
+
+.PHONY: handoff handoff-dir handoff-gds handoff-abstract handoff-sdc handoff-spef handoff-liberty handoff-schedule
+
+handoff: handoff-gds handoff-abstract handoff-sdc handoff-spef handoff-liberty handoff-schedule
+	ls -l $(HANDOFF_DIR)
+
+handoff-dir:
+	mkdir -p $(HANDOFF_LOGS)
+
+handoff-gds: handoff-dir
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/bbrx.gds
+
+handoff-abstract: handoff-dir
+	HANDOFF_STEP=abstract HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_LIBS="$(CLOCK_LIBS_slow)" \
+	    $(call handoff_run,flow/handoff.tcl,abstract)
+
+handoff-sdc: handoff-dir
+	cp constraints/bbrx_func.sdc constraints/bbrx_shift.sdc constraints/skew_schedule.tcl $(HANDOFF_DIR)/
+
+handoff-spef: $(foreach c,$(HANDOFF_CORNERS),handoff-spef-$(c))
+
+handoff-spef-%: handoff-dir
+	HANDOFF_STEP=spef HANDOFF_OUT=$(HANDOFF_DIR)/bbrx_$*.spef HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_RC="$(HANDOFF_RC_$*)" \
+	    HANDOFF_LIBS="$(CLOCK_LIBS_$*)" $(call handoff_run,flow/handoff.tcl,spef_$*)
+
+# One session for each mode and corner, with that corner's libraries
+# alone, so that no other corner's delays enter the view.
+handoff-liberty: $(HANDOFF_LIBERTY)
+
+handoff-lib-%: handoff-dir $(handoff_needs_spef)
+	HANDOFF_STEP=liberty HANDOFF_OUT=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*).lib \
+	    HANDOFF_SDC=constraints/bbrx_$(firstword $(subst -, ,$*)).sdc \
+	    HANDOFF_LIBS="$(CLOCK_LIBS_$(lastword $(subst -, ,$*)))" \
+	    HANDOFF_PARASITICS=$(call handoff_parasitics,$(lastword $(subst -, ,$*))) \
+	    $(call handoff_run,flow/handoff.tcl,lib_$(subst -,_,$*))
+
+handoff-schedule: $(foreach c,$(HANDOFF_CORNERS),handoff-schedule-$(c))
+	cat $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/schedule_$(c).txt) > $(HANDOFF_DIR)/bbrx_skew_schedule.txt
+
+handoff-schedule-%: handoff-dir $(handoff_needs_spef)
+	HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF_LOGS)/schedule_$*.txt HANDOFF_LIBS="$(CLOCK_LIBS_$*)" \
+	    HANDOFF_PARASITICS=$(call handoff_parasitics,$*) BBRX_SDC=$(CURDIR)/constraints/bbrx_func.sdc \
+	    BBRX_FLOW=$(CURDIR)/flow BBRX_SCHEDULE=$(CURDIR)/constraints/skew_schedule.tcl \
+	    $(call handoff_run,flow/handoff_skew.tcl,schedule_$*)

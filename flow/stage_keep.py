@@ -4,14 +4,16 @@
 # ======================================================================
 """Decides, stage by stage, whether a saved database still holds.
 
-    stage_keep.py RESULTS_DIR LAST_STAGE CORES
+    stage_keep.py RESULTS_DIR LAST_STAGE
 
 The flow's make rules compare dates, and a fresh checkout gives every
 source a new date. Each stage here has a digest of its inputs' content,
 chained to the stage before it. Where the digest matches the one saved
 with the stage's results, the results are touched in stage order so that
 make takes them as up to date. Where it differs, the stage's results and
-every later stage's are removed, and make rebuilds them.
+every later stage's are removed, and make rebuilds them. The thread count
+is not part of the digest, so a check run at another count keeps the
+databases.
 """
 
 import hashlib
@@ -43,7 +45,7 @@ def digest(previous, paths, extra):
 
 
 def main():
-    results, last, cores = sys.argv[1], sys.argv[2], sys.argv[3]
+    results, last = sys.argv[1], sys.argv[2]
     names = [name for name, _, _ in STAGES]
     # Only the sources and the top of design.json reach synthesis.
     with open("design.json") as handle:
@@ -56,7 +58,7 @@ def main():
     clearing = False
     for name, prefix, inputs in STAGES[:names.index(last) + 1]:
         paths = (rtl if name == "synth" else []) + [p for p in inputs if os.path.exists(p)]
-        extra = f"cores={cores}" + (sources if name == "synth" else "")
+        extra = sources if name == "synth" else ""
         current = digest(previous, paths, extra)
         previous = current
         stamp = os.path.join(results, f".digest_{name}")
