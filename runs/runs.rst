@@ -22,4 +22,5 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 04     76a0605     final      +0.591     0.0     -0.287   0         0      1.598       trial, no scan
 05     76a0605     tree       -0.070     -0.16   -0.539   0         -      1.792       scan, first tree
 06     tree 08:30  placement  +0.416     0.0     -0.291   -         -      1.663       CI with scan
+07     5974807     tree       +0.520     0.0     -0.361   -         -      1.795       trunk trial B, no repair
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================

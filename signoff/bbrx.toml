@@ -2,7 +2,7 @@
 # bbrx.toml : Newbridge-BBRX sign-off configuration
 # ----------------------------------------------------------------------
 
-include = ["signoff/bbrx.limits.toml", "signoff/bbrx.crossings.toml"]
+include = ["signoff/bbrx.limits.toml", "signoff/bbrx.crossings.toml", "signoff/bbrx.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -87,9 +87,9 @@ top      = "bbrx_tb"
 files    = ["tb/bbrx_tb.sv"]
 defines  = ["BBRX_WL=14"]
 plusargs = ["+test=workload +wl=14", "+test=registers +wl=14", "+test=reset_adc +wl=14",
-            "+test=reset_core +wl=14", "+test=reset_cfg +wl=14", "+test=overflow +wl=14",
-            "+test=back_to_back +wl=14", "+test=profiles +wl=14", "+test=tracking +wl=14",
-            "+test=slip_short +wl=14", "+test=slip_long +wl=14"]
+            "+test=reset_core +wl=14", "+test=reset_cfg +wl=14", "+test=reset_cfg_capture +wl=14",
+            "+test=overflow +wl=14", "+test=back_to_back +wl=14", "+test=profiles +wl=14",
+            "+test=tracking +wl=14", "+test=slip_short +wl=14", "+test=slip_long +wl=14"]
 
 # ----------------------------------------------------------------------
 # Planted faults for the project's own checks
@@ -108,3 +108,17 @@ fails = "bench"
 [[timing.offset]]
 name   = ["u_adc_front.capture_data*", "u_adc_front.capture_valid*"]
 reason = "adc_capture group: the sample bus is valid only until 0.5 ns after the clk_adc pin edge, so its capture flops hang on a short branch from the pin, ahead of the tree mean (constraints/skew_schedule.tcl)"
+
+# ----------------------------------------------------------------------
+# Outline fixed at RTL freeze (specification, Section 8.1)
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_width_um"
+min    = 4309.43
+max    = 4309.45
+
+[[goal]]
+figure = "die_height_um"
+min    = 1077.29
+max    = 1077.31
