@@ -98,12 +98,12 @@ set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -max 3.333 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0   $scan_inputs
 
-# Each scan_out follows the last flop of its chain, which may sit in
-# any domain and is not read in functional operation. Bounded by the
-# shortest functional period.
-set_max_delay -ignore_clock_latency -to [get_ports {scan_out[*]}] 8.333
-# Not observed in functional operation, so no hold relation.
-set_false_path -hold -to [get_ports {scan_out[*]}]
+# Each scan_out is held low by its gate while scan_en is 0, so no path
+# reaches it here. It gets the budget of the other clk_core outputs so
+# that the port is constrained.
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max 4.2 $scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
 # ======================================================================
 # Clock-domain crossings

@@ -39,6 +39,13 @@ set_case_analysis 1 [get_ports rst_adc_n]
 # Held inactive, as rst_core_n.
 set_case_analysis 1 [get_ports rst_cfg_n]
 
+# Functional data inputs
+# With scan_en at 1 every scan flop takes SCD through its own input
+# multiplexer, but the Liberty gives the D setup and hold checks no
+# condition on SCE. Their checks are disabled here, because the
+# functional paths that end at D are not captured in this mode.
+set_disable_timing -from CLK -to D [get_lib_cells */sg13g2_sdf*]
+
 # ======================================================================
 # Port environment
 # ======================================================================
@@ -64,13 +71,12 @@ set_output_delay {*}$scan_outside -min 0.0  [get_ports {scan_out[*]}]
 
 # Functional ports
 # The tester holds the functional inputs still and ignores the functional
-# outputs during shift, so they are bounded like asynchronous ports.
+# outputs during shift. The inputs take the budget of scan_in and reach
+# only D pins, whose checks are disabled above.
 set functional_inputs [get_ports {adc_data[*] adc_valid llr_ready cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set functional_outputs [get_ports {llr_data[*] llr_valid cfg_rdata[*] cfg_ack tw_word[*] tw_strobe}]
-# Static during shift, bounded by one scan period.
-set_max_delay -ignore_clock_latency -from $functional_inputs 40.0
-# Static during shift, no hold relation.
-set_false_path -hold -from $functional_inputs
+set_input_delay {*}$scan_outside -max 16.0 $functional_inputs
+set_input_delay {*}$scan_outside -min 0.0  $functional_inputs
 # Not observed during shift, bounded by one scan period.
 set_max_delay -ignore_clock_latency -to $functional_outputs 40.0
 # Not observed during shift, no hold relation.

@@ -145,7 +145,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # clk_core flops, west to east, are cut into one slice per chain. Each
 # smaller domain goes whole to the chain whose slice lies nearest its
-# centroid, after the chain's clk_core run, behind one lockup latch.
+# centroid, ahead of the chain's clk_core run and one lockup latch.
+# Every chain then ends on a clk_core flop, so that scan_out leaves at
+# the shift clock's mean arrival and not from the short clk_cfg tree,
+# which missed the port's hold by 0.66 ns at the fast corner.
 set core {}
 foreach inst [dict get $domains clk_core] {
     lappend core [list [lindex [bbrx_centre $inst] 0] $inst]
@@ -240,14 +243,16 @@ set hops    0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_net [bbrx_port_net "scan_in\[$chain\]"]
     set pin_x  [bbrx_port_x "scan_in\[$chain\]"]
-    set runs   [list [lindex $slices $chain]]
-    set run_domains [list clk_core]
+    set runs {}
+    set run_domains {}
     dict for {domain number} $best {
         if {$number == $chain} {
             lappend runs [dict get $domains $domain]
             lappend run_domains $domain
         }
     }
+    lappend runs [lindex $slices $chain]
+    lappend run_domains clk_core
 
     set previous $in_net
     set source_inst ""

@@ -28,7 +28,7 @@ STAGES = [
                          "flow/fastroute.tcl", "flow/scan_replace.tcl"]),
     ("place",     "3_", ["flow/scan_stitch.tcl", "flow/pre_resize.tcl"]),
     ("cts",       "4_", ["flow/config_cts.mk", "flow/clock_trunk.tcl", "flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_groups.tcl",
-                         "constraints/skew_schedule.tcl", "constraints/bbrx_shift.sdc"]),
+                         "constraints/skew_schedule.tcl"]),
     ("route",     "5_", ["flow/config_route.mk"]),
     ("final",     "6_", []),
 ]

@@ -78,6 +78,14 @@ name      = "scan_out"
 modes     = ["shift"]
 output_ns = [0.0, 16.0]
 
+# The tester drives the functional inputs with the scan inputs' budget
+# and holds them still during shift. They reach only the scan flops' D
+# pins, whose checks the shift SDC disables.
+[[timing.port]]
+name     = ["adc_data", "adc_valid", "llr_ready", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata"]
+modes    = ["shift"]
+input_ns = [0.0, 16.0]
+
 # ----------------------------------------------------------------------
 # The bench again at the top of the word-length range
 # ----------------------------------------------------------------------
