@@ -65,8 +65,37 @@ ci: bench coverage mutants place check-floorplan test-check-floorplan reset-path
 # Full sign-off
 # ======================================================================
 
+SIGNOFF_OUT = build/signoff/bbrx
+FINAL_DB    = $(FLOW_RESULTS)/6_final.odb
+final_spef  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
+
+# Sign-off and the project's own checks on the routed block. Every check
+# runs, and the target fails if any of them does.
+.PHONY: own-checks own-scan-shift own-four-state own-clock-report own-reset-paths
+
 signoff: final
-	$(SIGNOFF) -j $(JOBS)
+	status=0; \
+	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: own-scan-shift own-four-state own-clock-report own-reset-paths
+
+own-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB)
+
+own-four-state:
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v
+
+# The clock report reads sign-off's extracted parasitics of each corner.
+own-clock-report:
+	test -n "$(call final_spef,slow)" -a -n "$(call final_spef,typ)" -a -n "$(call final_spef,fast)"
+	$(MAKE) --no-print-directory -k clock-report CLOCK_DB=$(FINAL_DB) \
+	    CLOCK_SPEF_slow=$(call final_spef,slow) CLOCK_SPEF_typical=$(call final_spef,typ) \
+	    CLOCK_SPEF_fast=$(call final_spef,fast)
+
+own-reset-paths:
+	$(MAKE) --no-print-directory reset-paths RESET_DB=$(FINAL_DB)
 
 clean:
 	rm -rf build/flow build/signoff*
