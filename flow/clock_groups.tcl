@@ -200,6 +200,15 @@ proc bbrx_tree_driver {net} {
     return NULL
 }
 
+# Loads of a net other than the given pin.
+proc bbrx_load_count {net iterm} {
+    set count 0
+    foreach load [$net getITerms] {
+        if {![$load isOutputSignal] && $load ne $iterm} { incr count }
+    }
+    return $count
+}
+
 # A mean group moves each sink up its branch of the tree, one driver at
 # a time, and keeps the tap whose slow-corner arrival lies nearest the
 # target. Leaf buffers left without loads are then removed.
@@ -223,9 +232,15 @@ proc bbrx_build_mean_group {group clock offset} {
             lappend taps [list $parent $arrival]
         }
 
-        set best [lindex [lsort -real -index 0 [lmap tap $taps {
-            list [expr {abs([lindex $tap 1] - $target)}] {*}$tap
-        }]] 0]
+        # A tap that already drives eight loads has no room for the sink,
+        # by the kit's fanout limit, unless it is the sink's own net.
+        set fitting {}
+        foreach tap $taps {
+            lassign $tap tapped
+            if {$tapped ne [lindex $taps 0 0] && [bbrx_load_count $tapped $iterm] >= 8} continue
+            lappend fitting [list [expr {abs([lindex $tap 1] - $target)}] {*}$tap]
+        }
+        set best [lindex [lsort -real -index 0 $fitting] 0]
         lassign $best - net arrival
         if {$net ne [$iterm getNet]} {
             $iterm disconnect

@@ -13,6 +13,7 @@
 set ::bbrx_trunk [dict create \
     buffer   sg13g2_buf_16 \
     pad      sg13g2_buf_4  \
+    split    sg13g2_buf_8  \
     levels   3             \
     segment  560.0         \
     balance  0.04          \
@@ -309,4 +310,69 @@ proc bbrx_balance_branches {clock branches} {
         utl::info FLW 972 [format "%s %s: mean %.3f to %.3f ns at the slow corner, target %.3f, %d pads." \
             $clock $name $start $mean $target $pads]
     }
+}
+
+# ======================================================================
+# Fanout
+# ======================================================================
+
+# The tree builder's upper levels drove up to 32 buffers from one pin
+# against the kit's fanout limit of 8. Every tree net with more loads is
+# split: its loads, in order along x, go in equal groups behind new
+# buffers beside them, so that a whole level moves by one buffer.
+proc bbrx_split_clock_fanout {limit} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster [dict get $::bbrx_trunk split]]
+    set nets {}
+    foreach clock {clk_core clk_adc clk_cfg} {
+        lappend nets [[$block findBTerm $clock] getNet]
+    }
+    set split 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            set output [bbrx_tree_output [$iterm getInst]]
+            if {$output eq "NULL" && [string match "sg13g2_*lgcp_*" [[[$iterm getInst] getMaster] getName]]} {
+                set output [[$iterm getInst] findITerm GCLK]
+            }
+            if {$output ne "NULL"} { lappend nets [$output getNet] }
+        }
+        if {[llength $loads] <= $limit} continue
+
+        set keyed {}
+        foreach iterm $loads {
+            set box [[$iterm getInst] getBBox]
+            lappend keyed [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $iterm]
+        }
+        set keyed  [lsort -integer -index 0 $keyed]
+        set groups [expr {([llength $keyed] + $limit - 1) / $limit}]
+        set size   [expr {([llength $keyed] + $groups - 1) / $groups}]
+        for {set group 0} {$group < $groups} {incr group} {
+            set chunk [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+            set name "u_clk_split_[$net getName]_$group"
+            set buffer [odb::dbInst_create $block $master $name]
+            set out    [odb::dbNet_create $block ${name}_clock]
+            $out setSigType CLOCK
+            set x 0
+            set y 0
+            foreach entry $chunk {
+                lassign $entry cx cy iterm
+                incr x $cx
+                incr y $cy
+                $iterm disconnect
+                $iterm connect $out
+            }
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $out
+            $buffer setLocation [expr {$x / (2 * [llength $chunk])}] [expr {$y / (2 * [llength $chunk])}]
+            $buffer setPlacementStatus PLACED
+        }
+        utl::info FLW 974 "[$net getName]: [llength $loads] loads split over $groups buffers."
+        incr split
+    }
+    utl::info FLW 975 "$split clock nets split to at most $limit loads."
 }

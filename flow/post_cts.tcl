@@ -5,6 +5,9 @@
 source $::env(BBRX_FLOW)/clock_groups.tcl
 source $::env(BBRX_FLOW)/clock_trunk.tcl
 
+# Fanout
+bbrx_split_clock_fanout 8
+
 # Branch balance
 # The tree builder balances each branch alone, so branches of one clock
 # with fewer sinks come out early. They get buffers at their roots.

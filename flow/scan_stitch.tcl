@@ -96,6 +96,40 @@ proc bbrx_serpentine {flops x_pins} {
     return [concat [lreplace $ordered $index $index] [list $last]]
 }
 
+# Scan ports get their buffers here, because the placer buffered the
+# ports before the chains existed. Each sits inside the core below its
+# pin. The input's buffer returns the net that it drives.
+proc bbrx_port_buffer {name inst_name} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set net    [bbrx_port_net $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $inst_name]
+    set out    [odb::dbNet_create $block "${inst_name}_net"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    bbrx_place_at_pin $buffer $name
+    return $out
+}
+
+proc bbrx_drive_port {name inst_name source} {
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $inst_name]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect [bbrx_port_net $name]
+    bbrx_place_at_pin $buffer $name
+}
+
+proc bbrx_place_at_pin {inst name} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box   [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    $inst setLocation [$box xMin] [expr {[[$block getCoreArea] yMax] - 10 * $dbu}]
+    $inst setPlacementStatus PLACED
+}
+
 # Remove the tie cells and buffers that drove a net, and the net.
 proc bbrx_remove_tie {net port} {
     foreach iterm [$net getITerms] {
@@ -241,7 +275,7 @@ set latches 0
 set hops    0
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set in_net [bbrx_port_net "scan_in\[$chain\]"]
+    set in_net [bbrx_port_buffer "scan_in\[$chain\]" u_scan_in_$chain]
     set pin_x  [bbrx_port_x "scan_in\[$chain\]"]
     set runs {}
     set run_domains {}
@@ -331,7 +365,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm B] connect $scan_enable
     [$buffer findITerm X] connect $out
-    $out_port connect $out
+    $out_port connect [odb::dbNet_create $block "scan_out_${chain}_port"]
+    bbrx_drive_port "scan_out\[$chain\]" u_scan_out_port_$chain $out
     $buffer setLocation {*}[$launch_inst getLocation]
     $buffer setPlacementStatus PLACED
 
