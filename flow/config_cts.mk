@@ -13,10 +13,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
 
 # Port budgets follow the built tree, so timing is repaired only after
-# the hook has sourced the constraints again.
+# the hook has sourced the constraints again. Repair keeps 0.1 ns of
+# hold slack, because 0.05 ns left sign-off's extraction 24 ps short at
+# SRAM data pins.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(BBRX_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+export HOLD_SLACK_MARGIN      = 0.10
 
 # Scheduled clock groups, read by both tree hooks
 export BBRX_SCHEDULE = $(BBRX_ROOT)/constraints/skew_schedule.tcl
