@@ -11,10 +11,10 @@ Newbridge-BBRX integration notes
 
 Newbridge-BBRX is one flat hard block, placed between the transmit
 baseband (north) and the MAC packet buffer (south). Its outline is 4:1,
-and the current figures are those of ``runs/02_first_placement.rst``. The
-outline is fixed at RTL freeze. The hand-off views (GDS, LEF, Liberty for
-both modes, netlist, SPEF, SDC and the skew schedule) are built by the
-Makefile once the block is routed. They do not exist yet.
+fixed at RTL freeze at 4,309.44 by 1,077.30 um (specification, Section
+8.1). The hand-off views (GDS, LEF, Liberty for both modes, netlist, SPEF,
+SDC and the skew schedule) are built by ``make handoff`` from the routed
+database (Section 5).
 
 2. Ports and timing
 ===================

@@ -90,11 +90,18 @@ proc bbrx_sta_pin {iterm} {
     return [get_pins [bbrx_pin_name $iterm]]
 }
 
-# Rising arrival of the clock at a pin, in ns, midway between its early
-# and late arrival as sign-off's mean arrival counts it.
+# Rising arrival of the clock at a pin at the slow corner, in ns, midway
+# between its early and late arrival as sign-off's mean arrival counts
+# it. The pin's own arrival properties take the earliest and latest over
+# every corner loaded, which mixes the fast and the slow corner.
 proc bbrx_arrival {iterm} {
-    set pin [bbrx_sta_pin $iterm]
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+    sta::worst_slack_cmd max
+    set vertex [lindex [[bbrx_sta_pin $iterm] vertices] 0]
+    dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+        set corner [expr {[dict size $corners] == 1 ? [lindex [dict keys $corners] 0] : "slow"}]
+        return [sta::time_sta_ui [dict get $corners $corner]]
+    }
+    error "No clock reaches [bbrx_pin_name $iterm]."
 }
 
 # ======================================================================
@@ -200,6 +207,11 @@ proc bbrx_tree_driver {net} {
     return NULL
 }
 
+proc bbrx_branch_root {net} {
+    if {![info exists ::bbrx_branches]} { return 0 }
+    return [expr {[$net getName] in [concat {*}[dict values $::bbrx_branches]]}]
+}
+
 # Loads of a net other than the given pin.
 proc bbrx_load_count {net iterm} {
     set count 0
@@ -225,6 +237,12 @@ proc bbrx_build_mean_group {group clock offset} {
             set driver [bbrx_tree_driver [$iterm getNet]]
             if {$driver eq "NULL"} break
             set parent [[$driver findITerm A] getNet]
+
+            # A sink climbs no higher than the root of its branch, since
+            # the trunk above is shared by every branch.
+            set above [bbrx_tree_driver $parent]
+            if {$above ne "NULL" && [regexp {^u_clk_(core|adc|cfg)_trunk_} [$above getName]] &&
+                ![bbrx_branch_root $parent]} break
             $iterm disconnect
             $iterm connect $parent
             estimate_parasitics -placement
@@ -274,6 +292,7 @@ proc bbrx_build_groups {} {
     # Clock nets get parasitics only once their clocks are propagated.
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
+    set ::bbrx_scheduled {}
     dict for {group entry} [bbrx_schedule] {
         lassign $entry clock reference slow
         if {$reference eq "pin"} {
@@ -281,5 +300,6 @@ proc bbrx_build_groups {} {
         } else {
             bbrx_build_mean_group $group $clock $slow
         }
+        foreach iterm [bbrx_group_sinks $group] { dict set ::bbrx_scheduled [bbrx_pin_name $iterm] $group }
     }
 }

@@ -229,7 +229,8 @@ proc bbrx_branch_mean {net} {
     set sum 0.0
     set count 0
     foreach iterm [bbrx_branch_sinks $net] {
-        set arrival [get_property [bbrx_sta_pin $iterm] arrival_max_rise]
+        if {[bbrx_scheduled $iterm]} continue
+        set arrival [bbrx_arrival $iterm]
         set sum [expr {$sum + $arrival}]
         incr count
     }
@@ -250,6 +251,7 @@ proc bbrx_pad_branch {net index} {
             set driver [$iterm getInst]
             continue
         }
+        if {[bbrx_scheduled $iterm]} continue
         $iterm disconnect
         $iterm connect $out
     }
@@ -277,6 +279,11 @@ proc bbrx_unpad_branch {net index} {
     }
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $out
+}
+
+# Sinks of the skew schedule, which pads leave where they are.
+proc bbrx_scheduled {iterm} {
+    return [expr {[info exists ::bbrx_scheduled] && [dict exists $::bbrx_scheduled [bbrx_pin_name $iterm]]}]
 }
 
 # Branches whose sinks arrive earlier on average than the latest
@@ -348,8 +355,10 @@ proc bbrx_split_clock_fanout {limit} {
             set box [[$iterm getInst] getBBox]
             lappend keyed [list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $iterm]
         }
+        # Groups of one less than the limit keep room for a scheduled
+        # sink that climbs the tree later.
         set keyed  [lsort -integer -index 0 $keyed]
-        set groups [expr {([llength $keyed] + $limit - 1) / $limit}]
+        set groups [expr {([llength $keyed] + $limit - 2) / ($limit - 1)}]
         set size   [expr {([llength $keyed] + $groups - 1) / $groups}]
         for {set group 0} {$group < $groups} {incr group} {
             set chunk [lrange $keyed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]

@@ -8,19 +8,19 @@ source $::env(BBRX_FLOW)/clock_trunk.tcl
 # Fanout
 bbrx_split_clock_fanout 8
 
-# Branch balance
-# The tree builder balances each branch alone, so branches of one clock
-# with fewer sinks come out early. They get buffers at their roots.
-set_propagated_clock [all_clocks]
-foreach clock {clk_core clk_adc} {
-    bbrx_balance_branches $clock [dict get $::bbrx_branches $clock]
-}
-
 # Scheduled groups
 # The offsets are built ahead of timing repair, so that repair sees
 # them. The mean arrival they count from needs the flag.
 set ::clock_tree_built 1
 bbrx_build_groups
+
+# Branch balance
+# The tree builder balances each branch alone, so branches of one clock
+# with fewer sinks come out early. They get buffers at their roots,
+# below any scheduled sink that hangs there.
+foreach clock {clk_core clk_adc} {
+    bbrx_balance_branches $clock [dict get $::bbrx_branches $clock]
+}
 
 # Port budgets count from the mean clock arrival, which exists only
 # now, so the constraints are read again before any timing repair. They
