@@ -59,7 +59,7 @@ test-reset-paths:
 # Landing checks
 # ======================================================================
 
-ci: bench coverage mutants place check-floorplan test-check-floorplan reset-paths test-reset-paths early
+ci: bench coverage mutants place check-floorplan test-check-floorplan scan-shift test-scan-shift reset-paths test-reset-paths early
 
 # ======================================================================
 # Full sign-off

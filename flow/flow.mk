@@ -58,7 +58,7 @@ final:
 # Checks and reports
 # ======================================================================
 
-.PHONY: check-floorplan test-check-floorplan place-report place-image scan-shift test-scan-shift
+.PHONY: check-floorplan test-check-floorplan place-report place-image final-image scan-shift test-scan-shift
 
 check-floorplan:
 	FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
@@ -89,6 +89,12 @@ place-image:
 	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_WORK)/3_place.def \
 	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
 	    -rd out=$(FLOW_WORK)/bbrx_placed.png -rd width=1600
+
+# The same picture of the final database
+final-image:
+	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+	    -rd out=$(FLOW_WORK)/bbrx_final.png -rd width=1600
 
 # Shift through every chain of the placed database, or of SCAN_DB.
 SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
