@@ -715,6 +715,15 @@ Target                  What it checks                                      Plan
                         SRAM pin, at the slow corner
 ``four-state``          no control output unknown after reset, in Icarus    ``test-four-state``
                         (``four_state.rst``)
-``clock-report``        insertion delay, skew outside groups, scheduled     failed on the first tree
-                        offsets and hold-buffer area, at every corner       (run 05)
+``clock-report``        insertion delay, skew outside groups, scheduled     ``test-clock-report``
+                        offsets and hold-buffer area, at every corner,
+                        with sign-off's extracted parasitics once routed
 ======================  ==================================================  =========================
+
+``make signoff`` runs the first four and the clock report on the routed
+block after ``signoff run``. CI runs the floorplan check, the scan shift
+and the reset-path check on the placed database, each with its planted
+failure. ``test-clock-report`` delays one clk_core register behind twenty
+delay cells, adds unconnected hold cells worth a tenth of the cell area
+and misstates the sram_read offset by 0.5 ns, and the report must fail on
+each (seen on the tree of run 09).

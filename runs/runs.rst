@@ -8,7 +8,8 @@ Newbridge-BBRX runs
 
 Each row is one run of the flow. WNS and TNS are setup slack of clk_core
 at the slow corner, hold is the worst hold slack at the fast corner, all
-in ns. Overflow is global-route overflow and DRC the router's violation
+in ns. Runs 08 and 09 give sign-off's figures with extracted parasitics;
+run 08's hold is its worst over corners (slow). Overflow is global-route overflow and DRC the router's violation
 count. Area is the standard-cell area after the last stage, without
 macros. A dash means the run did not reach the stage that gives the
 figure. The records beside this table describe each run.
@@ -23,4 +24,6 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 05     76a0605     tree       -0.070     -0.16   -0.539   0         -      1.792       scan, first tree
 06     tree 08:30  placement  +0.416     0.0     -0.291   -         -      1.663       CI with scan
 07     5974807     tree       +0.520     0.0     -0.361   -         -      1.795       trunk trial B, no repair
+08     23c197d     final      +0.281     0.0     -0.024   0         0      1.803       scan routed, sign-off trial
+09     03e2718     final      +0.481     0.0     +0.009   0         0      1.804       clean rebuild, sign-off
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
