@@ -97,6 +97,37 @@ estimates (run 07). The nine sinks sit at taps whose arrivals spread
 by 0.43, not the 0.55 of the placed one. The miss stands in
 ``signoff/pending``.
 
+Hand-off
+========
+
+``make handoff`` wrote every view of this database into
+``build/handoff``: GDS, LEF, both netlists, SPEF at three corners, Liberty
+for func and shift at three corners, the constraints and the skew schedule
+report. The report gives, at the slow corner, the slack that each offset
+buys against the sinks clocked at their reference.
+
+::
+
+    adc_capture on clk_adc against the pin, written +0.490 ns
+    Built offset +0.447 to +0.519 ns
+    Worst slack, ns                        Built       At pin    Bought      At mean    Bought
+    setup, launched at the sinks           0.503        0.972    -0.469       -0.616    +1.119
+    hold, captured at the sinks            0.212        0.505    -0.293       -0.833    +1.045
+
+    sram_read on clk_core against the mean, written -0.600 ns
+    Built offset -0.735 to -0.456 ns
+    Worst slack, ns                        Built      At mean    Bought
+    setup, launched at the sinks           1.258        0.487    +0.772
+    hold, captured at the sinks            0.313       -0.399    +0.712
+
+The sram_read lead buys 0.77 ns on the read paths and 0.71 ns of hold at
+the SRAM inputs. Placed on the tree mean, adc_capture would miss the
+bus's hold window by 0.83 ns.
+
+Sign-off's IR check read 0.10% (1.24 mV) at the 571 feed points of each
+rail, at 171 mW of workload power. Its goals check failed in this partial
+run only because the bench figure was not measured in it.
+
 Not finished in the session: the DRC and LVS decks on this GDS (run 08
-passed LVS on the earlier layout), ``make handoff`` on this database, and
-a single whole ``signoff run`` that records ``runs/signoff.csv``.
+passed LVS on the earlier layout), and a single whole ``signoff run``
+that records ``runs/signoff.csv``.

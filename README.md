@@ -32,7 +32,7 @@ measured figure; misses are listed in `signoff/pending`.
 | Starting utilization | 53% | 53.1% at the floorplan | specification 8.1 |
 | Planned size | 32,000 cells (ceiling 96,000 logic cells) | 88,627 synthesized logic cells at WL 11; planned size corrected | specification 8.1 |
 | Signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1; no TopMetal2 | Metal2 to Metal5; TopMetal1 straps and pins, Metal5 over the SRAMs; routing and grid pass | runs/09 |
-| Static IR drop | 2.5% a rail | passed at the 571 feed points of each rail on the layout of run 08 | runs/08 |
+| Static IR drop | 2.5% a rail | 0.10% at the 571 feed points of each rail, 171 mW | runs/09 |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | runs/09 |
 | Scan | six chains, balanced, shift through all | 2,172 or 2,171 flops a chain; shift passes on the final netlist | runs/09 |
 | Four-state, no control output unknown after reset | pass | pass on the final netlist | runs/09 |
@@ -89,6 +89,6 @@ Open items stand in `signoff/pending` with their figures: the rtl check
 (registers that synthesis merges, whose RTL copies start from different
 random states), the mutant bar, the sram_read offsets at the typical and
 fast corners, the DRC decks and the sign-off record, which need one whole
-`make signoff` run. `make handoff` has written the views of the final
-database except where `doc/integration.rst` says otherwise. Known
+`make signoff` run. `make handoff` has written every view of the final
+database of run 09. Known
 weaknesses are listed in `doc/design_review.rst` and `doc/verification.rst`.
