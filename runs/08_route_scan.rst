@@ -60,3 +60,8 @@ are bits that synthesis merged into one register, whose copies in the
 RTL start from different random states. gatesim and equiv pass. The miss
 stays open (signoff/pending). The mutant check was at 25 of 30, as in the
 bench runs.
+
+The DRC decks ran flat for over 2 h 40 min on this layout. Seven of their
+nine parts (front, back, wells and four of the six extra decks) had
+finished by the end of the session, each with no marker in its report.
+The parts extra0 and extra4 had not finished, so DRC stays unjudged.

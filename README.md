@@ -38,7 +38,7 @@ measured figure; misses are listed in `signoff/pending`.
 | Four-state, no control output unknown after reset | pass | pass on the final netlist | runs/09 |
 | Coverage | 90% lines and branches | 98.7% lines, 97.0% branches | runs/08 |
 | Mutants | 26 of 30, 14 of 20 control | 25 of 30 (open), 17 of 20 | runs/08 |
-| LVS, DRC | clean | LVS passed on the layout of run 08; DRC not finished in the session | runs/08, runs/09 |
+| LVS, DRC | clean | LVS passed on the layout of run 08; DRC not finished (seven of nine deck parts without a marker on run 08's layout) | runs/08, runs/09 |
 | Sign-off | SIGNOFF PASS | not signed off: rtl, mutants, DRC and the sram_read offsets are open | signoff/pending |
 
 ## Tools
