@@ -71,11 +71,14 @@ final_spef  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
 
 # Sign-off and the project's own checks on the routed block. Every check
 # runs, and the target fails if any of them does.
+# RECORD=--record writes the run's figures to runs/signoff.csv, which is
+# then committed; every later run is held within 2% of it.
+RECORD ?=
 .PHONY: own-checks own-scan-shift own-four-state own-clock-report own-reset-paths
 
 signoff: final
 	status=0; \
-	$(SIGNOFF) -j $(JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

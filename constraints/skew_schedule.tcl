@@ -17,12 +17,15 @@
 # Read access takes 5.2 to 6.6 ns at the slow corner, so the clk_core
 # SRAM ports that are read are clocked ahead of the tree mean. The
 # lead stays within 1 ns at the slow corner, which the address and
-# write-data paths into the same ports can give up.
+# write-data paths into the same ports can give up. The slow value
+# builds the tree; the typical and fast values are the slow one scaled
+# by the routed clk_core tree's insertion at those corners (run 09:
+# 1.223 and 0.851 ns against 1.924 ns, ratios 0.636 and 0.442).
 
 #   group         clock     reference  slow    typical  fast
 set ::bbrx_skew_schedule {
     adc_capture   clk_adc   pin        0.49    0.29     0.20
-    sram_read     clk_core  mean      -0.60   -0.45    -0.35
+    sram_read     clk_core  mean      -0.60   -0.38    -0.27
 }
 
 # Sinks of each group

@@ -18,6 +18,7 @@ DESIGN_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 
 export VERILOG_FILES     ?= $(addprefix $(BBRX_ROOT)/,$(DESIGN_FILES))
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(BBRX_ROOT)/flow/synth_memories.tcl
 export SDC_FILE          ?= $(BBRX_ROOT)/constraints/bbrx_func.sdc
 
 # SDC_FILE is erased after synthesis, so the tree hook reads this one.

@@ -22,7 +22,7 @@ import os
 import sys
 
 STAGES = [
-    ("synth",     "1_", ["flow/config.mk", "constraints/bbrx_func.sdc"]),
+    ("synth",     "1_", ["flow/config.mk", "flow/synth_memories.tcl", "constraints/bbrx_func.sdc"]),
     ("floorplan", "2_", ["flow/core_size.tcl", "flow/macro_rows.tcl", "flow/macros.tcl",
                          "flow/pins.tcl", "flow/rows.tcl", "flow/pdn.tcl", "flow/tracks.tcl",
                          "flow/fastroute.tcl", "flow/scan_replace.tcl"]),

@@ -474,9 +474,16 @@ module adc_front (
   logic       done_slot;
   logic [9:0] done_tag;
 
+  // Each distinct sample bit is registered once; the sign copies of the
+  // 16-bit fields are wiring after the register, so that no two
+  // registers of the RTL hold the same bit.
+  logic [25:0] buf_sample;
+
   always_ff @(posedge clk) begin
-    buf_wdata <= {{3{head[27]}}, head[27:15], {3{head[14]}}, head[14:2]};
+    buf_sample <= {head[27:15], head[14:2]};
   end
+
+  assign buf_wdata = {{3{buf_sample[25]}}, buf_sample[25:13], {3{buf_sample[12]}}, buf_sample[12:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -44,8 +44,8 @@ module fft_first_stage #(
 
   logic                 phase;
   logic [4:0]           word;
-  logic [31:0]          hold_new;
-  logic [31:0]          hold_old;
+  logic [25:0]          hold_new;
+  logic [25:0]          hold_old;
   logic [63:0]          read_q;
   logic [31:0]          read_late;
 
@@ -84,7 +84,7 @@ module fft_first_stage #(
   // written at cycle W is read back at W+59, when the word counter has
   // advanced by 30, and leaves the head at W+62 and W+63.
   always_ff @(posedge clk) begin
-    hold_new <= push;
+    hold_new <= {push[28:16], push[12:0]};
     hold_old <= hold_new;
     read_late <= read_q[63:32];
     if (phase) begin
@@ -92,19 +92,26 @@ module fft_first_stage #(
     end
   end
 
-  assign dl_wdata = {hold_new, hold_old};
+  // push carries 13-bit fields sign-extended to 16 bits. Only the 13
+  // distinct bits of each field are registered; the sign copies are
+  // wiring after the register, so that no two registers hold one bit.
+  assign dl_wdata = {{3{hold_new[25]}}, hold_new[25:13], {3{hold_new[12]}}, hold_new[12:0],
+                     {3{hold_old[25]}}, hold_old[25:13], {3{hold_old[12]}}, hold_old[12:0]};
   assign head     = phase ? read_q[31:0] : read_late;
+
+  // Writes fall on odd phases: the write enable is the phase register
+  // itself (it was a second register loaded with ~phase, equal to phase
+  // in every cycle from reset on).
+  assign dl_we = phase;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase   <= 1'b0;
       word    <= 5'd0;
-      dl_we   <= 1'b0;
       dl_re   <= 1'b0;
       dl_addr <= 6'd0;
     end else begin
       phase <= ~phase;
-      dl_we <= ~phase;
       dl_re <= phase;
       if (phase) begin
         word    <= word + 5'd1;

@@ -382,6 +382,10 @@ module pilot_track #(
 
   assign phase_rounded    = phase_est + 24'sd128;
   assign slope_rounded    = slope_est + 24'sd128;
+  // The timing word's strobe is the rotator update itself: one register
+  // drives both, so that the RTL holds no two registers of equal value.
+  assign tw_strobe = rot_valid;
+
   assign measured_rounded = phase_measured + 24'sd128;
   assign slip_wanted      = loop_run && !slip_pending && (sym_index <= LAST_SLIP)
                           && ((slope_est > SLOPE_LIMIT) || (slope_est < -SLOPE_LIMIT));
@@ -393,11 +397,9 @@ module pilot_track #(
       rot_slope    <= 16'd0;
       rot_source   <= 8'd0;
       tw_word      <= 16'd0;
-      tw_strobe    <= 1'b0;
       phase_status <= 16'd0;
     end else begin
       rot_valid <= update_stage && sym_data;
-      tw_strobe <= update_stage && sym_data;
       if (update_stage && sym_data) begin
         rot_phase    <= phase_rounded[23:8] - {slope_rounded[17:8], 6'd0};
         rot_slope    <= slope_rounded[23:8];
@@ -479,9 +481,6 @@ module pilot_track #(
     !(budget_run && !rot_valid && (budget_count >= 6'(LOOP_BUDGET))))
     else $error("pilot_track: no rotator update within %0d cycles of the last pilot", LOOP_BUDGET);
 
-  strobe_paired: assert property (@(posedge clk) disable iff (!rst_n)
-    tw_strobe == rot_valid)
-    else $error("pilot_track: timing word strobe apart from the rotator update");
 
   engine_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(start_a && busy_a && !done_a) && !(start_b && busy_b && !done_b))

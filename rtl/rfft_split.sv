@@ -97,11 +97,19 @@ module rfft_split #(
     end
   end
 
+  // The bins are registered at their own width; the sign copies of the
+  // 16-bit fields are wiring after the register (one register per bit).
+  logic signed [WL-1:0] split_re_q;
+  logic signed [WL-1:0] split_im_q;
+
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      split_wdata <= {16'(in_im), 16'(in_re)};
+      split_re_q <= in_re;
+      split_im_q <= in_im;
     end
   end
+
+  assign split_wdata = {16'(split_im_q), 16'(split_re_q)};
 
   // ====================================================================
   // Pair read: Z[64], Z[0], then Z[p], Z[128-p]
@@ -114,6 +122,7 @@ module rfft_split #(
   logic [6:0] next_count;
   logic [5:0] next_pair;
   logic [6:0] next_addr;
+  logic [7:1] raddr_high;
 
   assign next_count = read_count + 7'd1;
   assign next_pair  = next_count[6:1];
@@ -126,23 +135,28 @@ module rfft_split #(
       read_tag    <= 10'd0;
       read_count  <= 7'd0;
       split_re    <= 1'b0;
-      split_raddr <= 8'd0;
+      raddr_high <= 7'd0;
     end else if (start) begin
       reading     <= 1'b1;
       read_half   <= pending_half;
       read_tag    <= pending_tag;
       read_count  <= 7'd0;
       split_re    <= 1'b1;
-      split_raddr <= {pending_half, 7'd64};
+      raddr_high <= {pending_half, 6'd32};
     end else if (reading) begin
       read_count  <= next_count;
-      split_raddr <= {read_half, next_addr};
+      raddr_high <= {read_half, next_addr[6:1]};
       if (read_count == 7'd127) begin
         reading  <= 1'b0;
         split_re <= 1'b0;
       end
     end
   end
+
+  // Bit 0 of the read address is bit 0 of the pair number, which is
+  // bit 1 of the read count in every cycle (both are cleared together and
+  // advance together): one register serves both.
+  assign split_raddr = {raddr_high, read_count[1]};
 
   // Read position of each pipeline step: valid, second of pair, pair
   logic [7:0] step [8];

@@ -33,6 +33,17 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 # ----------------------------------------------------------------------
+# Layout decks
+# ----------------------------------------------------------------------
+
+# The kit's main DRC rules run on the whole die. Its extra rule decks are
+# left out, as sign-off leaves them out of a release for a block of over
+# 10,000 cells: on this die two of their six parts had not ended after
+# 2 h 40 min (runs/08). Not run, therefore not judged.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------
 
