@@ -62,6 +62,9 @@ export FLOORPLAN_ASPECT       = 4
 export FLOORPLAN_MARGIN_X     = 10.08
 export FLOORPLAN_MARGIN_Y     = 11.34
 export PRE_FLOORPLAN_TCL      = $(BBRX_FLOW)/core_size.tcl
+# RTL freeze (specification, Section 8.1) fixed the core; later RTL
+# changes keep it.
+export BBRX_FROZEN_CORE       = 4289.28 1054.62
 
 # Pins are placed here, so the flow's own pin placement is skipped.
 export FOOTPRINT_TCL         = $(BBRX_FLOW)/pins.tcl

@@ -58,6 +58,16 @@ set row_height  [expr {double([$site getHeight]) / $dbu}]
 set site_width  [expr {double([$site getWidth]) / $dbu}]
 set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
 set core_width  [expr {round(($aspect * ($core_height + 2 * $margin_y) - 2 * $margin_x) / $site_width) * $site_width}]
+
+# Frozen outline
+# From RTL freeze on, the core keeps the size derived at the freeze
+# (BBRX_FROZEN_CORE, width and height in um); the size that this
+# synthesis alone would give is printed beside it.
+if {[info exists ::env(BBRX_FROZEN_CORE)] && $::env(BBRX_FROZEN_CORE) ne ""} {
+    puts [format "Derived core %.2f x %.2f um; frozen core %s um kept" \
+        $core_width $core_height $::env(BBRX_FROZEN_CORE)]
+    lassign $::env(BBRX_FROZEN_CORE) core_width core_height
+}
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
