@@ -66,7 +66,7 @@ ci: bench coverage mutants place check-floorplan test-check-floorplan scan-shift
 # ======================================================================
 
 SIGNOFF_OUT = build/signoff/bbrx
-FINAL_DB    = $(FLOW_RESULTS)/6_final.odb
+FINAL_DB    = $(ECO_RESULTS)/6_final.odb
 final_spef  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
 
 # Sign-off and the project's own checks on the routed block. Every check
@@ -76,7 +76,7 @@ final_spef  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
 RECORD ?=
 .PHONY: own-checks own-scan-shift own-four-state own-clock-report own-reset-paths
 
-signoff: final
+signoff: eco
 	status=0; \
 	$(SIGNOFF) -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -88,7 +88,7 @@ own-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB)
 
 own-four-state:
-	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(ECO_RESULTS)/6_final.v
 
 # The clock report reads sign-off's extracted parasitics of each corner.
 own-clock-report:

@@ -24,7 +24,7 @@ KEEP = python3 flow/stage_keep.py $(FLOW_RESULTS)
 # Stages
 # ======================================================================
 
-.PHONY: synth floorplan place cts grt route final
+.PHONY: synth floorplan place cts grt route final eco
 
 synth:
 	$(KEEP) synth
@@ -50,9 +50,28 @@ route:
 	$(KEEP) route
 	$(ORFS) route
 
+# The flow merges the GDS again on every call (its rule depends on a
+# phony target), so a kept final stage is not handed to it.
 final:
 	$(KEEP) final
-	$(ORFS) finish
+	test -f $(FLOW_RESULTS)/6_final.gds || $(ORFS) finish
+
+# The last fixes on the routed block (flow/eco.tcl), in the flow variant
+# "eco", followed by the flow's own final report and GDS steps there.
+# Sign-off, the hand-off views and the own checks read its results.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bbrx/eco
+ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
+
+eco: final
+	$(KEEP) eco $(ECO_RESULTS)
+	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
+	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
+	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
+	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	    grep -q "^ECO written" $(FLOW_WORK)/logs/ihp-sg13g2/bbrx/eco/6_0_eco.log && \
+	    $(ECO_ORFS) do-6_report do-gds; \
+	fi
+	test -f $(ECO_RESULTS)/6_final.gds
 
 # ======================================================================
 # Checks and reports
@@ -92,7 +111,7 @@ place-image:
 
 # The same picture of the final database
 final-image:
-	klayout -zz -r flow/place_image.py -rd def_file=$(FLOW_RESULTS)/6_final.def \
+	klayout -zz -r flow/place_image.py -rd def_file=$(ECO_RESULTS)/6_final.def \
 	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
 	    -rd out=$(FLOW_WORK)/bbrx_final.png -rd width=1600
 
@@ -191,8 +210,8 @@ test-four-state:
 # Views of the final database. HANDOFF_DB may name an earlier stage, and
 # HANDOFF_PARASITICS=placement times one that is not routed from its
 # placement, in which case the SPEF and GDS steps fail.
-HANDOFF_DB         ?= $(FLOW_RESULTS)/6_final.odb
-HANDOFF_GDS        ?= $(FLOW_RESULTS)/6_final.gds
+HANDOFF_DB         ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_GDS        ?= $(ECO_RESULTS)/6_final.gds
 HANDOFF_PARASITICS ?= spef
 HANDOFF_DIR        ?= $(CURDIR)/build/handoff
 HANDOFF_LOGS        = $(HANDOFF_DIR)/logs

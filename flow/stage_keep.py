@@ -5,6 +5,7 @@
 """Decides, stage by stage, whether a saved database still holds.
 
     stage_keep.py RESULTS_DIR LAST_STAGE
+    stage_keep.py RESULTS_DIR eco ECO_RESULTS_DIR
 
 The flow's make rules compare dates, and a fresh checkout gives every
 source a new date. Each stage here has a digest of its inputs' content,
@@ -20,6 +21,7 @@ import hashlib
 import json
 import os
 import sys
+import time
 
 STAGES = [
     ("synth",     "1_", ["flow/config.mk", "flow/synth_memories.tcl", "constraints/bbrx_func.sdc"]),
@@ -44,7 +46,60 @@ def digest(previous, paths, extra):
     return hash_.hexdigest()
 
 
+def logs_of(results):
+    """The flow's log folder beside a results folder."""
+    parts = os.path.normpath(results).split(os.sep)
+    index = len(parts) - 1 - parts[::-1].index("results")
+    return os.sep.join(parts[:index] + ["logs"] + parts[index + 1:])
+
+
+def touch_in_order(paths):
+    """Dates every kept file now, in the order of its old date.
+
+    The flow's make rules chain results and logs (a stage's log after the
+    database it read, the GDS after the DEF), so the kept files keep their
+    order and only move to the present.
+    """
+    now = time.time_ns()
+    ordered = sorted(paths, key=lambda path: os.stat(path).st_mtime_ns)
+    for step, path in enumerate(ordered):
+        stamp = now + step * 1000
+        os.utime(path, ns=(stamp, stamp))
+
+
+def stage_files(results, prefix):
+    """A stage's results and logs: the files whose names start with prefix."""
+    found = []
+    for folder in (results, logs_of(results)):
+        if os.path.isdir(folder):
+            found += [os.path.join(folder, f) for f in os.listdir(folder) if f.startswith(prefix)]
+    return sorted(found)
+
+
+def keep_eco(base, eco):
+    """The ECO stage: its own folder, chained to the base's final stage."""
+    stamp_final = os.path.join(base, ".digest_final")
+    previous = open(stamp_final).read().strip() if os.path.exists(stamp_final) else ""
+    current = digest(previous, ["flow/eco.tcl"], "eco")
+    os.makedirs(eco, exist_ok=True)
+    stamp = os.path.join(eco, ".digest_eco")
+    outputs = sorted(f for f in os.listdir(eco) if f.startswith("6_"))
+    saved = open(stamp).read().strip() if os.path.exists(stamp) else None
+    if not previous or saved != current or "6_final.gds" not in outputs:
+        for output in outputs:
+            os.remove(os.path.join(eco, output))
+        with open(stamp, "w") as handle:
+            handle.write(current + "\n")
+        print("stage eco: inputs changed, results cleared" if outputs else "stage eco: to be built")
+        return
+    touch_in_order(stage_files(eco, "6_"))
+    print("stage eco: inputs unchanged, results kept")
+
+
 def main():
+    if sys.argv[2] == "eco":
+        keep_eco(sys.argv[1], sys.argv[3])
+        return
     results, last = sys.argv[1], sys.argv[2]
     names = [name for name, _, _ in STAGES]
     # Only the sources and the top of design.json reach synthesis.
@@ -56,6 +111,7 @@ def main():
     os.makedirs(results, exist_ok=True)
     previous = ""
     clearing = False
+    kept = []
     for name, prefix, inputs in STAGES[:names.index(last) + 1]:
         paths = (rtl if name == "synth" else []) + [p for p in inputs if os.path.exists(p)]
         extra = sources if name == "synth" else ""
@@ -75,9 +131,9 @@ def main():
                 print(f"stage {name}: inputs changed, results cleared")
             continue
 
-        for output in outputs:
-            os.utime(os.path.join(results, output))
+        kept += stage_files(results, prefix)
         print(f"stage {name}: inputs unchanged, results kept")
+    touch_in_order(kept)
 
 
 if __name__ == "__main__":

@@ -6,15 +6,18 @@ include = ["signoff/bbrx.limits.toml", "signoff/bbrx.crossings.toml", "signoff/b
 design  = "design.json"
 patience = 4
 
-# A trial on an earlier stage or another flow folder: -D stage=3_place
+# The block is the routed database after the ECO stage (flow variant
+# "eco", flow/eco.tcl). A trial on an earlier stage of the base variant:
+# -D final=build/flow/results/ihp-sg13g2/bbrx/base -D stage=3_place
 [vars]
 results = "build/flow/results/ihp-sg13g2/bbrx/base"
+final   = "build/flow/results/ihp-sg13g2/bbrx/eco"
 stage   = "6_final"
 
 [files]
 synth = "$results/1_2_yosys.v"
-odb   = "$results/$stage.odb"
-gds   = "$results/6_final.gds"
+odb   = "$final/$stage.odb"
+gds   = "$final/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Macros
