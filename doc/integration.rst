@@ -65,14 +65,15 @@ the last flop of each chain.
 =================
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-database of the flow. Each view is written by a step of its own, and a
+database of the ECO stage (flow variant ``eco``, specification, Section
+8.7), which is the database that sign-off judges. Each view is written by a step of its own, and a
 step whose input is missing or whose tool command fails stops the target
 with a non-zero exit. The views are listed in the table below.
 
 ========================================  ==========================================  ======================================
 File                                      Contents                                    Use
 ========================================  ==========================================  ======================================
-``bbrx.gds``                              final layout of the flow                    chip assembly, DRC and LVS
+``bbrx.gds``                              final layout after the ECO stage            chip assembly, DRC and LVS
 ``bbrx.lef``                              abstract, every layer in use blocked        chip floorplan and routing
                                           over the outline
 ``bbrx.v``                                netlist without filler cells                chip netlist, simulation

@@ -33,9 +33,11 @@
 #     The own clock report of run 10 read the nine SRAM read ports 0.367 ns
 #     apart at the slow corner; see the edit below.
 #
-#   slew_adc_leaf_4_15
+#   slew_adc_leaf_4_15 and slew_adc_leaf_4_14
 #     Clock slew at the typical corner: 194.8 ps against 150 ps at
-#     u_reg_port.u_adc_side.response[13]/CLK, the only clock sink over.
+#     u_reg_port.u_adc_side.response[13]/CLK and 190.3 ps at
+#     u_reg_port.u_adc_side.rx_enable/CLK (found once the first was
+#     mended, run 11), the only clock sinks over.
 #     Its net, clknet_4_15__leaf_u_clk_adc_free_clock, runs about 800 um
 #     from its sg13g2_buf_16 driver (x 1,460 um) to its seven loads (x
 #     2,125 to 2,258 um). A second sg13g2_buf_16 halfway cuts the wire in
@@ -124,6 +126,38 @@ lappend touched $net
 insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $loads \
     -location [list $mx $my] -buffer_name eco_clk_adc_leaf_4_15 -net_name eco_clk_adc_leaf_4_15_net
 
+# slew_adc_leaf_4_14: the sister net of 4_15 has four loads near its
+# driver and three (two leaf buffers and rx_enable) 650 to 750 um east of
+# it. A second sg13g2_buf_16 halfway drives the three far loads.
+set net    clknet_4_14__leaf_u_clk_adc_free_clock
+set dbnet  [eco_net $net]
+set far    {}
+set sx 0.0
+set sy 0.0
+foreach iterm [$dbnet getITerms] {
+    lassign [eco_centre [$iterm getInst]] lx ly
+    if {[$iterm isOutputSignal]} {
+        set dx $lx
+        set dy $ly
+        continue
+    }
+    if {$lx < 1800.0} continue
+    lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sx [expr {$sx + $lx}]
+    set sy [expr {$sy + $ly}]
+}
+if {[llength $far] != 3} { eco_fail "$net has [llength $far] loads east of x 1800 um, not 3" }
+set cx [expr {$sx / 3.0}]
+set cy [expr {$sy / 3.0}]
+set mx [expr {($dx + $cx) / 2.0}]
+set my [expr {($dy + $cy) / 2.0}]
+puts [format "ECO slew_adc_leaf_4_14: driver at %.1f %.1f, far loads centred at %.1f %.1f, buffer at %.1f %.1f" \
+    $dx $dy $cx $cy $mx $my]
+lappend touched $net
+insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $far \
+    -location [list $mx $my] -buffer_name eco_clk_adc_leaf_4_14 -net_name eco_clk_adc_leaf_4_14_net
+set clock_loads [concat $clock_loads $far]
+
 # cap_fft_dl_dout55: a buffer at the SRAM's output pin, which then sees
 # only the short wire to the buffer.
 set pin    {u_fft_dl.u_macro/A_DOUT[55]}
@@ -184,7 +218,7 @@ set new_cells {}
 foreach inst [$block getInsts] {
     if {[string match eco_* [$inst getName]]} { lappend new_cells [$inst getName] }
 }
-if {[llength $new_cells] != 6} { eco_fail "[llength $new_cells] new cells, not 6: $new_cells" }
+if {[llength $new_cells] != 7} { eco_fail "[llength $new_cells] new cells, not 7: $new_cells" }
 foreach net [$block getNets] {
     if {[string match eco_* [$net getName]]} { lappend touched [$net getName] }
 }
@@ -245,6 +279,11 @@ global_connect
 if {[check_antennas]} { eco_fail "antenna violations after $rounds rounds of repair" }
 check_placement -verbose
 
+# The database is written before any extraction, which drops the
+# router's min-area patches from the wires.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_0_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 # Timing of the edited paths, with the flow's own extraction.
 if {![env_var_exists_and_non_empty RCX_RULES]} { eco_fail "no RCX_RULES for the extraction" }
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -253,10 +292,8 @@ report_checks -to [get_pins {u_weights.u_macro/A_ADDR[7]}] -path_delay max -form
 report_checks -through [get_pins {u_fft_dl.u_macro/A_DOUT[55]}] -format end
 puts [format "ECO capacitance u_fft_dl.u_macro/A_DOUT\[55\] net %s" [get_full_name [get_nets -of_objects [get_pins {u_fft_dl.u_macro/A_DOUT[55]}]]]]
 report_net [get_full_name [get_nets -of_objects [get_pins {u_fft_dl.u_macro/A_DOUT[55]}]]]
-foreach pin [concat [get_pins eco_clk_adc_leaf_4_15*/A] $clock_loads] {
+foreach pin [concat [get_pins eco_clk_adc_leaf_4_1*/A] $clock_loads] {
     puts [format "ECO slew %s %.4f ns" [get_full_name $pin] [get_property $pin slew_max]]
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 puts "ECO written: [llength $new_cells] cells added, [llength [lsort -unique $touched]] nets rerouted"
