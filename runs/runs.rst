@@ -8,7 +8,7 @@ Newbridge-BBRX runs
 
 Each row is one run of the flow. WNS and TNS are setup slack of clk_core
 at the slow corner, hold is the worst hold slack at the fast corner, all
-in ns. Runs 08 and 09 give sign-off's figures with extracted parasitics;
+in ns. Runs 08 to 11 give sign-off's figures with extracted parasitics;
 run 08's hold is its worst over corners (slow). Overflow is global-route overflow and DRC the router's violation
 count. Area is the standard-cell area after the last stage, without
 macros. A dash means the run did not reach the stage that gives the
@@ -26,4 +26,6 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 07     5974807     tree       +0.520     0.0     -0.361   -         -      1.795       trunk trial B, no repair
 08     23c197d     final      +0.281     0.0     -0.024   0         0      1.803       scan routed, sign-off trial
 09     03e2718     final      +0.481     0.0     +0.009   0         0      1.804       clean rebuild, sign-off
+10     33faecd     final      +0.408     0.0     -0.005   0         0      1.808       clean make signoff
+11     f16a557     ECO        +0.408     0.0     +0.021   -         0      1.808       SIGNOFF OPEN
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
