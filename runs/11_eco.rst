@@ -49,7 +49,9 @@ The second ECO run (seven edits, 12 threads) printed::
     [INFO ANT-0002] Found 0 net violations.
     ECO written: 7 cells added, 15 nets rerouted
 
-It took 24 minutes, most of it in the router's passes over the whole
+It ran at 12 threads (``FLOW_CORES=12``), whereas ``make signoff`` runs
+it at 8, at which its routing may differ in detail; the edits and their
+checks are the same. It took 24 minutes, most of it in the router's passes over the whole
 block (about 6 minutes a round). Its own report, with both flow corners
 in one session, read -0.23 ns of hold at ``u_weights.u_macro/A_ADDR[7]``;
 sign-off, one corner at a time, passes that endpoint (below), so the
@@ -59,8 +61,10 @@ Sign-off
 ========
 
 ``make signoff FLOW_CORES=8 JOBS=10 RECORD=--record`` in the clone of
-commit f16a557 kept every flow stage and the ECO stage by their digests
-and ran the whole sign-off and the own checks. It ended with exit 0::
+commit f16a557 kept every flow stage (built there in run 10) and the ECO
+stage (built by ``make eco`` from the same commit in another work folder
+and moved in) by their digests, and ran the whole sign-off and the own
+checks. It ended with exit 0::
 
     N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
