@@ -92,3 +92,12 @@ output_ns = [0.0, 3.3]
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 144
+
+# ----------------------------------------------------------------------
+# Outline, fixed at RTL freeze: 4:1 at 53% starting utilization
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+min    = 4642000
+max    = 4643100
