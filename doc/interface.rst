@@ -56,6 +56,57 @@ Gaps (``adc_valid`` low) are allowed anywhere and delay the stream without
 loss. The stream must follow the frame format of the specification,
 Section 2.
 
+2.1 Sample overflow
+-------------------
+
+Each symbol of a frame (training and data) is written into one of two
+sample buffers, the one that the previous symbol written did not use, and
+handed to the core, which frees the buffer once it has read the symbol.
+With the clocks as specified a buffer is always free in time. When
+clk_core runs slower than specified, for example from a wrongly set PLL,
+symbols can arrive faster than the core frees the buffers. A symbol whose
+buffer is still held when the symbol starts is dropped whole. The table
+gives what is seen at the ports.
+
+=====================  =========================================================
+Item                   Outcome of a dropped symbol
+=====================  =========================================================
+Sample buffers         nothing of the symbol is written, and a buffer that the
+                       core is reading is never written
+LLR port               no beats, and unlike an LLR-buffer overflow (Section 3.1)
+                       no erasures, so the decoder receives fewer beats than
+                       the frame carries
+``tw_strobe``          none for the symbol
+STATUS                 SAMPLE_OVERFLOW is set (Section 5.3)
+DROPS                  unchanged, as it counts LLR-buffer drops only
+FRAMES                 counts the frame as usual
+Next symbol            tries the same buffer again, and carries its own index,
+                       so the index of the dropped symbol is missing at the
+                       core
+=====================  =========================================================
+
+A data symbol starts in the clk_adc cycle two after the last word of the
+previous symbol of its frame is on ``adc_data``, and the training symbol
+two after its own first word. Let ``e`` be the cycle in which the last
+word of a symbol is on ``adc_data``, and ``r`` the clk_core period over
+the clk_adc period. The buffer of that symbol is free again from a
+cycle between ``e + 6 + 134 r`` and ``e + 7 + 135 r``. A symbol that
+needs the buffer is written when the buffer is free in its start cycle and
+dropped when the buffer is free only after it, and between the two bounds
+either may happen. Without gaps and slips the symbol after next finds the
+buffer free for ``r`` up to 1.029 and held for ``r`` from 1.045 on.
+
+At such clk_core periods the symbols also reach the core closer than the
+141 cycles of specification Section 3.2. The core takes symbols that
+reach it at least 128 clk_core cycles apart, which every stage of the
+chain allows, but pilot_track needs 138 (specification, Section 6.6.9).
+While symbols reach the core fewer than 138 cycles apart, ``tw_word``,
+``tw_strobe``, TIMING, PHASE and slip requests are not defined, a
+``tw_strobe`` can come for a training symbol, and a data symbol other than
+the first of its frame is rotated by an undefined correction. The first
+data symbol of a frame is not rotated, and its LLRs are as specified.
+Below 128 cycles no outcome is defined.
+
 3. LLR output
 =============
 
@@ -187,8 +238,8 @@ example one that names a symbol of another frame, is not counted.
 ---------------
 
 LLR_OVERFLOW is set by a symbol dropped at the LLR buffer (Section 3.1)
-and SAMPLE_OVERFLOW by a symbol that adc_front drops because no sample
-buffer is free. Each stays 1 until a STATUS write with a 1 in its bit
+and SAMPLE_OVERFLOW by a symbol dropped because its sample buffer is held
+(Section 2.1). Each stays 1 until a STATUS write with a 1 in its bit
 reaches its domain. A write with a 0 in a bit leaves that bit unchanged.
 When an overflow occurs in the same cycle in which the clear arrives, the
 bit stays 1. A STATUS read returns both bits, each sampled in its own
@@ -222,7 +273,7 @@ estimated with another.
 6. Shared resources
 ===================
 
-Requests meet in four places. The outcome of each is fixed as follows.
+Requests meet in five places. The outcome of each is fixed as follows.
 
 ============================  ================================================
 Resource                      Outcome
@@ -238,6 +289,8 @@ Weight memory port A          Training writes win. Decision-directed updates
                               boundary, and each write carries the bank it was
                               read from. A read and a write never meet on one
                               address in one cycle.
+Sample buffers                A buffer that the core holds is never written. A
+                              symbol that needs it is dropped (Section 2.1).
 LLR buffer full               Section 3.1.
 A domain in reset             Section 7.
 ============================  ================================================
@@ -285,6 +338,13 @@ rst_cfg_n       The register file returns to its reset values. An access in
 In the first cycle after a domain's internal reset ends, its ports accept
 transfers. A register request raised in that cycle is served, a word with
 ``adc_valid`` 1 is taken, and ``llr_ready`` is honoured.
+
+After a clk_cfg reset, an access that needs clk_core or clk_adc waits
+until that domain has acknowledged the reset and has received its
+settings again. With clk_cfg at 50 MHz and clk_core and clk_adc at
+120 MHz, ``cfg_ack`` of such an access rises at the 23rd rising edge of
+clk_cfg after ``rst_cfg_n`` rises at the earliest, however early
+``cfg_req`` rose. Section 6.11.3 of the specification derives the figure.
 
 8. Test
 =======

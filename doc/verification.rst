@@ -30,9 +30,11 @@ plus 3 ms.
 ``+period_ns`` gives the period of clk_core (8.333 ns when absent). clk_adc
 has the same nominal period and clk_cfg 20/8.333 of it. A case may stretch
 clk_adc or clk_core by a number of ppm, so no clock is ever faster than its
-constraint, and may start clk_cfg a number of picoseconds late. Clock edges
-are placed at multiples of the exact period, so rounding to the 1 ps
-precision never accumulates.
+constraint, and may start clk_cfg a number of picoseconds late. The
+script may change the stretch of clk_adc and clk_core during a run, which
+the ``overflow`` run does to slow clk_core below its specification. Clock
+edges are placed at multiples of the exact period from the last change, so
+rounding to the 1 ps precision never accumulates.
 
 Every input changes 1 ns after the rising edge of its own clock, inside the
 window that the port budgets leave. Outputs are sampled at the rising edge.
@@ -156,8 +158,13 @@ For every case without a reset of clk_adc or clk_core, the generator runs
 the reference chain model (``model/chain.py``) at WL 11 and WL 14, and
 writes the exact beats and timing words of WL 11. When the model gives
 another number of beats than the transmitted bits need, the case gets no
-exact files and the generator says so. Where a case writes PROFILE
-between frames, the model is given the profile of each frame in order.
+exact files and the generator says so. Where a case writes PROFILE or
+FRAME between frames, the model is given the profile and FRAME_LEN of each
+frame in order. The model's front end also frees each sample buffer at the
+time that the interface document, Section 2.1, gives for the clk_core
+period in force, so it drops the symbols that find their buffer held. The
+generator marks them dropped, gives them no beats, and stops when a symbol
+starts between the two bounds of that rule.
 
 The generator also prints, for each word length, how many sign-checked
 LLRs of the model's own output are wrong, over the first frame for the
@@ -178,12 +185,13 @@ File                Record
 ``.beats.hex``      one expected beat: transmitted bits, LLRs present, LLRs
                     whose sign is checked, each a 12-bit mask with LLR ``j``
                     in bit ``j``
-``.sym.hex``        one symbol handed to the core: kind (0 training, 1 data),
-                    frame, index, last, beats, first beat, first and last
-                    stream cycle
+``.sym.hex``        one symbol of a frame: kind (0 training, 1 data), frame,
+                    index, flags (bit 0 last of its frame, bit 1 dropped at
+                    the sample buffers, bit 2 timing word not checked),
+                    beats, first beat, first and last stream cycle
 ``.wl11.llr.hex``   one beat of the model at WL 11, 60 bits
 ``.wl11.tw.hex``    ``tw_word`` of the model at WL 11, one for each data
-                    symbol
+                    symbol whose timing word is checked
 ==================  ============================================================
 
 The ``CASE`` line carries the flags below.
@@ -208,7 +216,10 @@ background access that ``POST`` starts.
 Operation  Action
 =========  =======================================================================
 CASE       counts of stream cycles, beats and symbols, and flags
-CLOCKS     clk_adc and clk_core stretch in ppm, clk_cfg start delay in ps
+CLOCKS     clk_adc and clk_core stretch in ppm and clk_cfg start delay in ps
+           on the first line. Later in the script, a new stretch of clk_adc and
+           clk_core from the edge after the next, which fails when the stream
+           is past a given cycle
 WRITE      register write, waits for ``cfg_ack``
 READ       register read, compares under a mask
 START      starts the sample stream
@@ -229,6 +240,7 @@ RANGE      register read, compared with a lowest and a highest value
 CAPTURE    BITLOAD write from a set clk_cfg phase, cut by a 4 ns rst_cfg_n pulse at
            a set delay, then the entry read back (Section 4.5)
 ENTRIES    reads back every bit-loading entry whose last value the bench knows
+PILOTS     stops or resumes the check of ``tw_strobe`` and ``tw_word``
 =========  =======================================================================
 
 3. Checks
@@ -258,6 +270,9 @@ Hold                            while ``llr_valid`` is 1 and ``llr_ready`` 0 the
                                 beat and ``llr_valid`` hold
 Completion                      every expected symbol leaves within the drain
                                 time, and no beat follows
+Sample overflow                 a symbol that the model drops at the sample
+                                buffers gives no beat, and every other symbol
+                                its own
 ==============================  ==================================================
 
 A bit's sign is checked when its level lies at least 0.06 of the training
@@ -277,7 +292,10 @@ three cycles after a core reset, and must be 0 three cycles after a core
 reset ends. There is one ``tw_strobe`` for every data symbol that reaches the
 core. In a run with resets the count lies between the symbols kept and the
 symbols sent. ``TIMING`` reads the last ``tw_word``, and with exact files
-every ``tw_word`` must equal the model's.
+every ``tw_word`` must equal the model's. While clk_core is slowed in the
+``overflow`` run, symbols reach the core closer than pilot_track needs, and
+the interface document leaves its outputs undefined. The script then stops
+the check, and the strobes in that stretch are counted apart and not judged.
 
 3.3 Register port
 -----------------
@@ -299,6 +317,10 @@ Access that needs no other domain  ``cfg_ack`` is seen at the second edge after
                                    is in reset
 Reset                              ``cfg_ack`` is 0 while the register port is in
                                    reset
+First access after a clk_cfg       ``cfg_ack`` of an access that needs clk_core or
+reset                              clk_adc rises no earlier than the bound of the
+                                   interface document, Section 7, counted in
+                                   clk_cfg edges from the rise of ``rst_cfg_n``
 Time-out                           an access that gets no ``cfg_ack`` within
                                    4,000 clk_cfg cycles fails
 =================================  =============================================
@@ -337,7 +359,7 @@ after its reset port rises.
 =======
 
 The twelve runs below take about 2.2 ms of simulated time together. On the
-RTL with Verilator each takes under 0.5 s, and all twelve take about 3.1 s
+RTL with Verilator each takes under 0.7 s, and all twelve take about 4 s
 in each build.
 
 The following table gives each run's stimulus and what it checks beyond
@@ -391,10 +413,16 @@ Run                    Stimulus                                    Checks
                        (Section 4.5). Then one frame of two data
                        symbols in profile 0
 ``overflow``           ``llr_ready`` 0 for eight symbols, then     erasure beats, later symbols in their
-                       50% and 70% duty, profile 0 at 6 bits       place, DROPS equal to the erased symbols
-                                                                   and at least 2, LLR_OVERFLOW set, kept
-                                                                   by a table write with data bit 0 set
-                                                                   and by a STATUS write of 0, cleared by 1
+                       50% and 70% duty, profile 0 at 6 bits.      place, DROPS equal to the erased symbols
+                       Then three frames of two data symbols       and at least 2, LLR_OVERFLOW set, kept
+                       with clk_core 8% slow, at its period and    by a table write with data bit 0 set
+                       8% slow again (Section 4.6)                 and by a STATUS write of 0, cleared by 1.
+                                                                   Each slow frame loses its last symbol at
+                                                                   the sample buffers, in slot 0 and then in
+                                                                   slot 1, and the rest is exact.
+                                                                   SAMPLE_OVERFLOW set, kept by a STATUS
+                                                                   write of 1, cleared by 2, DROPS and
+                                                                   FRAMES as without the drops
 ``back_to_back``       six frames of three data symbols with no    every symbol, a training symbol right
                        gap, profile 3, DD_EN set, three-tap        after a data symbol
                        channel
@@ -550,6 +578,37 @@ rotator that the reset fails to clear starts a false symbol only there,
 and the frame after it then fails. The offsets follow the RTL's latency,
 so a change of the FFT pipeline needs them measured again.
 
+4.6 Sample overflow
+-------------------
+
+The interface document, Section 2.1, gives the cycle from which a sample
+buffer is free again and the cycle in which the symbol after next needs it.
+adc_front's model applies that rule at the clk_core period in force, and
+the generator stops when a symbol starts between the two bounds, so every
+drop that a case expects is certain. The ``overflow`` run slows clk_core by
+8% (80,000 ppm) between frames, with ``r = 1.08``. The buffer of a
+symbol is then free from 151 or 152 cycles after its last word, and the
+symbol after next needs it 146 cycles after, so it is dropped with five
+cycles to spare. Symbols reach the core 132 to 134 cycles apart, above the
+128 that the chain takes.
+
+Only the last data symbol of a frame can be dropped on its own. A data
+symbol that followed a dropped one in its frame would miss the update of
+its predecessor, on which the equalizer's assertion fires. The slow frames
+therefore carry two data symbols, so that the training symbol holds the
+buffer that data symbol 1 needs. Data symbol 0 is not rotated, so its LLRs
+are exact although pilot_track is not defined at that spacing, which on
+the RTL gives an extra ``tw_strobe`` for the training symbol. The script
+stops the timing-word check 800 cycles after the previous frame ends, when
+its last ``tw_strobe`` has passed, and changes the clocks there as well.
+
+The two earlier frames leave the slot pointer at 0, so the first slow frame
+drops a symbol that needs slot 0. The frame at the normal period between
+the slow ones writes three symbols and moves the pointer, so the second
+slow frame drops a symbol that needs slot 1. A held flag of either slot
+that is never set lets the dropped symbol through, which gives beats that
+the model does not expect and fails the run.
+
 5. Review findings
 ==================
 
@@ -613,18 +672,20 @@ clk_core                                       ``reset_core`` check signs, count
 Exact LLRs and timing words at WL 14           the mutant check cannot build WL 14, so only
                                                signs, counts and registers are checked there
 WL 12 and WL 13                                no build
-STATUS.SAMPLE_OVERFLOW set, and the slot       no stimulus within the specification overruns the
-held by the core against a new window          sample buffers, so the bit is only read as 0. In
-                                               the RTL a window is first dropped with clk_core
-                                               10% slower than clk_adc, where symbols reach the
-                                               core 130 cycles apart and pilot_track, which
-                                               needs 137, no longer gives defined updates
+A data symbol dropped at the sample buffers    the equalizer's assertion on the update of the
+with another data symbol of its frame after    previous symbol fires on the next one, so the
+it                                             ``overflow`` run drops only the last symbol of a
+                                               frame (Section 4.6)
+``tw_word`` and ``tw_strobe`` while clk_core   not defined by the interface document, and not
+is slowed                                      checked in the slow frames of ``overflow``
 PHASE                                          not compared
 Acceptance of the first adc word after a       the word is presented, but the loss of one idle
 reset                                          word is not visible at the ports
 Sampling offsets beyond 100 ppm                outside the requirements
-Time from a clk_cfg or clk_adc reset to the    not specified, so only the outcome of the access
-first acknowledged access                      is checked
+Time from a clk_adc or clk_core reset to the   not specified, so only the outcome of the access
+first acknowledged access                      is checked. After a clk_cfg reset the lower bound
+                                               of the interface document is checked (Section
+                                               3.3)
 A mix of held-bus bits taken at a clk_cfg      zero-delay simulation changes every cleared flop
 reset (I1)                                     in one instant (Section 4.5). The fix keeps the
                                                held bus out of the reset, which is seen in the
@@ -637,16 +698,33 @@ R7 to R10                                      floorplan check, synthesis record
 ===============
 
 With both builds and the twelve runs of Section 4, the sign-off mutant
-check (``signoff run signoff/bbrx.toml --only mutants``) catches 25 of the
-30 mutants drawn over all modules and 17 of the 20 drawn in control logic.
-The bars are 26 and 14, so the check fails on all modules. The mutant of
-fft128's last rotator with its valid flag stuck at 1 is caught by the
-short clk_core pulses of ``reset_core`` (Section 4.5), which place a reset
-on the edge at which that flag would start a false symbol. No proof of
-equivalence finishes on this design, and the five survivors over all
-modules below stay. Four of them change no port under any input that the
-specification allows, and the fifth changes only a time that the
-specification does not give.
+check (``signoff run signoff/bbrx.toml --only mutants``) catches 27 of the
+30 mutants drawn over all modules and 17 of the 20 drawn in control logic,
+against bars of 26 and 14. With ``--release``, where the WL 14 build does
+not count, the draw and every verdict are the same. Three of the mutants
+are caught only by a stimulus made for them, as the table gives.
+
+==========================================  ==================================================
+Mutant                                      Run that catches it
+==========================================  ==================================================
+fft128's last rotator, valid flag stuck     ``reset_core``, whose short clk_core pulses place
+at 1                                        a reset on the edge at which that flag would
+                                            start a false symbol (Section 4.5)
+Slot 0 never marked held by the core        ``overflow``, whose first slow frame then delivers
+                                            the symbol that the model drops at the sample
+                                            buffers (Section 4.6)
+Register-port reset flag cleared without    ``reset_cfg``, in which the FRAME write after a
+waiting for the acknowledgement             4 ns clk_cfg reset is then acknowledged at the
+                                            21st or 22nd clk_cfg edge, before the bound of
+                                            the interface document, Section 7
+==========================================  ==================================================
+
+No proof of equivalence finishes on this design, and the three survivors
+over all modules below stay. Each proof stops at its limit of 20 s of CPU
+time, and runs of the check with ``patience`` 8 and 12 in place of 4 kept
+that limit, every verdict and the run time of about 7 minutes at four
+jobs. None of the three changes a port under any input that the
+specification allows.
 
 ==========================================  ==================================================
 Survivor                                    Why no run catches it
@@ -657,25 +735,24 @@ pilot_track symbol index bit 7 inverted     the inversion also feeds the flop's 
                                             The index is read 134 cycles (slip step) and 136
                                             cycles (slip request, ``rot_source``) after the
                                             symbol's first bin loads it, a fixed delay, and
-                                            the next first bin comes 141 cycles after it at
-                                            the earliest (specification, Section 3.2). No
-                                            FRAME_LEN, index above 127 or slip pattern moves
-                                            either read
-Detector ``sum_valid`` without reset        its input is cleared by the same reset, which
-                                            always lasts at least two cycles
-Slot 0 never marked held by the core        the core releases a slot before the front end
-                                            can ask for it again, unless clk_core is 10%
-                                            slow (Section 6)
+                                            wherever pilot_track's outputs are defined the
+                                            next first bin comes at least 138 cycles after it
+                                            (interface document, Section 2.1). No FRAME_LEN,
+                                            index above 127 or slip pattern moves either read
+Detector ``sum_valid`` without reset        its input ``step_valid`` is cleared by the same
+                                            reset, which asserts on a clk_adc edge and lasts
+                                            two more edges with the clock running
+                                            (specification, Section 7.1). A reset in the
+                                            middle of a detection clears ``step_valid`` at
+                                            its first edge, and ``sum_valid`` copies the 0
+                                            at the next, before the reset ends
 Slip table direction, constant bit 7        the shift sets the direction of entry 7, whose
                                             valid bit it clears. A direction is used only
                                             with its valid bit, and a request writes both of
                                             its entry, so every valid entry carries the
-                                            direction requested, in either direction and
-                                            for a request that replaces another
-Register-port reset flag cleared without    the first access that needs clk_adc after a
-waiting for the acknowledgement             clk_cfg reset is acknowledged two clk_cfg cycles
-                                            earlier (20 instead of 22 cycles), with the same
-                                            outcome
+                                            direction requested, in either direction, at any
+                                            position of the table and for a request that
+                                            replaces another
 ==========================================  ==================================================
 
 The two read delays of the symbol index were measured with a probe bound
@@ -693,8 +770,8 @@ cycle but the one that starts an access     so a domain always takes the same cl
                                             effect or not in either case
 Table request registers of the clk_core     the held bus does not move between the take and
 side loaded in every cycle but the take     the next cycle, in which the demapper copies them
-chan_est ``train_we`` without reset         its input is cleared by the same reset, which
-                                            always lasts at least two cycles
+chan_est ``train_we`` without reset         its input ``valid10`` is cleared by the same
+                                            reset, as for ``sum_valid`` above
 ==========================================  ==================================================
 
 8. Checks on netlists and layouts

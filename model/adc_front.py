@@ -4,17 +4,22 @@
 """Bit-true, cycle-true model of adc_front.
 
     front = AdcFront(threshold=0x60, frame_len=8)
-    result = front.run(words, slips=(), release_delay=None)
+    result = front.run(words, slips=(), core_ratio=None)
 
 ``words`` holds one ``(valid, data)`` pair per clk_adc cycle, as
 ``transmitter.Stream.render`` returns it, with the first sample of a word
 in ``data[11:0]``.  Cycle c is the cycle in which ``words[c]`` is on the
-pins.  ``slips`` lists ``(cycle, dir, target, frame)`` requests, each seen on
-``slip_valid`` in that cycle (dir 1 shortens, frame is the frame parity
-that pilot_track took from the training tag).  ``release_delay`` is None
-when both slots are always free, or the number of cycles after the
-``sym_done`` cycle at which ``slot_free`` of that slot returns to 1 (it
-drops in the cycle after ``sym_done``).
+pins.  ``frame_len`` is FRAME_LEN, or a list of it for each detection in
+order.  ``slips`` lists ``(cycle, dir, target, frame)`` requests, each seen
+on ``slip_valid`` in that cycle (dir 1 shortens, frame is the frame parity
+that pilot_track took from the training tag).
+
+``core_ratio`` is None when both slots are always free. Otherwise it maps
+a cycle to the clk_core period over the clk_adc period, and a slot is held
+from its ``sym_done`` cycle ``d`` until smp_cdc returns it, in a cycle
+from ``d + 2 + 134 r`` to ``d + 3 + 135 r`` (``release_window``).  A window
+whose start falls inside that span for the slot it needs has no defined
+outcome, and ``run`` raises ``UndefinedRelease``.
 
 The result is a dict:
 
@@ -23,6 +28,8 @@ The result is a dict:
               words of the slot, ``[15:0]`` first sample)
 ``writes``    ``(cycle, slot, addr, word)`` for every cycle with ``buf_we``
 ``overflows`` cycles in which ``overflow_event`` is high
+``dropped``   ``(frame, window, slot, cycle)`` for every window dropped for
+              want of a slot, frame counted from 0 at the first detection
 ``frames``    final ``frame_count``
 ``slips``     final ``slip_count``
 
@@ -30,6 +37,8 @@ The result is a dict:
 and ``symbols(words, ...)`` runs the unit and returns ``(tag, samples)``
 for every handed-over symbol in order.
 """
+
+import math
 
 DC_SHIFT    = 10
 LAST_WORD   = 143
@@ -41,6 +50,25 @@ PEAK_HOLD   = 6
 START_AHEAD = 13
 ENERGY_MIN  = 64
 SEARCH, TRACK, WAIT, FRAME = 0, 1, 2, 3
+
+# Slot release through smp_cdc and fft128. The core's first edge after the
+# hand-over toggle starts 134 clk_core cycles of synchronizer, start, load
+# and 128 reads before the held bit clears, and clk_adc sees it two edges
+# later. The toggle itself leaves one clk_adc cycle after sym_done.
+CORE_HOLD_CYCLES = 134
+
+
+class UndefinedRelease(Exception):
+    """A window starts while the slot it needs may or may not be free."""
+
+
+def release_window(done_cycle, ratio):
+    """First and last clk_adc cycle from which a slot handed over in the
+    sym_done cycle ``done_cycle`` can be free again, at a clk_core period of
+    ``ratio`` clk_adc periods."""
+    earliest = math.ceil(done_cycle + 2 + CORE_HOLD_CYCLES * ratio)
+    latest = math.floor(done_cycle + 3 + (CORE_HOLD_CYCLES + 1) * ratio)
+    return earliest, latest
 
 
 def signed(value, bits):
@@ -73,8 +101,8 @@ def symbol_samples(symbol):
     return out
 
 
-def symbols(words, threshold=0x60, frame_len=8, slips=(), release_delay=None):
-    result = AdcFront(threshold, frame_len).run(words, slips, release_delay)
+def symbols(words, threshold=0x60, frame_len=8, slips=(), core_ratio=None):
+    result = AdcFront(threshold, frame_len).run(words, slips, core_ratio)
     return [(symbol["tag"], symbol_samples(symbol)) for symbol in result["symbols"]]
 
 
@@ -83,16 +111,19 @@ class AdcFront:
 
     def __init__(self, threshold=0x60, frame_len=8, rx_enable=1):
         self.threshold = threshold
-        self.frame_len = frame_len
+        self.frame_lens = list(frame_len) if isinstance(frame_len, (list, tuple)) else [frame_len]
         self.rx_enable = rx_enable
 
-    def run(self, words, slips=(), release_delay=None, tail=400):
+    def frame_len(self, detection):
+        """FRAME_LEN sampled at the given detection, counted from 0."""
+        return self.frame_lens[min(detection, len(self.frame_lens) - 1)]
+
+    def run(self, words, slips=(), core_ratio=None, tail=400):
         slip_at = {cycle: (direction, target, frame) for cycle, direction, target, frame in slips}
         r = _Registers()
-        out = {"symbols": [], "writes": [], "overflows": []}
+        out = {"symbols": [], "writes": [], "overflows": [], "dropped": []}
         contents = {0: [0] * 144, 1: [0] * 144}
-        busy = [False, False]
-        release_at = [None, None]
+        held = [None, None]
 
         for cycle in range(len(words) + tail):
             pin_valid, pin_data = words[cycle] if cycle < len(words) else (0, 0)
@@ -109,21 +140,29 @@ class AdcFront:
                     "words": list(contents[r.sym_slot])})
             if r.overflow_event:
                 out["overflows"].append(cycle)
+                out["dropped"].append((r.frame_count - 1, r.current_index, r.current_slot,
+                                       cycle - 1))
 
-            # slot_free as the testbench drives it
-            for slot in (0, 1):
-                if release_at[slot] == cycle:
-                    busy[slot] = False
-                    release_at[slot] = None
-            if release_delay is None:
-                slot_free = [True, True]
-            else:
-                slot_free = [not busy[0], not busy[1]]
+            # slot_free from smp_cdc: True, False, or None while undecided
+            slot_free = [True, True]
+            if core_ratio is not None:
                 if r.sym_done:
-                    busy[r.sym_slot] = True
-                    release_at[r.sym_slot] = cycle + 1 + release_delay
+                    held[r.sym_slot] = release_window(cycle, core_ratio(cycle))
+                for slot in (0, 1):
+                    if held[slot] is None:
+                        continue
+                    earliest, latest = held[slot]
+                    if cycle >= latest:
+                        held[slot] = None
+                    else:
+                        slot_free[slot] = None if cycle >= earliest else False
 
             self._step(r, pin_valid, pin_data, slot_free, slip_at.get(cycle))
+            if r.window_undefined:
+                raise UndefinedRelease("window %d of frame %d starts in cycle %d, inside the "
+                                       "release span of slot %d" % (
+                                           r.current_index, r.frame_count - 1, cycle,
+                                           r.current_slot))
 
         out["frames"] = r.frame_count
         out["slips"] = r.slip_count
@@ -207,7 +246,7 @@ class AdcFront:
             current_data = pack(r.sample0, r.sample1)
         new_data = pack(r.sample0, r.sample1)
         word_next = r.word_index
-        new_write = slot_free[r.slot_next]
+        new_write = bool(slot_free[r.slot_next])
 
         if r.sample_valid and r.state == WAIT and r.sample_word == r.start_word:
             window_start = True
@@ -250,7 +289,7 @@ class AdcFront:
         elif hit_valid and r.filter_on and r.hit_word == r.filter_word:
             n.filter_on = False
         if detect:
-            n.frame_last = self.frame_len if self.frame_len else 1
+            n.frame_last = self.frame_len(r.frame_count) or 1
             n.frame_count = min(r.frame_count + 1, 0xFFFF)
             n.frame_parity = r.frame_parity ^ 1
         if detect or new_peak:
@@ -276,6 +315,7 @@ class AdcFront:
             n.state = SEARCH
         elif window_start:
             n.state = FRAME
+        n.window_undefined = window_start and slot_free[r.slot_next] is None
         if window_start:
             n.window_odd = start_parity
             n.word_index = word_next
@@ -392,6 +432,7 @@ class _Registers:
         self.current_index = 0
         self.slot_next = 0
         self.overflow_event = False
+        self.window_undefined = False
         self.slip_count = 0
         self.table_base = 0
         self.table_valid = [False] * TABLE_SIZE

@@ -4,7 +4,9 @@
 """Bit-true model of bbrx from the sample stream to the LLR beats.
 
     result = run(words, settings, tables, wl=12)
-    expect(case) -> {"llr": [60-bit beats], "tw": [tw_word at each strobe]}
+    expect(case) -> {"llr": [60-bit beats], "tw": [tw_word at each strobe],
+                     "dropped": [(frame, window) of symbols dropped at the
+                     sample buffers]}
 
 ``words`` holds one ``(valid, data)`` pair per clk_adc cycle.  ``settings``
 maps register addresses to the values written before the stream starts,
@@ -13,7 +15,10 @@ holds the beats in the order they leave, the timing words in strobe order,
 the symbols handed over, the slips applied and the rotator updates.
 
 The model follows each symbol through the units in order.  Symbol timing
-matters in two places only, and both are settled by rule rather than by
+matters in three places.  The front end is cycle-true, and a slot it
+hands over is free again after the release time of smp_cdc and fft128 at
+the clk_core period in force, so a symbol that finds its slot held is
+dropped as in the RTL.  The other two are settled by rule rather than by
 cycle.  A slip request made while measuring data symbol n names symbol
 n + 5 and the frame parity, and reaches the front end while symbol n + 4
 is written.  A request whose target lies past the end of its frame reaches
@@ -149,20 +154,24 @@ class Core:
 # Whole chain
 # ----------------------------------------------------------------------
 
-def run(words, settings, tables, wl=12, frame_profiles=None, passes=32):
+def run(words, settings, tables, wl=12, frame_profiles=None, passes=32, frame_lens=None,
+        core_ratio=None):
     """Runs the chain, adding each slip request and running again.
 
     ``frame_profiles`` gives the profile of each frame in order, where the
-    profile changes between frames, in place of CTRL.PROFILE.
+    profile changes between frames, in place of CTRL.PROFILE, and
+    ``frame_lens`` gives FRAME_LEN at each detection in the same way.
+    ``core_ratio`` maps a clk_adc cycle to the clk_core period over the
+    clk_adc period, for the release of the sample buffers.
     """
     ctrl = _setting(settings, CTRL)
     front = adc_front.AdcFront(threshold=_setting(settings, DETECT) & 0xFF,
-                               frame_len=_setting(settings, FRAME) & 0xFF,
+                               frame_len=frame_lens or (_setting(settings, FRAME) & 0xFF),
                                rx_enable=ctrl & 1)
     slips = []
     placed = set()
     for _ in range(passes):
-        handed = front.run(words, slips=sorted(slips))
+        handed = front.run(words, slips=sorted(slips), core_ratio=core_ratio)
         core = Core(settings, tables, wl, frame_profiles)
         added = False
         frame = -1
@@ -186,7 +195,8 @@ def run(words, settings, tables, wl=12, frame_profiles=None, passes=32):
         if not added:
             return {"beats": llr_out.llr_out(core.symbols), "tw": core.timing_words,
                     "handed": handed, "slips": sorted(slips), "updates": core.updates,
-                    "slip_count": handed["slips"]}
+                    "slip_count": handed["slips"],
+                    "dropped": [(frame, window) for frame, window, _, _ in handed["dropped"]]}
     raise RuntimeError("slip requests did not settle")
 
 
@@ -205,11 +215,12 @@ def _request_cycle(symbols, frame, target):
 
 
 def expect(case, wl=12):
-    """Exact beats and timing words of a generated case, or None."""
+    """Exact beats and timing words of a generated case, and the symbols
+    dropped at the sample buffers."""
     settings = dict(case.settings)
-    lengths = {entry["frame_len"] for entry in case.frame_settings}
-    if len(lengths) > 1:
-        return None
     profiles = [entry["profile"] for entry in case.frame_settings]
-    result = run(case.words, settings, case.tables, wl, profiles)
-    return {"llr": result["beats"], "tw": result["tw"], "slips": result["slip_count"]}
+    lengths = [entry["frame_len"] for entry in case.frame_settings]
+    result = run(case.words, settings, case.tables, wl, profiles, frame_lens=lengths,
+                 core_ratio=case.core_ratio)
+    return {"llr": result["beats"], "tw": result["tw"], "slips": result["slip_count"],
+            "dropped": result["dropped"]}

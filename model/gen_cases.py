@@ -73,7 +73,7 @@ DD_EN    = 0x04
 
 OP_END     = 0x00
 OP_CASE    = 0x01   # words, beats, symbols, flags
-OP_CLOCKS  = 0x02   # clk_adc and clk_core stretch in ppm, clk_cfg delay in ps
+OP_CLOCKS  = 0x02   # clk_adc and clk_core stretch in ppm, clk_cfg delay in ps, latest cycle
 OP_WRITE   = 0x03   # address, data
 OP_READ    = 0x04   # address, expected, mask
 OP_START   = 0x05   # start the sample stream
@@ -90,6 +90,7 @@ OP_SYMBOL  = 0x0F   # wait until a symbol has left the LLR port
 OP_RANGE   = 0x10   # address, lowest and highest value
 OP_CAPTURE = 0x11   # table address, new entry, reset delay in ps, clk_cfg cycles
 OP_ENTRIES = 0x12   # entries known at least, reset attempts
+OP_PILOTS  = 0x13   # tw_strobe and tw_word checked (0) or not (1) from here
 
 FLAG_EXACT_LLR = 0x1
 FLAG_EXACT_TW  = 0x2
@@ -208,6 +209,8 @@ class Case:
         self.adc_ppm = 0
         self.core_ppm = 0
         self.cfg_delay_ps = 0
+        self.clock_changes = []
+        self.unchecked_frames = set()
         self.tables = {}
         self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
         self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
@@ -226,11 +229,70 @@ class Case:
     def render(self, gaps=None):
         self.words = self.stream.render(gaps)
         self.symbols = [s for s in self.stream.symbols if s.kind is not None]
+        for symbol in self.symbols:
+            symbol.dropped = False
+            symbol.beats = tx.beats(symbol.bits, symbol.margins) if symbol.kind == tx.DATA else []
+        self.number_beats()
+
+    def checked_timing(self, words):
+        """Timing words of the data symbols whose tw_strobe is checked."""
+        delivered = [s for s in self.symbols if s.kind == tx.DATA and not s.dropped]
+        if len(delivered) != len(words):
+            raise SystemExit("%s: model gives %d timing words for %d data symbols"
+                             % (self.name, len(words), len(delivered)))
+        return [word for s, word in zip(delivered, words) if s.frame not in self.unchecked_frames]
+
+    def number_beats(self):
         first = 0
         for symbol in self.symbols:
             symbol.first_beat = first
-            symbol.beats = tx.beats(symbol.bits, symbol.margins) if symbol.kind == tx.DATA else []
             first += len(symbol.beats)
+
+    def drop(self, dropped):
+        """Marks the symbols that the model drops at the sample buffers,
+        given as (frame, window), and takes their beats out."""
+        for frame, window in dropped:
+            kind, index = (tx.TRAINING, 0) if window == 0 else (tx.DATA, window - 1)
+            found = [s for s in self.symbols if s.frame == frame and s.kind == kind
+                     and (kind == tx.TRAINING or s.index == index)]
+            if len(found) != 1:
+                raise SystemExit("%s: the model drops window %d of frame %d, which was not sent"
+                                 % (self.name, window, frame))
+            found[0].dropped = True
+            found[0].beats = []
+        self.number_beats()
+
+    # clocks
+    def clock_ratio(self, adc_ppm, core_ppm):
+        return (1.0 + core_ppm * 1e-6) / (1.0 + adc_ppm * 1e-6)
+
+    def core_ratio(self, cycle):
+        """clk_core period over clk_adc period in a stream cycle."""
+        ratio = self.clock_ratio(self.adc_ppm, self.core_ppm)
+        for start, adc_ppm, core_ppm in self.clock_changes:
+            if cycle >= start:
+                ratio = self.clock_ratio(adc_ppm, core_ppm)
+        return ratio
+
+    def clocks(self, first, last, adc_ppm, core_ppm):
+        """Stretches clk_adc and clk_core anew from a stream cycle in an idle
+        stretch, no later than cycle last. The model takes the new ratio from
+        cycle first, so no symbol may be written or released in between."""
+        for symbol in self.symbols:
+            if symbol.start_cycle - CLOCK_GUARD <= last and first <= symbol.end_cycle + CLOCK_GUARD:
+                raise SystemExit("%s: clock change at cycles %d to %d too close to frame %d"
+                                 % (self.name, first, last, symbol.frame))
+        self.at(first)
+        self.op(OP_CLOCKS, adc_ppm, core_ppm, self.cfg_delay_ps, last)
+        self.clock_changes.append((first, adc_ppm, core_ppm))
+
+    def pilots(self, checked, frame=None):
+        """Checks tw_strobe and tw_word from here on, or stops checking
+        them for the given frame, whose symbols come too close together for
+        pilot_track."""
+        self.op(OP_PILOTS, 0 if checked else 1)
+        if not checked:
+            self.unchecked_frames.add(frame)
 
     def handed_over(self, after, before):
         """Symbols handed to the core between two stream cycles."""
@@ -306,7 +368,7 @@ class Case:
         """Chain model run from the settings at the start, with changes."""
         settings = dict(self.settings)
         settings.update(changes or {})
-        return chain.run(self.words, settings, self.tables, wl)
+        return chain.run(self.words, settings, self.tables, wl, core_ratio=self.core_ratio)
 
     def expected(self, wl):
         if not self.exact:
@@ -325,6 +387,14 @@ class Case:
 
     def save(self):
         path = os.path.join(CASE_DIR, self.name)
+
+        # Symbols dropped at the sample buffers, the same at every WL
+        expects = {wl: self.expected(wl) for wl in BUILD_WLS}
+        if self.exact:
+            drops = {tuple(expects[wl]["dropped"]) for wl in BUILD_WLS}
+            if len(drops) != 1:
+                raise SystemExit("%s: model drops differ between word lengths" % self.name)
+            self.drop(drops.pop())
         beats = [b for s in self.symbols for b in s.beats]
 
         # Exact files for each word length
@@ -336,8 +406,13 @@ class Case:
             for wl in BUILD_WLS:
                 errors = sign_errors(beats[:first], self.model(wl)["beats"][:first])
                 report.append("WL %d model %d sign errors in frame 0" % (wl, errors))
+        dropped = [s for s in self.symbols if s.dropped]
+        if dropped:
+            report.append("model drops %s at the sample buffers" % ", ".join(
+                "frame %d %s" % (s.frame, "training" if s.kind == tx.TRAINING else
+                                 "data symbol %d" % s.index) for s in dropped))
         for wl in BUILD_WLS:
-            expect = self.expected(wl)
+            expect = expects[wl]
             if expect is None:
                 continue
             if len(expect["llr"]) != len(beats):
@@ -351,7 +426,7 @@ class Case:
             beats = exempt_errors(beats, expect["llr"])
             if wl in EXACT_WLS:
                 self.write_values("wl%d.llr" % wl, expect["llr"], 15)
-                self.write_values("wl%d.tw" % wl, expect["tw"], 4)
+                self.write_values("wl%d.tw" % wl, self.checked_timing(expect["tw"]), 4)
                 self.flags |= FLAG_EXACT_LLR | FLAG_EXACT_TW | (1 << (FLAG_WL_SHIFT + wl - 11))
 
         with open(path + ".script.hex", "w") as out:
@@ -377,8 +452,10 @@ class Case:
         with open(path + ".sym.hex", "w") as out:
             out.write(self.header("sym"))
             for s in self.symbols:
+                unchecked = s.frame in self.unchecked_frames
+                flags = int(s.last) | (int(s.dropped) << 1) | (int(unchecked) << 2)
                 out.write("%x %02x %02x %x %04x %05x %06x %06x\n" % (
-                    s.kind, s.frame, s.index, int(s.last), len(s.beats),
+                    s.kind, s.frame, s.index, flags, len(s.beats),
                     s.first_beat, s.start_cycle, s.end_cycle))
 
         present = sum(bin(b[1]).count("1") for b in beats)
@@ -782,16 +859,34 @@ def case_reset_cfg_capture():
     return case
 
 
+# clk_core stretch of the sample-overflow frames, as from a wrongly set
+# PLL. Symbols then reach the core 133 cycles apart, above the 128 that
+# fft128 needs, while a slot is released at least 5 clk_adc cycles after
+# the symbol after next would start in it. pilot_track needs 138, so its
+# outputs are not checked for those frames. The clocks change, and the
+# check of tw_strobe stops or resumes, 800 cycles after the end of the
+# previous frame, when its last tw_strobe has passed.
+SLOW_CORE_PPM = 80000
+CLOCK_GUARD   = 200
+CHANGE_AFTER  = 800
+
+
 def case_overflow():
     case = Case("overflow", tx.Link(seed=61), 62,
-                "LLR backpressure until overflow, erasures, DROPS and W1C")
+                "LLR backpressure until overflow, erasures, DROPS and W1C; clk_core 8% slow "
+                "for two frames, which lose their last symbol at the sample buffers")
     case.flags |= FLAG_ERASURES
     case.tables[0] = profile_uniform(6)
     case.idle(LEAD_IN)
     for _ in range(2):
         case.frame(0, 12)
         case.idle(3)
+    case.idle(5)
+    for _ in range(3):
+        case.frame(0, 2)
+        case.idle(8)
     case.render()
+    short = [[s for s in case.symbols if s.frame == frame] for frame in (2, 3, 4)]
 
     program(case, {0: case.tables[0]}, {FRAME: 12, CTRL: RX_EN | TRACK_EN})
     case.start()
@@ -817,10 +912,35 @@ def case_overflow():
     case.op(OP_DROPS, 2, 0)
 
     case.op(OP_READY, READY_RANDOM, 180)
+
+    # Frames of two data symbols from here, sampled at the next detection
+    case.at(case.symbols[case.symbols.index(data[-1]) + 1].end_cycle)
+    case.write(FRAME, 2)
+
+    # clk_core slow for the first and third short frame. The symbol after
+    # next finds its slot held, so each loses its last data symbol: in slot
+    # 0, then after the normal frame between them in slot 1.
+    for step, (symbols, core_ppm) in enumerate(zip(short, (SLOW_CORE_PPM, 0, SLOW_CORE_PPM))):
+        previous = case.symbols[case.symbols.index(symbols[0]) - 1]
+        first = previous.end_cycle + CHANGE_AFTER
+        case.clocks(first, first + 100, 0, core_ppm)
+        case.pilots(not core_ppm, symbols[0].frame)
+        case.op(OP_READY, READY_ON)
+        case.at(symbols[-1].start_cycle + 20)
+        case.read(STATUS, 0x2 if core_ppm else 0x0, 0x2)
+        if step == 0:
+            case.write(STATUS, 0x1)
+            case.read(STATUS, 0x2, 0x2)
+            case.write(STATUS, 0x2)
+            case.read(STATUS, 0x0, 0x2)
+    case.at(short[-1][-1].end_cycle + CHANGE_AFTER)
+    case.pilots(True)
+    case.read(STATUS, 0x2, 0x2)
+
     case.drain()
     case.op(OP_DROPS, 2, 0)
-    case.read(STATUS, 0x0, 0x1)
-    case.read(FRAMES, 2)
+    case.read(STATUS, 0x2, 0x3)
+    case.read(FRAMES, 5)
     case.op(OP_TIMING)
     return case
 

@@ -36,6 +36,7 @@ module bbrx_tb;
   localparam int OP_RANGE   = 'h10;
   localparam int OP_CAPTURE = 'h11;
   localparam int OP_ENTRIES = 'h12;
+  localparam int OP_PILOTS  = 'h13;
 
   localparam int FLAG_EXACT_LLR = 1;
   localparam int FLAG_EXACT_TW  = 2;
@@ -74,6 +75,10 @@ module bbrx_tb;
 
   // A symbol that ends this close to an adc reset edge has no defined fate
   localparam int ADC_MARGIN = 40;
+
+  // After a clk_cfg reset, cfg_ack of an access that needs clk_core or
+  // clk_adc rises at this clk_cfg edge after rst_cfg_n rises at the earliest
+  localparam int FIRST_ACK_EDGE = 23;
 
   localparam int CFG_TIMEOUT    = 4000;
   localparam int SYMBOL_TIMEOUT = 40000;
@@ -159,6 +164,8 @@ module bbrx_tb;
   function automatic int sym_kind(int s);       return int'(sym_mem[8*s]);     endfunction
   function automatic int sym_frame(int s);      return int'(sym_mem[8*s+1]);   endfunction
   function automatic int sym_index(int s);      return int'(sym_mem[8*s+2]);   endfunction
+  function automatic bit sym_dropped(int s);    return sym_mem[8*s+3][1];      endfunction
+  function automatic bit sym_unchecked(int s);  return sym_mem[8*s+3][2];      endfunction
   function automatic int sym_beats(int s);      return int'(sym_mem[8*s+4]);   endfunction
   function automatic int sym_first(int s);      return int'(sym_mem[8*s+5]);   endfunction
   function automatic int sym_start(int s);      return int'(sym_mem[8*s+6]);   endfunction
@@ -220,9 +227,11 @@ module bbrx_tb;
     else
       $display("%s: WL %0d, LLR signs only", test_name, design_wl);
 
+    // Symbols dropped at the sample buffers give no beats and no tw_strobe,
+    // and the timing words of frames too dense for pilot_track are not kept
     data_count = 0;
     for (int s = 0; s < symbol_count; s++)
-      if (sym_mem[8*s] == 64'd1) data_count++;
+      if (sym_kind(s) == 1 && !sym_dropped(s) && !sym_unchecked(s)) data_count++;
 
     // Every table must be complete
     if (word_count == 0 || adc_mem[word_count-1] == EMPTY || adc_mem[word_count] != EMPTY)
@@ -253,23 +262,46 @@ module bbrx_tb;
   real cfg_delay;
   bit  clocks_on;
 
-  // Edges are placed at multiples of the exact period, so rounding to
-  // the time precision never accumulates and no cycle is shorter than
-  // the period rounded down by one step.
+  // Edges are placed at multiples of the exact period from the last change
+  // of period, so rounding to the time precision never accumulates and no
+  // cycle is shorter than the period rounded down by one step. A new
+  // period applies from the edge after the next.
   initial begin
+    real    origin;
+    real    used;
+    longint first;
     clk_adc = 1'b0;
     wait (clocks_on);
+    origin = 0.0;
+    used   = adc_period;
+    first  = 0;
     for (longint n = 1; ; n++) begin
-      #(n * adc_period / 2.0 - $realtime);
+      if (adc_period != used) begin
+        origin = origin + real'(n - 1 - first) * used / 2.0;
+        first  = n - 1;
+        used   = adc_period;
+      end
+      #(origin + real'(n - first) * used / 2.0 - $realtime);
       clk_adc = ~clk_adc;
     end
   end
 
   initial begin
+    real    origin;
+    real    used;
+    longint first;
     clk_core = 1'b0;
     wait (clocks_on);
+    origin = 0.0;
+    used   = core_period;
+    first  = 0;
     for (longint n = 1; ; n++) begin
-      #(n * core_period / 2.0 - $realtime);
+      if (core_period != used) begin
+        origin = origin + real'(n - 1 - first) * used / 2.0;
+        first  = n - 1;
+        used   = core_period;
+      end
+      #(origin + real'(n - first) * used / 2.0 - $realtime);
       clk_core = ~clk_core;
     end
   end
@@ -329,6 +361,8 @@ module bbrx_tb;
   // ====================================================================
 
   int          strobes;
+  int          unchecked_strobes;
+  bit          pilots_checked;
   logic [15:0] last_tw;
   logic [15:0] previous_tw;
   bit          tw_zero_due;
@@ -414,7 +448,8 @@ module bbrx_tb;
 
   function automatic void advance();
     while (sym_ptr < symbol_count &&
-           (sym_kind(sym_ptr) != 1 || skip[sym_ptr] || sym_beats(sym_ptr) == 0))
+           (sym_kind(sym_ptr) != 1 || skip[sym_ptr] || sym_dropped(sym_ptr)
+            || sym_beats(sym_ptr) == 0))
       sym_ptr++;
   endfunction
 
@@ -544,7 +579,11 @@ module bbrx_tb;
 
   always @(posedge clk_core) begin
     if (armed) begin
-      if (tw_strobe) begin
+      if (tw_strobe && !pilots_checked) begin
+        if (verbose) $display("%0.3f ns: tw_strobe not checked, tw_word %04h", $realtime, tw_word);
+        unchecked_strobes++;
+        last_tw = tw_word;
+      end else if (tw_strobe) begin
         if (verbose) $display("%0.3f ns: tw_strobe %0d, tw_word %04h", $realtime, strobes, tw_word);
         if ((case_flags & FLAG_EXACT_TW) && core_resets == 0 && 64'(tw_word) != tw_mem[strobes])
           fail($sformatf("tw_word %04h at strobe %0d, model %04h", tw_word, strobes,
@@ -652,6 +691,10 @@ module bbrx_tb;
     end
 
     #(DRIVE_NS);
+    if (outcome == ACCESS_DONE && needs_domain(we, addr, wdata)
+        && cfg_edges_since_rise <= FIRST_ACK_EDGE)
+      fail($sformatf("access to %03h acknowledged at clk_cfg edge %0d after rst_cfg_n rose, before %0d",
+                     addr, cfg_edges_since_rise - 1, FIRST_ACK_EDGE));
     cfg_req   = 1'b0;
     cfg_we    = 1'b0;
     cfg_addr  = 12'd0;
@@ -811,6 +854,7 @@ module bbrx_tb;
     count = 0;
     for (int s = 1; s < symbol_count; s++) begin
       if (sym_kind(s) != 1 || sym_kind(s-1) != 1 || skip[s] || skip[s-1]) continue;
+      if (sym_dropped(s) || sym_dropped(s-1)) continue;
       if (sym_frame(s) != sym_frame(s-1) || was_erased[s] || was_erased[s-1]) continue;
       total += first_beat_cycle[s] - first_beat_cycle[s-1];
       count++;
@@ -823,6 +867,7 @@ module bbrx_tb;
     longint limit;
     int     data_symbols;
     int     expected_symbols;
+    int     dropped_symbols;
     wait (stream_cycle >= word_count);
     $display("FIGURE stream_end_ns %0.1f", $realtime);
     limit = core_cycle + timeout;
@@ -842,8 +887,10 @@ module bbrx_tb;
     // One tw_strobe for every data symbol that the core keeps
     data_symbols     = 0;
     expected_symbols = 0;
+    dropped_symbols  = 0;
     for (int s = 0; s < symbol_count; s++) begin
-      if (sym_kind(s) != 1) continue;
+      if (sym_dropped(s)) dropped_symbols++;
+      if (sym_kind(s) != 1 || sym_dropped(s) || sym_unchecked(s)) continue;
       data_symbols++;
       if (!skip[s]) expected_symbols++;
     end
@@ -851,8 +898,9 @@ module bbrx_tb;
         (core_resets == 0 && adc_resets == 0 && strobes != data_symbols))
       fail($sformatf("%0d tw_strobe pulses for %0d data symbols kept of %0d",
                      strobes, expected_symbols, data_symbols));
-    $display("%s: %0d beats, %0d symbols, %0d erased, %0d strobes", test_name,
-             beats_seen, symbols_done, erased_total, strobes);
+    $display("%s: %0d beats, %0d symbols, %0d erased, %0d dropped at the sample buffers",
+             test_name, beats_seen, symbols_done, erased_total, dropped_symbols);
+    $display("%s: %0d strobes checked, %0d not", test_name, strobes, unchecked_strobes);
   endtask
 
   task automatic run_script();
@@ -885,6 +933,17 @@ module bbrx_tb;
         end
 
         OP_AT: wait (stream_cycle >= a);
+
+        // clk_cfg keeps its period and phase
+        OP_CLOCKS: begin
+          if (stream_cycle > d)
+            fail($sformatf("clock change at stream cycle %0d, the case needs it by %0d",
+                           stream_cycle, d));
+          core_period = period_ns * (1.0 + real'(b) * 1.0e-6);
+          adc_period  = period_ns * (1.0 + real'(a) * 1.0e-6);
+          $display("%s: clk_adc %0.4f ns, clk_core %0.4f ns from stream cycle %0d",
+                   test_name, adc_period, core_period, stream_cycle);
+        end
 
         OP_RESET: reset_domain(a, b, c);
 
@@ -973,6 +1032,8 @@ module bbrx_tb;
 
         OP_CAPTURE: capture_attempt(a[11:0], b[15:0], c, d);
 
+        OP_PILOTS: pilots_checked = (a == 0);
+
         OP_ENTRIES: begin
           int known;
           known = 0;
@@ -1047,6 +1108,8 @@ module bbrx_tb;
     capture_outcome = ACCESS_NONE;
     capture_kept    = 0;
     capture_taken   = 0;
+    pilots_checked    = 1'b1;
+    unchecked_strobes = 0;
     for (int k = 0; k < TABLE_ENTRIES; k++) begin
       table_image[k] = 16'd0;
       table_known[k] = 1'b0;

@@ -245,7 +245,11 @@ the next slot. If the slot is free, the window is written there and the
 next window will try the other slot. If it is not free, the window is
 dropped. Nothing is written and no hand-over follows, ``overflow_event``
 is 1 for one cycle, the window still counts, and the next window tries
-the same slot again. The training symbol follows the same rule.
+the same slot again. The training symbol follows the same rule. The next
+window keeps its own index in the tag, so the core sees the index of the
+dropped window missing. A slot that was handed over is free again after
+the time that Section 6.2.3 gives, and with clk_core as specified always
+before the window after next starts.
 
 Buffer words pass a write queue of four words. Normally each input word
 gives one buffer word and the queue stays empty. A shortening slip from a

@@ -151,6 +151,40 @@ A read of a setting never waits for its domain. While a domain is in
 reset it uses the reset values and the read shows the register file,
 which the domain takes again before any other transfer.
 
+After a clk_cfg reset, the first access that needs clk_core or clk_adc
+passes the stages below before ``cfg_ack`` rises. Edges are rising edges
+of clk_cfg, counted from 1 at the first after ``rst_cfg_n`` rises, and
+each is the earliest that the synchronizer depths allow with the partner
+at 120 MHz. The partner has held its acknowledgement since the reset
+asserted, so the count does not depend on the length of the reset or on
+when ``cfg_req`` rose. The last row is the bound of the interface
+document, Section 7.
+
+=========================================  ====  =================================================
+Stage                                      Edge  Reason
+=========================================  ====  =================================================
+internal clk_cfg reset ends                3     two capture flops and the release flop of
+                                                 ``reset_sync``
+partner's acknowledgement seen             5     ``sync_2ff`` in ``reset_partner``, first clocked
+                                                 at edge 4
+own reset flag cleared                     6     flag flop
+acknowledgement seen low                   8     the partner's ``sync_2ff`` sees the flag low
+                                                 within 16.7 ns, before edge 7, then
+                                                 ``sync_2ff`` on clk_cfg
+SETTINGS request toggled                   9     link up after edge 8
+SETTINGS acknowledged                      14    five partner edges (``toggle_sync`` and the
+                                                 acknowledgement flop), 33.3 ns at the least,
+                                                 taken at edge 11, then four stages of
+                                                 ``toggle_sync`` on clk_cfg
+access request toggled                     16    in-flight flag cleared at edge 15
+access acknowledged                        21    as for SETTINGS
+access no longer pending                   22    pending flag
+``cfg_ack`` rises                          23    sequencer state
+=========================================  ====  =================================================
+
+A reset flag that cleared without waiting for the acknowledgement would
+bring the link up two edges earlier.
+
 6.11.4 Assertions
 ~~~~~~~~~~~~~~~~~
 

@@ -66,6 +66,28 @@ appears free in between. While the core is seen in reset, both slots are
 free, except while the clk_adc side's own reset flag is up. The slots then
 follow the held bits, which read 1 until they are synchronized.
 
+The table gives the turnaround of a slot from the ``adc_sym_done`` cycle
+``d`` of its symbol. clk_core edges are counted from the first one after
+``hand_req`` toggles, which comes up to one clk_core period after it, and
+fft128 reads immediately (Section 6.3).
+
+==========================================  ==========================
+Event                                       Edge
+==========================================  ==========================
+``hand_req`` toggled                        clk_adc edge ending ``d``
+``core_sym_start``, ``core_held`` set       clk_core edge 5
+first read of the slot                      clk_core edge 6
+``core_release``                            clk_core edge 134
+``core_held`` cleared                       clk_core edge 135
+``adc_slot_free``                           second clk_adc edge after
+==========================================  ==========================
+
+With ``r`` the clk_core period over the clk_adc period, the slot is
+therefore free again from a clk_adc cycle between ``d + 2 + 134 r`` and
+``d + 3 + 135 r``. With ``d`` four cycles after the symbol's last word on
+the pins, this is the release time of the interface document, Section 2.1,
+and a slot is never free while fft128 reads it.
+
 6.2.4 Slip requests
 ~~~~~~~~~~~~~~~~~~~
 
