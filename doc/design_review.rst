@@ -186,6 +186,64 @@ in the same form.
        show a mix, and the run also passes on the port before the fix
        (verification plan, Section 4.5).
 
+Implementation and closure found four more cases. The table gives them in
+the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I2
+     - The ECO stage timed the routed block in one session with both flow
+       corners and parasitics extracted in that session, which never
+       reach the timer. It read -0.228 ns of hold at
+       ``u_weights.u_macro/A_ADDR[7]`` where sign-off reads +0.387 ns
+       (slow) and +0.071 ns (fast), so it could miss a fix or make a
+       wrong one.
+     - medium
+     - One timing session a corner, with sign-off's extraction read back
+       through a SPEF file and the project's constraints (specification
+       8.7).
+     - run 12: the stage's figures equal sign-off's at every corner
+   * - I3
+     - The tree hook places the sram_read sinks from placement
+       estimates, and routing moved them by up to 0.2 ns at the slow
+       corner. Run 10 routed them 0.367 ns apart, and run 11 left one
+       0.138 ns from its written value, so a rebuild could leave a sink
+       outside 0.15 ns.
+     - medium
+     - The ECO stage measures every scheduled sink after routing at each
+       corner and brings any that lies over 0.06 ns from its written
+       value nearer (specification 7.3 and 8.7).
+     - own clock report of runs 12 and 13
+   * - I4
+     - With clk_core slower than specified, symbols arrive faster than the
+       core frees the sample buffers. The outcome at the ports was not
+       specified, and a fault that never marks slot 0 as held passed
+       every run.
+     - low
+     - The interface document states the outcome of a dropped symbol
+       (interface, Section 2.1). A data symbol dropped ahead of another
+       of its frame makes the equalizer's assertion fire, so the later
+       symbols of that frame have no defined LLRs.
+     - run overflow: three frames at 8% slow each drop their last symbol
+       in slot 0 and slot 1. A drop followed by another data symbol of
+       the frame is not run.
+   * - I5
+     - After a clk_cfg reset, the first access that needs clk_core or
+       clk_adc could be acknowledged before the partner's acknowledgement
+       of the reset came back, and no run would notice, since no bound
+       was stated.
+     - low
+     - The interface document gives the bound, 23 clk_cfg edges after
+       ``rst_cfg_n`` rises (interface, Section 7).
+     - runs reset_cfg and reset_cfg_capture fail an earlier ``cfg_ack``
+
 2. Not a fault
 ==============
 

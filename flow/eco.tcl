@@ -1,230 +1,304 @@
 # ----------------------------------------------------------------------
-# eco.tcl : Last fixes on the routed block, as a stage of its own
+# eco.tcl : One round of ECO edits on the routed block
 # ----------------------------------------------------------------------
-# Run by 'make eco' through the flow's 'run' target in the flow variant
-# "eco", so that the flow's settings and Liberty corners apply. It reads
-# the routed block (6_0_eco_start.odb, a copy of the base variant's
-# 6_final.odb), makes the edits listed below, routes only the nets that
-# they touch, fills, and writes 6_1_fill.odb and .sdc. The flow's own
-# final report and GDS steps then run on it in the same variant.
-#
-# Every edit adds one buffer or moves one clock pin up its branch. No cell
-# of the routed block moves or changes; only the nets that an edit touches
-# are rerouted.
-#
-# The edits answer the misses of run 10 (runs/10): sign-off's, each the
-# only item over its limit, and the own clock report's:
-#
-#   hold_weights_addr7
-#     Hold at the fast corner, func and shift: u_chan_est.weight_addr[7]
-#     to u_weights.u_macro/A_ADDR[7] missed by 0.0046 ns, the only one of
-#     26,492 endpoints. The path is one flop and one buffer, with 7.7 ns
-#     of setup slack at the typical corner. A delay cell in front of the
-#     SRAM pin, placed beside the driving buffer, adds its delay.
-#
-#   cap_fft_dl_dout55
-#     Capacitance at the slow and typical corners: u_fft_dl.u_macro
-#     A_DOUT[55] drove 73.4 fF (slow) against 64 fF, the only pin over.
-#     Its net runs about 240 um to one mux input. An sg13g2_buf_4 beside
-#     the pin takes the wire; the read path has 4.9 ns of setup slack at
-#     the typical corner.
-#
-#   sram_read
-#     The own clock report of run 10 read the nine SRAM read ports 0.367 ns
-#     apart at the slow corner; see the edit below.
-#
-#   slew_adc_leaf_4_15 and slew_adc_leaf_4_14
-#     Clock slew at the typical corner: 194.8 ps against 150 ps at
-#     u_reg_port.u_adc_side.response[13]/CLK and 190.3 ps at
-#     u_reg_port.u_adc_side.rx_enable/CLK (found once the first was
-#     mended, run 11), the only clock sinks over.
-#     Its net, clknet_4_15__leaf_u_clk_adc_free_clock, runs about 800 um
-#     from its sg13g2_buf_16 driver (x 1,460 um) to its seven loads (x
-#     2,125 to 2,258 um). A second sg13g2_buf_16 halfway cuts the wire in
-#     two, each about 400 um.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_eco_start.odb 6_0_eco_start.sdc
-set_propagated_clock [all_clocks]
+load_design [file tail $::env(ECO_DB_IN)] 6_0_eco_start.sdc
+
+source $::env(BBRX_FLOW)/clock_groups.tcl
+foreach corner {slow typical fast} {
+    source $::env(ECO_FINDINGS_DIR)/findings_$corner.tcl
+}
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set round $::env(ECO_ROUND)
 
 proc eco_fail {message} {
     puts "ECO FAIL: $message"
     exit 1
 }
 
-proc eco_inst {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} { eco_fail "no instance $name" }
-    return $inst
+# Delays in ns at the slow, typical and fast corners, read from the
+# kit's tables at 0.1 ns input slew and 15 fF of load. They choose a
+# cell; the next round's extraction measures what it gave.
+set cell_delays {
+    sg13g2_buf_16        {0.131 0.097 0.072}
+    sg13g2_buf_4         {0.173 0.124 0.093}
+    sg13g2_dlygate4sd1_1 {0.288 0.191 0.131}
+    sg13g2_dlygate4sd2_1 {0.367 0.246 0.171}
+    sg13g2_dlygate4sd3_1 {0.662 0.435 0.304}
 }
 
-# The database keeps bus bits escaped (a\[3\]), timing names do not (a[3]).
-proc eco_net {name} {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$net eq "NULL"} { eco_fail "no net $name" }
-    return $net
+proc finding {corner key} {
+    return [dict get $::eco_findings($corner) $key]
 }
 
-# Centre of an instance in um.
-proc eco_centre {inst} {
+proc centre {inst} {
     set box [$inst getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
                  [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# ======================================================================
-# Edits
-# ======================================================================
+# Centre of a pin's shapes, in um
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# A place in the core beside a pin. Macro pins face the core, so the
+# cell goes 10 um off the macro's pin edge.
+proc beside {iterm} {
+    lassign [pin_centre $iterm] x y
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set y [expr {[$inst getOrient] eq "MX" ? $y + 10.0 : $y - 10.0}]
+    }
+    return [list $x $y]
+}
+
+proc db_pin {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} { eco_fail "no pin $name" }
+    return [sta::sta_to_db_pin $pin]
+}
+
+set edits   {}
+set touched {}
+
+# A cell in front of one load pin, beside that pin
+proc insert_at_pin {master iterm label} {
+    set name [bbrx_eco_name $label]
+    lappend ::touched [[$iterm getNet] getName]
+    insert_buffer -buffer_cell $master -load_pins [get_pins [pin_label $iterm]] \
+        -location [beside $iterm] -buffer_name $name -net_name ${name}_net
+    lappend ::edits [list $label $master [pin_label $iterm]]
+}
+
+# Timing name of a pin: the database escapes bus brackets, the timer
+# does not.
+proc pin_label {iterm} {
+    return "[string map {\\ ""} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+}
+
+set ::eco_count 0
+proc bbrx_eco_name {label} {
+    incr ::eco_count
+    return "eco${::round}_${::eco_count}_$label"
+}
 
 remove_fillers
 global_route -start_incremental
 
-set touched {}
+# ======================================================================
+# Hold
+# ======================================================================
 
-# hold_weights_addr7: a delay cell in front of the SRAM address pin.
-set pin  {u_weights.u_macro/A_ADDR[7]}
-set net  [get_full_name [get_nets -of_objects [get_pins $pin]]]
-lappend touched $net
-set sram [eco_inst u_weights.u_macro]
-set driver [lindex [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction==output"]] 0]
-lassign [eco_centre [eco_inst [get_full_name $driver]]] x y
-insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins $pin] \
-    -location [list $x $y] -buffer_name eco_hold_weights_addr7 -net_name eco_hold_weights_addr7_net
+# An endpoint under the hold target at any corner gets a delay cell at
+# the pin, the smallest whose fast-corner delay covers the deficit, if
+# the slow corner's setup slack there keeps 0.2 ns after it.
+set target $::env(ECO_HOLD_TARGET)
+set deficits {}
+foreach corner {slow typical fast} {
+    dict for {pin slack} [finding $corner hold] {
+        set deficit [expr {$target - $slack}]
+        if {![dict exists $deficits $pin] || [dict get $deficits $pin] < $deficit} {
+            dict set deficits $pin $deficit
+        }
+    }
+}
+dict for {pin deficit} $deficits {
+    if {[string first / $pin] < 0} {
+        puts [format "ECO hold %s: port, %.4f ns short, left to the chip" $pin $deficit]
+        continue
+    }
+    set setup [expr {[dict exists [finding slow setup] $pin] ? [dict get [finding slow setup] $pin] : 1.0}]
+    set chosen ""
+    foreach master {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+        lassign [dict get $cell_delays $master] slow - fast
+        if {$setup - $slow < 0.2} break
+        set chosen $master
+        if {$fast >= $deficit} break
+    }
+    if {$chosen eq ""} {
+        puts [format "ECO hold %s: %.4f ns short, setup slack %.3f ns leaves no room" $pin $deficit $setup]
+        continue
+    }
+    puts [format "ECO hold %s: %.4f ns short, setup slack %.3f ns, %s" $pin $deficit $setup $chosen]
+    insert_at_pin $chosen [db_pin $pin] hold
+}
 
-# slew_adc_leaf_4_15: a buffer halfway between the driver and its loads.
-set net    clknet_4_15__leaf_u_clk_adc_free_clock
-set dbnet  [eco_net $net]
-set loads  {}
-set sx 0.0
-set sy 0.0
-foreach iterm [$dbnet getITerms] {
-    if {[$iterm isOutputSignal]} {
-        lassign [eco_centre [$iterm getInst]] dx dy
-    } else {
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        lassign [eco_centre [$iterm getInst]] lx ly
+# ======================================================================
+# Scheduled offsets
+# ======================================================================
+
+# A sink off its written offset by more than the aim at any corner is
+# moved: one buffer up its branch when late, or behind the cell whose
+# delays bring it nearest at all three corners when early.
+set aim $::env(ECO_OFFSET_AIM)
+
+# A sink may climb onto any net of a branch and onto the trunk's tap
+# that roots its branch, but not onto the trunk above, whose every net
+# is shared by several branches.
+proc trunk_buffer {inst} {
+    return [expr {$inst ne "NULL" && [regexp {^u_clk_(core|adc|cfg)_trunk_} [$inst getName]]}]
+}
+proc climbable {net} {
+    if {![trunk_buffer [bbrx_tree_driver $net]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [trunk_buffer [$iterm getInst]]} { return 0 }
+    }
+    return 1
+}
+dict for {name entry} [finding slow offsets] {
+    set errors {}
+    foreach corner {slow typical fast} {
+        lassign [dict get [finding $corner offsets] $name] group offset written
+        lappend errors [expr {$offset - $written}]
+    }
+    set worst [tcl::mathfunc::max {*}[lmap error $errors { expr {abs($error)} }]]
+    if {$worst <= $aim} continue
+    set iterm [db_pin $name]
+
+    if {[lindex $errors 0] > 0} {
+        set below  [$iterm getNet]
+        set driver [bbrx_tree_driver $below]
+        set above  [expr {$driver eq "NULL" ? "NULL" : [[$driver findITerm A] getNet]}]
+        if {$above eq "NULL" || ![climbable $above]} {
+            puts [format "ECO offset %s: %+.3f ns late at the slow corner, no buffer above it to take" $name [lindex $errors 0]]
+            continue
+        }
+        lappend touched [$below getName] [$above getName]
+        $iterm disconnect
+        $iterm connect $above
+        lappend edits [list offset_up [[$driver getMaster] getName] $name]
+        puts [format "ECO offset %s: %+.3f ns late at the slow corner, moved from %s to %s" \
+            $name [lindex $errors 0] [$below getName] [$above getName]]
+        continue
+    }
+
+    set best ""
+    set best_worst $worst
+    dict for {master delays} $cell_delays {
+        set after [tcl::mathfunc::max {*}[lmap error $errors delay $delays { expr {abs($error + $delay)} }]]
+        if {$after < $best_worst} {
+            set best $master
+            set best_worst $after
+        }
+    }
+    if {$best eq ""} {
+        puts [format "ECO offset %s: %+.3f ns early at the slow corner, no cell brings it nearer" $name [lindex $errors 0]]
+        continue
+    }
+    puts [format "ECO offset %s: errors %s ns, %s, expected within %.3f" $name \
+        [join [lmap error $errors { format %+.3f $error }] " "] $best $best_worst]
+    insert_at_pin $best $iterm offset
+}
+
+# ======================================================================
+# Clock slew
+# ======================================================================
+
+# A leaf net with sinks over the slew aim gets a second buffer halfway
+# to the loads beyond half its reach, which then drives them.
+set nets {}
+dict for {pin slew} [finding typical clock_slews] {
+    set net [[db_pin $pin] getNet]
+    dict lappend nets [$net getName] $pin
+}
+dict for {net_name pins} $nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { eco_fail "clock net $net_name has no driver" }
+    lassign [pin_centre $driver] dx dy
+    set reach 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [pin_centre $iterm] lx ly
+        set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    set far {}
+    set sx 0.0
+    set sy 0.0
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        lassign [pin_centre $iterm] lx ly
+        if {abs($lx - $dx) + abs($ly - $dy) < $reach / 2.0} continue
+        lappend far [get_pins [pin_label $iterm]]
         set sx [expr {$sx + $lx}]
         set sy [expr {$sy + $ly}]
     }
+    set mx [expr {($dx + $sx / [llength $far]) / 2.0}]
+    set my [expr {($dy + $sy / [llength $far]) / 2.0}]
+    set name [bbrx_eco_name clock_slew]
+    lappend touched $net_name
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name -load_pins $far \
+        -location [list $mx $my] -buffer_name $name -net_name ${name}_net
+    lappend edits [list clock_slew sg13g2_buf_16 $net_name]
+    puts [format "ECO clock slew %s: %d sinks over, reach %.0f um, %d far loads from a buffer at %.1f %.1f" \
+        $net_name [llength $pins] $reach [llength $far] $mx $my]
 }
-if {[llength $loads] != 7} { eco_fail "$net has [llength $loads] loads, not 7" }
-set clock_loads $loads
-set cx [expr {$sx / [llength $loads]}]
-set cy [expr {$sy / [llength $loads]}]
-set mx [expr {($dx + $cx) / 2.0}]
-set my [expr {($dy + $cy) / 2.0}]
-puts [format "ECO slew_adc_leaf_4_15: driver at %.1f %.1f, loads centred at %.1f %.1f, buffer at %.1f %.1f" \
-    $dx $dy $cx $cy $mx $my]
-lappend touched $net
-insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $loads \
-    -location [list $mx $my] -buffer_name eco_clk_adc_leaf_4_15 -net_name eco_clk_adc_leaf_4_15_net
 
-# slew_adc_leaf_4_14: the sister net of 4_15 has four loads near its
-# driver and three (two leaf buffers and rx_enable) 650 to 750 um east of
-# it. A second sg13g2_buf_16 halfway drives the three far loads.
-set net    clknet_4_14__leaf_u_clk_adc_free_clock
-set dbnet  [eco_net $net]
-set far    {}
-set sx 0.0
-set sy 0.0
-foreach iterm [$dbnet getITerms] {
-    lassign [eco_centre [$iterm getInst]] lx ly
-    if {[$iterm isOutputSignal]} {
-        set dx $lx
-        set dy $ly
-        continue
+# ======================================================================
+# Slew and capacitance
+# ======================================================================
+
+# A load pin over its slew limit gets a buffer beside it, and a driver
+# over its capacitance limit a buffer beside it for all its loads.
+set slewed {}
+set loaded {}
+foreach corner {slow typical fast} {
+    foreach pin [finding $corner slew_violators] {
+        if {[string first / $pin] >= 0 && [[db_pin $pin] isInputSignal]} { dict set slewed $pin 1 }
     }
-    if {$lx < 1800.0} continue
-    lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    set sx [expr {$sx + $lx}]
-    set sy [expr {$sy + $ly}]
+    foreach pin [finding $corner capacitance_violators] {
+        if {[string first / $pin] >= 0 && [[db_pin $pin] isOutputSignal]} { dict set loaded $pin 1 }
+    }
 }
-if {[llength $far] != 3} { eco_fail "$net has [llength $far] loads east of x 1800 um, not 3" }
-set cx [expr {$sx / 3.0}]
-set cy [expr {$sy / 3.0}]
-set mx [expr {($dx + $cx) / 2.0}]
-set my [expr {($dy + $cy) / 2.0}]
-puts [format "ECO slew_adc_leaf_4_14: driver at %.1f %.1f, far loads centred at %.1f %.1f, buffer at %.1f %.1f" \
-    $dx $dy $cx $cy $mx $my]
-lappend touched $net
-insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $far \
-    -location [list $mx $my] -buffer_name eco_clk_adc_leaf_4_14 -net_name eco_clk_adc_leaf_4_14_net
-set clock_loads [concat $clock_loads $far]
-
-# cap_fft_dl_dout55: a buffer at the SRAM's output pin, which then sees
-# only the short wire to the buffer.
-set pin    {u_fft_dl.u_macro/A_DOUT[55]}
-set net    [get_full_name [get_nets -of_objects [get_pins $pin]]]
-set loads  [get_pins -of_objects [get_nets $net] -filter "direction==input"]
-if {[llength $loads] != 1} { eco_fail "$net has [llength $loads] loads, not 1" }
-set box    [[[eco_inst u_fft_dl.u_macro] findITerm {A_DOUT[55]}] getBBox]
-set px     [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-set py     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-lappend touched $net
-insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins $loads \
-    -location [list $px [expr {$py - 10.0}]] -buffer_name eco_cap_fft_dl_dout55 -net_name eco_cap_fft_dl_dout55_net
-
-# sram_read: the nine read ports arrived -0.773 to -0.406 ns from the
-# clk_core mean at the slow corner, a spread of 0.367 ns that no written
-# value holds within 0.15 ns. The three earliest (u_weights, u_llr_hi,
-# u_llr_lo at -0.77) each get an sg13g2_buf_4 at their B_CLK pin, which
-# adds its own delay; the two latest (u_smp_buf0 and u_smp_buf1 at -0.41
-# and -0.43) move one buffer up their branch, from the output of the
-# buffer that drives them to its input. Hold at those B ports had 0.18 ns
-# and more at the fast corner, and the read data of the three delayed
-# ports 1.28 ns and more of setup at the slow corner.
-foreach macro {u_weights u_llr_hi u_llr_lo} {
-    set pin  $macro.u_macro/B_CLK
-    set net  [get_full_name [get_nets -of_objects [get_pins $pin]]]
-    lappend touched $net
-    set box  [[[eco_inst $macro.u_macro] findITerm B_CLK] getBBox]
-    set px   [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set py   [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set side [expr {[[eco_inst $macro.u_macro] getOrient] eq "MX" ? 10.0 : -10.0}]
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] \
-        -location [list $px [expr {$py + $side}]] -buffer_name eco_sram_read_$macro -net_name eco_sram_read_${macro}_net
+foreach pin [dict keys $slewed] {
+    puts "ECO slew $pin: buffer beside the pin"
+    insert_at_pin sg13g2_buf_4 [db_pin $pin] slew
 }
-foreach macro {u_smp_buf0 u_smp_buf1} {
-    set iterm [[eco_inst $macro.u_macro] findITerm B_CLK]
-    set below [$iterm getNet]
-    set driver ""
-    foreach other [$below getITerms] {
-        if {[$other isOutputSignal]} { set driver [$other getInst] }
+foreach pin [dict keys $loaded] {
+    set iterm [db_pin $pin]
+    set net_name [[$iterm getNet] getName]
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm} { lappend loads [get_pins [pin_label $load]] }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_16"} {
-        eco_fail "$macro B_CLK is not driven by an sg13g2_buf_16"
-    }
-    set above [[$driver findITerm A] getNet]
-    lappend touched [$below getName] [$above getName]
-    $iterm disconnect
-    $iterm connect $above
-    puts "ECO sram_read $macro B_CLK moved from [$below getName] to [$above getName], above [$driver getName]"
+    set name [bbrx_eco_name capacitance]
+    lappend touched $net_name
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $loads \
+        -location [beside $iterm] -buffer_name $name -net_name ${name}_net
+    lappend edits [list capacitance sg13g2_buf_4 $pin]
+    puts "ECO capacitance $pin: buffer beside the driver for [llength $loads] loads"
+}
+
+if {![llength $edits]} {
+    puts "ECO no edit in round $round"
+    exit 0
 }
 
 # ======================================================================
 # Place the new cells only
 # ======================================================================
 
-# insert_buffer may add a number to the names given: the new cells and
-# nets are those whose names start with eco_.
 set new_cells {}
 foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]]} { lappend new_cells [$inst getName] }
+    if {[string match "eco${round}_*" [$inst getName]]} { lappend new_cells $inst }
 }
-if {[llength $new_cells] != 7} { eco_fail "[llength $new_cells] new cells, not 7: $new_cells" }
 foreach net [$block getNets] {
-    if {[string match eco_* [$net getName]]} { lappend touched [$net getName] }
+    if {[string match "eco${round}_*" [$net getName]]} { lappend touched [$net getName] }
 }
 set locked {}
 foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells [$inst getName]] >= 0} continue
+    if {$inst in $new_cells} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -234,10 +308,9 @@ detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-foreach name $new_cells {
-    set inst [eco_inst $name]
-    lassign [eco_centre $inst] ix iy
-    puts [format "ECO placed %s (%s) at %.2f %.2f" $name [[$inst getMaster] getName] $ix $iy]
+foreach inst $new_cells {
+    lassign [centre $inst] x y
+    puts [format "ECO placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
 
 # ======================================================================
@@ -245,22 +318,19 @@ foreach name $new_cells {
 # ======================================================================
 
 foreach name [lsort -unique $touched] {
-    set wire [[eco_net $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { eco_fail "no net $name" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
 
-set drc_report $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/6_0_eco_${round}_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
-# The router writes each violation left at its end into the report.
 if {![file exists $drc_report]} { eco_fail "no routing report $drc_report" }
 if {[file size $drc_report] > 0} { eco_fail "routing violations after the ECO, see $drc_report" }
-puts "ECO detailed route: no violation"
 
-# Antennas on the new wires: the flow's own repair, as in its routing
-# stage (diodes, then the router again), at most five rounds.
+# Antennas on the new wires, as in the flow's routing stage
 set rounds 0
 while {[check_antennas] && $rounds < 5} {
     incr rounds
@@ -268,10 +338,9 @@ while {[check_antennas] && $rounds < 5} {
     detailed_route -output_drc $drc_report -verbose 1
     if {[file size $drc_report] > 0} { eco_fail "routing violations after antenna round $rounds, see $drc_report" }
 }
-puts "ECO antenna repair rounds: $rounds"
 
 # ======================================================================
-# Fill, supplies, antennas and the result
+# Fill, supplies and the result
 # ======================================================================
 
 filler_placement $::env(FILL_CELLS)
@@ -279,21 +348,8 @@ global_connect
 if {[check_antennas]} { eco_fail "antenna violations after $rounds rounds of repair" }
 check_placement -verbose
 
-# The database is written before any extraction, which drops the
-# router's min-area patches from the wires.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/6_0_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Timing of the edited paths, with the flow's own extraction.
-if {![env_var_exists_and_non_empty RCX_RULES]} { eco_fail "no RCX_RULES for the extraction" }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_checks -to [get_pins {u_weights.u_macro/A_ADDR[7]}] -path_delay min -format end
-report_checks -to [get_pins {u_weights.u_macro/A_ADDR[7]}] -path_delay max -format end
-report_checks -through [get_pins {u_fft_dl.u_macro/A_DOUT[55]}] -format end
-puts [format "ECO capacitance u_fft_dl.u_macro/A_DOUT\[55\] net %s" [get_full_name [get_nets -of_objects [get_pins {u_fft_dl.u_macro/A_DOUT[55]}]]]]
-report_net [get_full_name [get_nets -of_objects [get_pins {u_fft_dl.u_macro/A_DOUT[55]}]]]
-foreach pin [concat [get_pins eco_clk_adc_leaf_4_1*/A] $clock_loads] {
-    puts [format "ECO slew %s %.4f ns" [get_full_name $pin] [get_property $pin slew_max]]
-}
-
-puts "ECO written: [llength $new_cells] cells added, [llength [lsort -unique $touched]] nets rerouted"
+# Written before any extraction, which drops the router's min-area
+# patches from the wires.
+orfs_write_db $::env(ECO_DB_OUT)
+puts "ECO round $round written: [llength $edits] edits, [llength $new_cells] cells added,\
+ [llength [lsort -unique $touched]] nets rerouted, $rounds antenna rounds"

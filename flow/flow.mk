@@ -56,19 +56,23 @@ final:
 	$(KEEP) final
 	test -f $(FLOW_RESULTS)/6_final.gds || $(ORFS) finish
 
-# The last fixes on the routed block (flow/eco.tcl), in the flow variant
-# "eco", followed by the flow's own final report and GDS steps there.
-# Sign-off, the hand-off views and the own checks read its results.
+# The last fixes on the routed block, in the flow variant "eco": rounds
+# of findings at three corners (flow/eco_analysis.tcl) and edits
+# (flow/eco.tcl), driven by flow/eco.sh, followed by the flow's own final
+# report and GDS steps there. Sign-off, the hand-off views and the own
+# checks read its results.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/bbrx/eco
+ECO_LOGS    = $(FLOW_WORK)/logs/ihp-sg13g2/bbrx/eco
 ECO_ORFS    = $(ORFS) FLOW_VARIANT=eco
+ECO_ENV     = ECO_LIBS_slow="$(CLOCK_LIBS_slow)" ECO_LIBS_typical="$(CLOCK_LIBS_typical)" \
+              ECO_LIBS_fast="$(CLOCK_LIBS_fast)" RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+              BBRX_SDC=$(CURDIR)/constraints/bbrx_func.sdc BBRX_FLOW=$(CURDIR)/flow \
+              BBRX_SCHEDULE=$(CURDIR)/constraints/skew_schedule.tcl PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
 
 eco: final
 	$(KEEP) eco $(ECO_RESULTS)
 	if [ ! -f $(ECO_RESULTS)/6_final.gds ]; then \
-	    cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco_start.odb && \
-	    cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc && \
-	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	    grep -q "^ECO written" $(FLOW_WORK)/logs/ihp-sg13g2/bbrx/eco/6_0_eco.log && \
+	    $(ECO_ENV) flow/eco.sh $(FLOW_RESULTS) $(ECO_RESULTS) $(ECO_LOGS) "$(ECO_ORFS)" && \
 	    $(ECO_ORFS) do-6_report do-gds; \
 	fi
 	test -f $(ECO_RESULTS)/6_final.gds

@@ -80,7 +80,7 @@ def keep_eco(base, eco):
     """The ECO stage: its own folder, chained to the base's final stage."""
     stamp_final = os.path.join(base, ".digest_final")
     previous = open(stamp_final).read().strip() if os.path.exists(stamp_final) else ""
-    current = digest(previous, ["flow/eco.tcl"], "eco")
+    current = digest(previous, ["flow/eco.sh", "flow/eco_analysis.tcl", "flow/eco.tcl"], "eco")
     os.makedirs(eco, exist_ok=True)
     stamp = os.path.join(eco, ".digest_eco")
     outputs = sorted(f for f in os.listdir(eco) if f.startswith("6_"))
