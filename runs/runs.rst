@@ -8,7 +8,8 @@ Newbridge-BBRX runs
 
 Each row is one run of the flow. WNS and TNS are setup slack of clk_core
 at the slow corner, hold is the worst hold slack at the fast corner, all
-in ns. Runs 08 to 11 give sign-off's figures with extracted parasitics;
+in ns. Runs 08 to 11 give sign-off's figures with extracted parasitics,
+and run 12 those of the ECO stage's own timing, which equal sign-off's;
 run 08's hold is its worst over corners (slow). Overflow is global-route overflow and DRC the router's violation
 count. Area is the standard-cell area after the last stage, without
 macros. A dash means the run did not reach the stage that gives the
@@ -28,4 +29,5 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 09     03e2718     final      +0.481     0.0     +0.009   0         0      1.804       clean rebuild, sign-off
 10     33faecd     final      +0.408     0.0     -0.005   0         0      1.808       clean make signoff
 11     f16a557     ECO        +0.408     0.0     +0.021   -         0      1.808       SIGNOFF OPEN
+12     7cbc52c     ECO        +0.408     0.0     +0.052   -         0      -           ECO rounds, trial
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
