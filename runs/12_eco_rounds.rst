@@ -105,8 +105,8 @@ Setup                                      +0.408 ns       +0.408 ns
 Register clock sinks over 0.135 ns (typ.)  2               0
 Capacitance misses                         1               0
 sram_read, slow (written -0.60)            -0.773..-0.406  -0.662..-0.548
-sram_read, typical (written -0.38)         -               -0.425..-0.348
-sram_read, fast (written -0.27)            -               -0.292..-0.237
+sram_read, typical (written -0.38)         -0.496..-0.250  -0.425..-0.348
+sram_read, fast (written -0.27)            -0.341..-0.165  -0.292..-0.237
 clk_core skew outside groups               -               0.383 ns
 clk_adc skew                               -               0.433 ns
 =========================================  ==============  ==============
