@@ -59,7 +59,43 @@ test-reset-paths:
 # Landing checks
 # ======================================================================
 
-ci: bench coverage mutants place check-floorplan test-check-floorplan scan-shift test-scan-shift reset-paths test-reset-paths early
+# CI takes the flow through global placement, where the scan chains are
+# stitched, and runs the checks of the placed design and the early
+# sign-off on that database. The function checks run beside the flow.
+# Each job's output is printed whole when the job ends.
+CI_DB     = $(FLOW_RESULTS)/3_3_place_gp.odb
+CI_JOBS   = 6
+CI_CHECKS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-paths test-reset-paths
+
+.PHONY: ci-function ci-legalize ci-early $(addprefix ci-,$(CI_CHECKS))
+
+ci:
+	$(MAKE) --no-print-directory --keep-going -j 8 --output-sync=line \
+	    ci-function ci-early $(addprefix ci-,$(CI_CHECKS))
+
+ci-function:
+	$(MAKE) --no-print-directory bench JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory coverage JOBS=$(CI_JOBS)
+	$(MAKE) --no-print-directory mutants JOBS=$(CI_JOBS)
+
+# Global placement leaves cells off the rows, and check_power_grid
+# reports each of them as unconnected. The floorplan check in CI
+# therefore reads a copy legalized by the detailed placer.
+CI_LEGAL_DB = $(FLOW_WORK)/ci/3_3_place_gp_legal.odb
+
+ci-legalize: global-place
+	mkdir -p $(FLOW_WORK)/ci
+	echo "read_db $(CI_DB); detailed_placement; check_placement; write_db $(CI_LEGAL_DB)" > $(FLOW_WORK)/ci/legalize.tcl
+	$(OPENROAD) $(FLOW_WORK)/ci/legalize.tcl
+
+ci-check-floorplan ci-test-check-floorplan: ci-%: ci-legalize
+	$(MAKE) --no-print-directory --output-sync=target $* FLOORPLAN_DB=$(CI_LEGAL_DB)
+
+ci-scan-shift ci-test-scan-shift ci-reset-paths ci-test-reset-paths: ci-%: global-place
+	$(MAKE) --no-print-directory --output-sync=target $* SCAN_DB=$(CI_DB) RESET_DB=$(CI_DB)
+
+ci-early: global-place
+	$(SIGNOFF) --early $(CI_DB) -j $(CI_JOBS) --out build/signoff-early
 
 # ======================================================================
 # Full sign-off
@@ -71,14 +107,16 @@ final_spef  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
 
 # Sign-off and the project's own checks on the routed block. Every check
 # runs, and the target fails if any of them does.
+# The run is judged at the release bars, where nothing may stand open.
 # RECORD=--record writes the run's figures to runs/signoff.csv, which is
 # then committed; every later run is held within 2% of it.
-RECORD ?=
+RELEASE ?= --release
+RECORD  ?=
 .PHONY: own-checks own-scan-shift own-four-state own-clock-report own-reset-paths
 
 signoff: eco
 	status=0; \
-	$(SIGNOFF) -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) -j $(JOBS) $(RELEASE) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 

@@ -24,7 +24,7 @@ KEEP = python3 flow/stage_keep.py $(FLOW_RESULTS)
 # Stages
 # ======================================================================
 
-.PHONY: synth floorplan place cts grt route final eco
+.PHONY: synth floorplan place global-place cts grt route final eco
 
 synth:
 	$(KEEP) synth
@@ -37,6 +37,13 @@ floorplan:
 place:
 	$(KEEP) place
 	$(ORFS) place
+
+# Global placement, with the scan chains stitched, is as far as CI goes.
+# The flow's make runs one step at a time here, even under make -j: its
+# synthesis rule names two targets, which a parallel make builds twice.
+global-place:
+	$(KEEP) place
+	$(ORFS) -j1 3_3_place_gp
 
 cts:
 	$(KEEP) cts
@@ -83,14 +90,17 @@ eco: final
 
 .PHONY: check-floorplan test-check-floorplan place-report place-image final-image scan-shift test-scan-shift
 
+# Floorplan rules on the placed database, or on FLOORPLAN_DB
+FLOORPLAN_DB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
-	FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+	FLOORPLAN_DB=$(FLOORPLAN_DB) FLOW_CONFIG=$(FLOW_CONFIG) \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
 # The check must reject a flipped macro and a port moved south.
 test-check-floorplan:
 	mkdir -p $(FLOW_WORK)/tests
-	FLOORPLAN_DB=$(FLOW_RESULTS)/3_place.odb BAD_DB=$(FLOW_WORK)/tests/bad_floorplan.odb \
+	FLOORPLAN_DB=$(FLOORPLAN_DB) BAD_DB=$(FLOW_WORK)/tests/bad_floorplan.odb \
 	    $(OPENROAD) tests/cases/bad_floorplan.tcl
 	FLOORPLAN_DB=$(FLOW_WORK)/tests/bad_floorplan.odb FLOW_CONFIG=$(FLOW_CONFIG) \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_WORK)/tests/bad_floorplan.log 2>&1; \

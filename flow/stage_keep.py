@@ -68,11 +68,16 @@ def touch_in_order(paths):
 
 
 def stage_files(results, prefix):
-    """A stage's results and logs: the files whose names start with prefix."""
+    """A stage's results and logs: the files whose names start with prefix.
+
+    Synthesis also writes clock_period.txt, which the flow remakes, and
+    with it every stage, when the file is older than the constraints.
+    """
     found = []
     for folder in (results, logs_of(results)):
         if os.path.isdir(folder):
-            found += [os.path.join(folder, f) for f in os.listdir(folder) if f.startswith(prefix)]
+            found += [os.path.join(folder, f) for f in os.listdir(folder)
+                      if f.startswith(prefix) or (prefix == "1_" and f == "clock_period.txt")]
     return sorted(found)
 
 

@@ -76,7 +76,7 @@ end), Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make signoff` | rebuilds to GDS and the ECO stage, runs `signoff run` and the own checks; `RECORD=--record` writes `runs/signoff.csv` |
 | `make handoff` | GDS, LEF, netlists, SPEF, Liberty for both modes at three corners, SDC and the skew schedule report, in `build/handoff` |
 | `make feed-points`, `make final-image` | the sign-off feed points of the supply (committed in `signoff/bbrx.power.toml`), and the layout picture |
-| `make ci` | everything CI runs |
+| `make ci` | everything CI runs: bench, coverage and mutants beside the flow, which stops after global placement (`make global-place`), then the floorplan, scan shift and reset path checks, their `test-` targets and `signoff run --early` side by side on that database |
 
 A stage is redone only when the content of its inputs changes
 (`flow/stage_keep.py`), so `build/` may be a link to a cache folder.
