@@ -129,6 +129,17 @@ final-image:
 	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
 	    -rd out=$(FLOW_WORK)/bbrx_final.png -rd width=1600
 
+# Units, macros and the clk_core trunk of the final database, without
+# the supply grid
+UNIT_IMAGE ?= $(FLOW_WORK)/bbrx_units.png
+
+.PHONY: unit-image
+
+unit-image:
+	klayout -zz -r flow/unit_image.py -rd def_file=$(ECO_RESULTS)/6_final.def \
+	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+	    -rd out=$(UNIT_IMAGE) -rd width=1600
+
 # Shift through every chain of the placed database, or of SCAN_DB.
 SCAN_DB ?= $(FLOW_RESULTS)/3_place.odb
 
@@ -232,30 +243,39 @@ HANDOFF_LOGS        = $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS     = slow typical fast
 HANDOFF_MODES       = func shift
 
-# The platform's OpenRCX rules describe the nominal process only, so
-# the slow and fast extractions are scaled from them (resistance, then
-# capacitance) by the spread of the kit's own maximum and minimum rules
-# against its nominal ones. Those rule files are not used directly,
-# because their nominal capacitance is about twice the platform's.
+# Sign-off judges the block on one extraction with the platform's OpenRCX
+# rules, its capacitance scaled by 1.12 at the slow corner and 0.88 at the
+# fast one and its resistance as extracted. The SPEF handed over is that
+# extraction, so that the chip times the block as it was signed off. The
+# spread of the kit's own maximum and minimum rules against their nominal
+# ones (resistance 1.016 and 0.984, capacitance 1.114 and 0.877) is a
+# second estimate of the same corners, and timed against it the block
+# would not show the slack that sign-off measured.
 HANDOFF_RULES       = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-HANDOFF_RC_slow     = 1.016 1.114
-HANDOFF_RC_typical  = 1.0   1.0
-HANDOFF_RC_fast     = 0.984 0.877
+HANDOFF_RC_slow     = 1.0 1.12
+HANDOFF_RC_typical  = 1.0 1.0
+HANDOFF_RC_fast     = 1.0 0.88
 
 handoff_parasitics = $(if $(filter placement,$(HANDOFF_PARASITICS)),placement,$(HANDOFF_DIR)/bbrx_$(1).spef)
 handoff_needs_spef = $(if $(filter placement,$(HANDOFF_PARASITICS)),,handoff-spef)
 
+# Mode and corner of a stem such as func-slow
+handoff_mode   = $(firstword $(subst -, ,$(1)))
+handoff_corner = $(lastword $(subst -, ,$(1)))
+
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2
+HANDOFF_STA = sta -no_init -no_splash -threads $(FLOW_CORES) -exit
 
 # A session's log is shown from its end when it fails.
 handoff_run = $(HANDOFF_ENV) $(OPENROAD) $(1) > $(HANDOFF_LOGS)/$(2).log 2>&1 || \
               { grep -v ODB-0227 $(HANDOFF_LOGS)/$(2).log | tail -n 30; exit 1; }
 
-HANDOFF_LIBERTY = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-lib-$(m)-$(c)))
+HANDOFF_LIBERTY     = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-lib-$(m)-$(c)))
+HANDOFF_CONSTRAINTS = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-sdc-$(m)-$(c)))
 
-.PHONY: handoff handoff-dir handoff-gds handoff-abstract handoff-sdc handoff-spef handoff-liberty handoff-schedule
+.PHONY: handoff handoff-dir handoff-gds handoff-abstract handoff-sdc handoff-sinks handoff-spef handoff-liberty handoff-schedule
 
-handoff: handoff-gds handoff-abstract handoff-sdc handoff-spef handoff-liberty handoff-schedule
+handoff: handoff-gds handoff-abstract handoff-sdc handoff-spef handoff-liberty handoff-schedule handoff-pins
 	ls -l $(HANDOFF_DIR)
 
 handoff-dir:
@@ -268,8 +288,21 @@ handoff-abstract: handoff-dir
 	HANDOFF_STEP=abstract HANDOFF_OUT=$(HANDOFF_DIR) HANDOFF_LIBS="$(CLOCK_LIBS_slow)" \
 	    $(call handoff_run,flow/handoff.tcl,abstract)
 
-handoff-sdc: handoff-dir
-	cp constraints/bbrx_func.sdc constraints/bbrx_shift.sdc constraints/skew_schedule.tcl $(HANDOFF_DIR)/
+# Constraints that read without sign-off's helper, one file for each mode
+# and corner (flow/handoff_sdc.tcl), and the schedule with its sinks named.
+handoff-sdc: $(HANDOFF_CONSTRAINTS) handoff-sinks
+
+handoff-sdc-%: handoff-dir $(handoff_needs_spef)
+	HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
+	    HANDOFF_OUT=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*).sdc HANDOFF_SDC=constraints/bbrx_$(call handoff_mode,$*).sdc \
+	    HANDOFF_LIBS="$(CLOCK_LIBS_$(call handoff_corner,$*))" \
+	    HANDOFF_PARASITICS=$(call handoff_parasitics,$(call handoff_corner,$*)) \
+	    $(call handoff_run,flow/handoff_sdc.tcl,sdc_$(subst -,_,$*))
+
+handoff-sinks: handoff-dir
+	HANDOFF_STEP=sinks HANDOFF_OUT=$(HANDOFF_DIR)/skew_schedule.tcl HANDOFF_LIBS="$(CLOCK_LIBS_slow)" \
+	    BBRX_FLOW=$(CURDIR)/flow BBRX_SCHEDULE=$(CURDIR)/constraints/skew_schedule.tcl \
+	    $(call handoff_run,flow/handoff.tcl,sinks)
 
 handoff-spef: $(foreach c,$(HANDOFF_CORNERS),handoff-spef-$(c))
 
@@ -288,11 +321,100 @@ handoff-lib-%: handoff-dir $(handoff_needs_spef)
 	    HANDOFF_PARASITICS=$(call handoff_parasitics,$(lastword $(subst -, ,$*))) \
 	    $(call handoff_run,flow/handoff.tcl,lib_$(subst -,_,$*))
 
+# The built offsets and the slack they buy, one corner a session, then
+# the corners' summary tables (flow/handoff_skew.tcl in tclsh).
 handoff-schedule: $(foreach c,$(HANDOFF_CORNERS),handoff-schedule-$(c))
-	cat $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/schedule_$(c).txt) > $(HANDOFF_DIR)/bbrx_skew_schedule.txt
+	HANDOFF_TABLE=$(HANDOFF_LOGS)/schedule_table.txt \
+	    HANDOFF_ROWS="$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/schedule_rows_$(c).txt)" \
+	    tclsh flow/handoff_skew.tcl
+	cat $(HANDOFF_LOGS)/schedule_table.txt $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/schedule_$(c).txt) \
+	    > $(HANDOFF_DIR)/bbrx_skew_schedule.txt
 
 handoff-schedule-%: handoff-dir $(handoff_needs_spef)
 	HANDOFF_CORNER=$* HANDOFF_OUT=$(HANDOFF_LOGS)/schedule_$*.txt HANDOFF_LIBS="$(CLOCK_LIBS_$*)" \
+	    HANDOFF_ROWS=$(HANDOFF_LOGS)/schedule_rows_$*.txt \
 	    HANDOFF_PARASITICS=$(call handoff_parasitics,$*) BBRX_SDC=$(CURDIR)/constraints/bbrx_func.sdc \
 	    BBRX_FLOW=$(CURDIR)/flow BBRX_SCHEDULE=$(CURDIR)/constraints/skew_schedule.tcl \
 	    $(call handoff_run,flow/handoff_skew.tcl,schedule_$*)
+
+# ----------------------------------------------------------------------
+# Checks of the written views
+# ----------------------------------------------------------------------
+
+.PHONY: handoff-checks handoff-readback test-handoff-readback handoff-arcs
+
+handoff-checks: handoff-readback test-handoff-readback handoff-arcs
+
+# Port slacks of the block's own session (the database and the project's
+# constraints with sign-off's helper) against plain sta on the hand-off
+# netlist and stand-alone constraints, with the same SPEF and libraries,
+# at the sign-off corners. A figure more than 1 ps apart, or a scheduled
+# sink that the hand-off names differently, fails.
+HANDOFF_READBACK = $(foreach m,$(HANDOFF_MODES),$(foreach c,slow fast,handoff-readback-$(m)-$(c)))
+
+handoff_ports = PORTS_MODE=$(call handoff_mode,$(1)) PORTS_CORNER=$(call handoff_corner,$(1)) \
+                PORTS_LIBS="$(CLOCK_LIBS_$(call handoff_corner,$(1)))" \
+                PORTS_SPEF=$(HANDOFF_DIR)/bbrx_$(call handoff_corner,$(1)).spef
+
+handoff_standalone = PORTS_DESIGN=standalone $(call handoff_ports,$(1)) PORTS_NETLIST=$(HANDOFF_DIR)/bbrx.v \
+                     PORTS_SCHEDULE=$(HANDOFF_DIR)/skew_schedule.tcl \
+                     PORTS_REFERENCE=$(HANDOFF_LOGS)/ports_block_$(1).txt
+
+handoff-readback: $(HANDOFF_READBACK)
+	cat $(foreach t,$(HANDOFF_READBACK),$(HANDOFF_LOGS)/$(t).log) > $(HANDOFF_LOGS)/readback.txt
+
+handoff-readback-%: handoff-dir
+	PORTS_DESIGN=block $(call handoff_ports,$*) PORTS_DB=$(HANDOFF_DB) PORTS_SDC=constraints/bbrx_$(call handoff_mode,$*).sdc \
+	    BBRX_FLOW=$(CURDIR)/flow BBRX_SCHEDULE=$(CURDIR)/constraints/skew_schedule.tcl \
+	    PORTS_OUT=$(HANDOFF_LOGS)/ports_block_$*.txt \
+	    $(OPENROAD) scripts/handoff_ports.tcl > $(HANDOFF_LOGS)/ports_block_$*.log 2>&1 || \
+	    { grep -v ODB-0227 $(HANDOFF_LOGS)/ports_block_$*.log | tail -n 30; exit 1; }
+	$(call handoff_standalone,$*) PORTS_SDC=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*).sdc \
+	    PORTS_OUT=$(HANDOFF_LOGS)/ports_standalone_$*.txt \
+	    $(HANDOFF_STA) scripts/handoff_ports.tcl > $(HANDOFF_LOGS)/$@.log 2>&1; \
+	    status=$$?; grep -E "^(Mode|func|shift|ok|FAIL|Error)" $(HANDOFF_LOGS)/$@.log; \
+	    test $$status -eq 0 && grep -q "^ok   .*every port slack" $(HANDOFF_LOGS)/$@.log
+
+# The read-back must fail on llr_ready alone when its budget in the
+# stand-alone constraints is 50 ps later.
+test-handoff-readback: handoff-readback-func-slow
+	mkdir -p $(HANDOFF_DIR)/tests
+	tclsh tests/cases/bad_handoff_sdc.tcl $(HANDOFF_DIR)/bbrx_func_slow.sdc $(HANDOFF_DIR)/tests/bad_func_slow.sdc
+	$(call handoff_standalone,func-slow) PORTS_SDC=$(HANDOFF_DIR)/tests/bad_func_slow.sdc \
+	    PORTS_OUT=$(HANDOFF_DIR)/tests/ports_bad_func_slow.txt \
+	    $(HANDOFF_STA) scripts/handoff_ports.tcl > $(HANDOFF_DIR)/tests/bad_readback.log 2>&1; \
+	    status=$$?; grep -E "^(Mode|func|ok|FAIL|Error)" $(HANDOFF_DIR)/tests/bad_readback.log; \
+	    test $$status -ne 0 && \
+	    grep -q "^func   slow     llr_ready  setup .*  FAIL$$" $(HANDOFF_DIR)/tests/bad_readback.log && \
+	    test $$(grep -c "  FAIL$$" $(HANDOFF_DIR)/tests/bad_readback.log) -eq 1
+
+# Arcs of each Liberty model, read in plain sta, against the flat block
+# at the same corner (scripts/handoff_arcs.tcl), as a table in
+# $(HANDOFF_LOGS)/arcs.rst.
+HANDOFF_ARCS = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-arcs-$(m)-$(c)))
+
+handoff-arcs: $(HANDOFF_ARCS)
+	ARCS_ROLE=table ARCS_OUT=$(HANDOFF_LOGS)/arcs.rst \
+	    ARCS_FILES="$(foreach t,$(HANDOFF_ARCS),$(HANDOFF_LOGS)/$(t).txt)" tclsh scripts/handoff_arcs.tcl
+
+handoff-arcs-%: handoff-dir
+	ARCS_ROLE=flat ARCS_MODE=$(call handoff_mode,$*) ARCS_LIBS="$(CLOCK_LIBS_$(call handoff_corner,$*))" \
+	    ARCS_DB=$(HANDOFF_DB) ARCS_SPEF=$(HANDOFF_DIR)/bbrx_$(call handoff_corner,$*).spef \
+	    ARCS_SDC=constraints/bbrx_$(call handoff_mode,$*).sdc ARCS_OUT=$(HANDOFF_LOGS)/arcs_flat_$*.txt \
+	    $(OPENROAD) scripts/handoff_arcs.tcl > $(HANDOFF_LOGS)/arcs_flat_$*.log 2>&1 || \
+	    { grep -v ODB-0227 $(HANDOFF_LOGS)/arcs_flat_$*.log | tail -n 30; exit 1; }
+	ARCS_ROLE=model ARCS_MODE=$(call handoff_mode,$*) ARCS_CORNER=$(call handoff_corner,$*) \
+	    ARCS_MODEL=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*).lib ARCS_NETLIST=$(HANDOFF_DIR)/bbrx.v \
+	    ARCS_WRAPPER=$(HANDOFF_LOGS)/arcs_top_$*.v ARCS_FLAT=$(HANDOFF_LOGS)/arcs_flat_$*.txt \
+	    ARCS_OUT=$(HANDOFF_LOGS)/$@.txt \
+	    $(HANDOFF_STA) scripts/handoff_arcs.tcl > $(HANDOFF_LOGS)/$@.log 2>&1 || \
+	    { tail -n 30 $(HANDOFF_LOGS)/$@.log; exit 1; }
+
+# Pins by edge and layer, supply straps and the block's shapes nearest
+# each die edge, for the chip floorplan
+.PHONY: handoff-pins
+
+handoff-pins: handoff-dir
+	PIN_DB=$(HANDOFF_DB) PIN_TABLE=$(HANDOFF_DIR)/bbrx_pins.txt \
+	    $(call handoff_run,scripts/pin_table.tcl,pins)
+	grep -E "FLW-095[47]" $(HANDOFF_LOGS)/pins.log

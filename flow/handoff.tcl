@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# handoff.tcl : abstract, netlist, SPEF and Liberty views of bbrx
+# handoff.tcl : abstract, netlist, SPEF, Liberty and sink views of bbrx
 # ----------------------------------------------------------------------
 
 set step $::env(HANDOFF_STEP)
@@ -102,6 +102,51 @@ if {$step eq "liberty"} {
     report_worst_slack -min
     write_timing_model -library_name [file rootname [file tail $out]] -cell_name bbrx $out
     check_written $out
+    exit
+}
+
+# ======================================================================
+# Scheduled sinks as built
+# ======================================================================
+
+# The schedule finds its sinks by query in the database, which a chip
+# session has not got, so the hand-off copy names their clock pins.
+if {$step eq "sinks"} {
+    file delete -force $out
+    source $::env(BBRX_FLOW)/clock_groups.tcl
+
+    set schedule [open $out w]
+    puts $schedule "# [string repeat - 70]"
+    puts $schedule "# [file tail $out] : scheduled clock offsets of bbrx, sinks as built"
+    puts $schedule "# [string repeat - 70]"
+    puts $schedule ""
+    puts $schedule "# Written by flow/handoff.tcl from constraints/skew_schedule.tcl on"
+    puts $schedule "# [file tail $::env(HANDOFF_DB)]. Arrival of each group's clock in ns at the slow,"
+    puts $schedule "# typical and fast corners, against the clock pin (pin) or against the"
+    puts $schedule "# mean arrival at the clock's other registers (mean)."
+    puts $schedule ""
+    puts $schedule "#   group         clock     reference  slow    typical  fast"
+    puts $schedule "set bbrx_skew_schedule \{"
+    dict for {group entry} [bbrx_schedule] {
+        lassign $entry clock reference slow typical fast
+        puts $schedule [format "    %-13s %-9s %-9s %6.2f  %6.2f   %6.2f" $group $clock $reference $slow $typical $fast]
+    }
+    puts $schedule "\}"
+    puts $schedule ""
+    puts $schedule "# Clock pins of each group's sinks"
+    puts $schedule "set bbrx_skew_sinks \{"
+    set count 0
+    dict for {group entry} [bbrx_schedule] {
+        puts $schedule "    $group \{"
+        foreach name [lsort -dictionary [lmap iterm [bbrx_group_sinks $group] { string map {\\ ""} [bbrx_pin_name $iterm] }]] {
+            puts $schedule "        $name"
+            incr count
+        }
+        puts $schedule "    \}"
+    }
+    puts $schedule "\}"
+    close $schedule
+    utl::info FLW 990 "[file tail $out]: $count scheduled sinks."
     exit
 }
 

@@ -2,6 +2,49 @@
 # handoff_skew.tcl : built skew schedule and its slack, one corner
 # ----------------------------------------------------------------------
 
+# ======================================================================
+# Summary of the corners
+# ======================================================================
+
+# Run in tclsh once every corner has written its rows, this gathers them
+# into two tables: the offsets, and the slack that each offset buys.
+if {[info exists ::env(HANDOFF_TABLE)]} {
+    set rows {}
+    foreach file $::env(HANDOFF_ROWS) {
+        set stream [open $file]
+        set lines [split [string trimright [read $stream]] \n]
+        close $stream
+        if {[lindex $lines end] ne "end"} { error "$file ends early." }
+        lappend rows {*}[lrange $lines 0 end-1]
+    }
+
+    set table [open $::env(HANDOFF_TABLE) w]
+    set rule [format "%-11s  %-7s  %-7s  %-16s" =========== ======= ======= ================]
+    puts $table $rule
+    puts $table [string trimright [format "%-11s  %-7s  %-7s  %-16s" Group Corner Written Built]]
+    puts $table $rule
+    foreach row $rows {
+        if {[lindex $row 0] ne "offset"} continue
+        lassign $row - group corner written low high
+        puts $table [format "%-11s  %-7s  %+7.2f  %+.3f to %+.3f" $group $corner $written $low $high]
+    }
+    puts $table $rule
+    puts $table ""
+
+    set rule [format "%-11s  %-7s  %-5s  %-10s  %7s  %7s  %7s" =========== ======= ===== ========== ======= ======= =======]
+    puts $table $rule
+    puts $table [format "%-11s  %-7s  %-5s  %-10s  %7s  %7s  %7s" Group Corner Check Paths Built "At mean" Bought]
+    puts $table $rule
+    foreach row $rows {
+        if {[lindex $row 0] ne "slack"} continue
+        lassign $row - group corner check paths built moved bought
+        puts $table [format "%-11s  %-7s  %-5s  %-10s  %7s  %7s  %7s" $group $corner $check $paths $built $moved $bought]
+    }
+    puts $table $rule
+    close $table
+    exit
+}
+
 set corner $::env(HANDOFF_CORNER)
 
 foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
@@ -28,12 +71,9 @@ source $::env(BBRX_FLOW)/clock_groups.tcl
 set column [lsearch {slow typical fast} $corner]
 if {$column < 0} { utl::error FLW 987 "Unknown corner $corner." }
 
-# Setup is signed off at the slow corner, hold at slow and fast.
-set checks [dict get {
-    slow    {setup max hold min}
-    typical {}
-    fast    {hold min}
-} $corner]
+# Setup and hold at every corner. Sign-off judges both at the slow and
+# the fast corner, and the typical figures are given for comparison.
+set checks {setup max hold min}
 
 # ======================================================================
 # Reference arrivals
@@ -131,6 +171,7 @@ set parasitics [expr {$::env(HANDOFF_PARASITICS) eq "placement" ? "placement est
 puts $report "Corner $corner, [file tail $::env(HANDOFF_DB)], parasitics from $parasitics"
 puts $report [string repeat = 70]
 
+set summary {}
 dict for {group entry} [bbrx_schedule] {
     lassign $entry clock reference
     set written [lindex $entry [expr {2 + $column}]]
@@ -159,10 +200,10 @@ dict for {group entry} [bbrx_schedule] {
     foreach row [lsort -dictionary -index 0 $rows] {
         puts $report [format "%-52s %9.3f %+9.3f" {*}$row]
     }
-    puts $report [format "Built offset %+.3f to %+.3f ns" \
-        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-
-    if {![llength $checks]} continue
+    set low  [tcl::mathfunc::min {*}$offsets]
+    set high [tcl::mathfunc::max {*}$offsets]
+    puts $report [format "Built offset %+.3f to %+.3f ns" $low $high]
+    lappend summary [list offset $group $corner $written [format %.3f $low] [format %.3f $high]]
 
     # A pin group is also set against the mean of its clock, where the
     # balanced tree would have put it.
@@ -185,7 +226,7 @@ dict for {group entry} [bbrx_schedule] {
     }
     puts $report $header
     foreach {check side} $checks {
-        foreach end {launched captured} index {0 1} {
+        foreach end {launched captured} paths {"from sinks" "into sinks"} index {0 1} {
             set as_built [lindex [dict get $slack built $check] $index]
             set cut      [lindex [dict get $slack cut $check] $index]
             set line [format "%-34s %9s" "$check, $end at the sinks" [number $as_built]]
@@ -193,10 +234,15 @@ dict for {group entry} [bbrx_schedule] {
                 set moved [lindex [dict get $slack $target $check] $index]
                 if {$as_built eq "" || $cut eq "" || $moved eq ""} {
                     append line [format " %12s %9s" none none]
-                    continue
+                    set figures {none none}
+                } else {
+                    set bought [expr {$cut - $moved}]
+                    append line [format " %12.3f %+9.3f" [expr {$as_built - $bought}] $bought]
+                    set figures [list [format %.3f [expr {$as_built - $bought}]] [format %+.3f $bought]]
                 }
-                set bought [expr {$cut - $moved}]
-                append line [format " %12.3f %+9.3f" [expr {$as_built - $bought}] $bought]
+                if {$target eq "mean"} {
+                    lappend summary [list slack $group $corner $check $paths [number $as_built] {*}$figures]
+                }
             }
             puts $report $line
         }
@@ -205,4 +251,9 @@ dict for {group entry} [bbrx_schedule] {
 
 puts $report ""
 close $report
+
+set rows [open $::env(HANDOFF_ROWS) w]
+foreach row $summary { puts $rows $row }
+puts $rows end
+close $rows
 utl::info FLW 988 "Skew schedule at the $corner corner written to [file tail $::env(HANDOFF_OUT)]."
