@@ -140,7 +140,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[$master isBlock] || [$master isFiller]} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match "hold*" [$inst getName]]} {
+    # Repair's hold buffers and the ECO stage's hold delay cells
+    if {[string match "hold*" [$inst getName]] || [string match "eco*_hold*" [$inst getName]]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     }
