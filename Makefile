@@ -106,17 +106,21 @@ FINAL_DB    = $(ECO_RESULTS)/6_final.odb
 final_spef  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
 
 # Sign-off and the project's own checks on the routed block. Every check
-# runs, and the target fails if any of them does.
-# The run is judged at the release bars, where nothing may stand open.
-# RECORD=--record writes the run's figures to runs/signoff.csv, which is
-# then committed; every later run is held within 2% of it.
-RELEASE ?= --release
-RECORD  ?=
+# runs, and the target fails if any of them does. Sign-off is judged at
+# the release bars, where nothing may stand open, and a release compares
+# its main figures with runs/signoff.csv. RECORD=1 first writes that
+# record (then committed) from the checks that give those figures, in a
+# run of its own, as sign-off requires.
+RECORD        ?=
+RECORD_CHECKS  = design,bench,size,placement,routing,parasitics,slack,power,exceptions,constrained,goals
 .PHONY: own-checks own-scan-shift own-four-state own-clock-report own-reset-paths
 
 signoff: eco
 	status=0; \
-	$(SIGNOFF) -j $(JOBS) $(RELEASE) $(RECORD) --out $(SIGNOFF_OUT) || status=1; \
+	if [ -n "$(RECORD)" ]; then \
+	    $(SIGNOFF) --only $(RECORD_CHECKS) -j $(JOBS) --record --out $(SIGNOFF_OUT)-record || status=1; \
+	fi; \
+	$(SIGNOFF) -j $(JOBS) --release --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
