@@ -18,10 +18,10 @@ enter on the west edge and LLRs leave on the east edge. The register
 port, the timing word, clk_core, clk_cfg and the test pins are on the
 north edge, and the south edge carries no signal.
 
-The figures in these notes are those of run 11, the ECO stage on the
-routed block of the frozen RTL (``runs/11_eco.rst``), unless a table
-names another run. That database ends sign-off as SIGNOFF OPEN, so the
-block is not signed off (Section 9).
+The figures in these notes are those of run 13, the clean build of
+release 1.0 with its ECO stage (``runs/13_clean_release.rst``), unless a
+table names another run. That database ends sign-off at the release bars
+as SIGNOFF PASS, and the views of Section 2 were written from it.
 
 2. Hand-off views
 =================
@@ -98,7 +98,7 @@ derates of the constraints, so every setup and hold arc is that much
 optimistic. Each output also has one clock-to-output table an edge, built
 from the late arrival, so a hold check at the chip against the model sees
 a later output than the block gives (up to 0.154 ns at the slow corner in
-run 11). The chip must therefore time the block flat, with ``bbrx.v``,
+run 13). The chip must therefore time the block flat, with ``bbrx.v``,
 the SPEF and the constraints of Section 2.3, for its own sign-off, and
 time a model with propagated clocks, since OpenSTA shifts every arc by the
 block's clock-tree delay when the clock is ideal.
@@ -243,9 +243,6 @@ sram_read    fast     setup  into sinks    6.872    7.102   -0.230
 sram_read    fast     hold   from sinks    1.455    1.692   -0.237
 sram_read    fast     hold   into sinks    0.101   -0.164   +0.266
 ===========  =======  =====  ==========  =======  =======  =======
-======================================================================
-Corner slow, 6_final.odb, parasitics from bbrx_slow.spef
-======================================================================
 
 The adc_capture offset buys about 1 ns of hold on the sample bus at the
 slow corner, and the sram_read offset 0.675 ns of setup on the read
@@ -271,7 +268,7 @@ other views.
 Every signal pin is one rectangle on the die edge: 0.2 by 1.0 um on
 Metal2 along the north edge at a pitch of 1.92 um, and 1.0 by 0.2 um on
 Metal3 along the west and east edges at a pitch of 1.68 um. The following
-table gives each group of pins of run 11, west to east along the north
+table gives each group of pins of run 13, west to east along the north
 edge and south to north along the west and east edges, with the centres
 of its first and last pin. Bit 0 of every bus is at the first position.
 ``clk_adc`` lies inside the span of ``adc_data``, between bits 10 and
@@ -339,7 +336,7 @@ check.
 
 The block's supply pins are its TopMetal1 straps, which run north to
 south across the core, a VDD and a VSS strap in every 75.6 um. TopMetal2
-is left to the chip. The following table gives the straps of run 11
+is left to the chip. The following table gives the straps of run 13
 (x of the strap centres, y of their ends, in the die).
 
 =====  ======  ===========  ===========  =========  ==========  ===================
@@ -365,7 +362,7 @@ following table gives. The straps run east to west across the whole
 block, and the positions of their centres are in the die, whose core
 starts 11.34 um above its lower edge. The crossings with the 57 full
 straps of each net and with the lower piece of its short strap give 571
-feed points a rail in run 11.
+feed points a rail in run 13.
 
 =====  ======  ===============  ==============  =========  ============
 Net    Straps  First strap (y)  Last strap (y)  Pitch      Feed points
@@ -376,8 +373,8 @@ VSS    10      67.94 um         975.14 um       100.8 um   571
 
 ``make feed-points`` (``scripts/feed_points.tcl``) writes the crossings
 into ``signoff/bbrx.power.toml``, from which sign-off computes the drop.
-With the workload's activity in func mode at the typical corner, run 11
-gave 170.8 mW, about 142 mA at 1.20 V, and a static drop of 0.10% of the
+With the workload's activity in func mode at the typical corner, run 13
+gave 170.9 mW, about 142 mA at 1.20 V, and a static drop of 0.10% of the
 supply on each rail against the block's limit of 2.5%. The drop of the
 chip's own grid from its pads to the feed points adds to the block's,
 and the chip's share of the drop limit is set with the block's figure
@@ -392,7 +389,7 @@ included.
 Each clock has one tree from its pin. clk_core enters at the centre of
 the north pin group and runs on a balanced trunk along the middle of the
 logic band (specification, Section 8.5). The following table gives the
-arrival of each clock at its sinks in run 11, after routing, for the
+arrival of each clock at its sinks in run 13, after routing, for the
 chip's clock balancing. The mean and the spread are read midway between
 the early and late derated arrivals, at the sinks outside the scheduled
 groups, and the latest arrival is the late derated arrival at any sink.
@@ -403,12 +400,12 @@ and clk_cfg against the block's mean arrival.
 =========  =======  ======  =========  ================  ===========
 Clock      Corner   Sinks   Mean (ns)  Spread (ns)       Latest (ns)
 =========  =======  ======  =========  ================  ===========
-clk_core   slow     10,792  1.734      1.520 to 1.938    2.034
-clk_core   typical  10,792  1.107      0.965 to 1.228    1.290
+clk_core   slow     10,792  1.733      1.520 to 1.903    1.998
+clk_core   typical  10,792  1.107      0.965 to 1.206    1.266
 clk_core   fast     10,792  0.754      0.654 to 0.844    0.886
-clk_adc    slow     2,091   1.463      1.168 to 1.582    1.661
-clk_adc    typical  2,091   0.921      0.741 to 1.020    1.070
-clk_adc    fast     2,091   0.621      0.507 to 0.706    0.741
+clk_adc    slow     2,091   1.463      1.168 to 1.601    1.681
+clk_adc    typical  2,091   0.921      0.741 to 1.029    1.081
+clk_adc    fast     2,091   0.622      0.508 to 0.713    0.749
 clk_cfg    slow     165                                  0.660
 clk_cfg    typical  165                                  0.417
 clk_cfg    fast     165                                  0.274
@@ -423,7 +420,7 @@ limit of its own.
 
 Two groups of sinks are clocked apart from the balanced trees
 (specification, Section 7.3). The following table gives their written
-offsets and the range built in run 11. The offsets are built into the
+offsets and the range built in run 13. The offsets are built into the
 clock tree of the netlist, so flat timing with the SPEF includes them,
 and ``skew_schedule.tcl`` states the written values.
 
@@ -433,9 +430,9 @@ Group        Clock     Reference   Corner   Written (ns)  Built (ns)
 adc_capture  clk_adc   pin         slow     +0.49         +0.504 to +0.524
 adc_capture  clk_adc   pin         typical  +0.29         +0.290 to +0.303
 adc_capture  clk_adc   pin         fast     +0.20         +0.169 to +0.180
-sram_read    clk_core  mean        slow     -0.60         -0.679 to -0.462
-sram_read    clk_core  mean        typical  -0.38         -0.435 to -0.298
-sram_read    clk_core  mean        fast     -0.27         -0.301 to -0.210
+sram_read    clk_core  mean        slow     -0.60         -0.661 to -0.548
+sram_read    clk_core  mean        typical  -0.38         -0.425 to -0.348
+sram_read    clk_core  mean        fast     -0.27         -0.292 to -0.237
 ===========  ========  ==========  =======  ============  ==================
 
 6. Resets
@@ -509,7 +506,7 @@ where a chain passes from one clock tree to another. In func mode each
 ``scan_out`` is held at 0 by a gate with ``scan_en``. Capture is not a
 mode of the constraints, and only shift is timed.
 
-The following table gives the chains of run 11, traced from ``scan_in``
+The following table gives the chains of run 13, traced from ``scan_in``
 to ``scan_out`` in the final layout.
 
 =====  ============  ===================  ======================================
@@ -524,8 +521,8 @@ Chain  Scan flops    Lockup latch         Clock trees, in shift order
 =====  ============  ===================  ======================================
 
 Every chain starts at ``scan_in[i]`` and ends at ``scan_out[i]`` on the
-north edge, and ends on a clk_core flop. In run 11 shift mode had
-+17.12 ns of setup slack at the slow corner, and the shift simulation
+north edge, and ends on a clk_core flop. In run 13 shift mode had
++17.09 ns of setup slack at the slow corner, and the shift simulation
 passed through all six chains on the final netlist.
 
 8. Neighbours and routing keep-outs
@@ -538,14 +535,14 @@ its supply straps of Section 4.2 also run.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the bounding box
 of the block's shapes, which is the whole width of the outline from
-10.71 um above the south edge to the north edge (run 11). The strip of
+10.71 um above the south edge to the north edge (run 13). The strip of
 10.71 um along the south edge is therefore free in the abstract, and it
 is empty in the layout. A chip router may route in it, and a routing
 blockage over the strip keeps the chip's wires out of the block's
 outline where the packet buffer abuts it.
 
 The following table gives, for every layer, the distance from the north
-and south die edges to the nearest shape of the block in run 11, and what
+and south die edges to the nearest shape of the block in run 13, and what
 that shape is. The core edge lies 11.34 um inside both.
 
 ==========  =============================  ============================
@@ -575,22 +572,24 @@ packet buffer can abut it with no routing channel between the two.
 9. Open items
 =============
 
-The block is not signed off. The following table lists what is open or
-was not checked, with its figure.
+The block is signed off: run 13 ends SIGNOFF PASS at the release bars.
+The following table lists what sign-off did not check or what the views
+leave open, with its figure.
 
 =======================================  ===============================================  ======
 Item                                     Figure                                           Run
 =======================================  ===============================================  ======
-Mutant bar of sign-off                   25 of 30 caught, bar 26; every other check       11
-                                         passes (SIGNOFF OPEN)
-Kit's extra DRC decks                    not run, not judged; two of their six parts      08, 11
+Kit's extra DRC decks                    not run, not judged; two of their six parts      08, 13
                                          had not ended after 2 h 40 min on run 08
-DRC density                              not checked; the main decks give no marker       11
-LVS of the SRAMs                         kit SRAMs compared as black boxes; LVS passes    11
+DRC density                              not checked; the main decks give no marker       13
+LVS and DRC inside the SRAMs             kit SRAMs compared as black boxes                13
 Slow and fast parasitics of the views    one nominal extraction, capacitance scaled
                                          (Section 2.1), not extracted at their corners
 SRAM model at the fast corner            -55 C view in place of -40 C
-Abstract obstruction at the south edge   stops 10.71 um inside the outline (Section 8)    11
-Model against flat timing                Section 2.4, from the release run
-Slack bought by the skew schedule        Section 2.5, from the release run
+Liberty models                           no 5% derates, early clock-to-output from the    13
+                                         late arrival (up to 0.154 ns); estimates
+                                         (Section 2.2)
+Abstract obstruction at the south edge   stops 10.71 um inside the outline (Section 8)    13
+Mutants that no run tells apart          3 of 30 survive; each changes no port under      13
+                                         any input the specification allows
 =======================================  ===============================================  ======

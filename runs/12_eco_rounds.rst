@@ -2,9 +2,9 @@
 .. 12_eco_rounds.rst : ECO stage in rounds, trial on run 10's block
 .. ======================================================================
 
-==================================================
+===================================================
 Run 12: ECO stage in rounds, on the block of run 10
-==================================================
+===================================================
 
 Run 11's ECO stage reported -0.23 ns of hold at
 ``u_weights.u_macro/A_ADDR[7]``, where sign-off passed the same endpoint.

@@ -8,7 +8,7 @@ Newbridge-BBRX runs
 
 Each row is one run of the flow. WNS and TNS are setup slack of clk_core
 at the slow corner, hold is the worst hold slack at the fast corner, all
-in ns. Runs 08 to 11 give sign-off's figures with extracted parasitics,
+in ns. Runs 08 to 11 and 13 give sign-off's figures with extracted parasitics,
 and run 12 those of the ECO stage's own timing, which equal sign-off's;
 run 08's hold is its worst over corners (slow). Overflow is global-route overflow and DRC the router's violation
 count. Area is the standard-cell area after the last stage, without
@@ -30,4 +30,5 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 10     33faecd     final      +0.408     0.0     -0.005   0         0      1.808       clean make signoff
 11     f16a557     ECO        +0.408     0.0     +0.021   -         0      1.808       SIGNOFF OPEN
 12     7cbc52c     ECO        +0.408     0.0     +0.052   -         0      -           ECO rounds, trial
+13     5f30e3f     ECO        +0.408     0.0     +0.053   -         0      1.808       SIGNOFF PASS, release
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================
