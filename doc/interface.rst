@@ -107,6 +107,12 @@ the first of its frame is rotated by an undefined correction. The first
 data symbol of a frame is not rotated, and its LLRs are as specified.
 Below 128 cycles no outcome is defined.
 
+The block recovers without a reset (added in release 1.1). Once clk_core
+is back within its specified period, the next frame is detected and
+received exactly, with the LLRs and timing words of a frame that follows
+no overflow. SAMPLE_OVERFLOW stays 1 until it is cleared, and the symbols
+lost before remain lost.
+
 3. LLR output
 =============
 
@@ -203,7 +209,9 @@ Address    Name       Access  Domain   Reset   Fields
 0x000      ID         RO      cfg      note 1  ``[31:0]`` 0x42425258
 0x001      CTRL       RW      both     0x2     ``[0]`` RX_EN (adc), ``[1]`` TRACK_EN (core),
                                                ``[2]`` DD_EN (core), ``[5:4]`` PROFILE (core)
-0x002      DETECT     RW      adc      0x60    ``[7:0]`` THRESHOLD, note 2
+0x002      DETECT     RW      adc      0x60    ``[7:0]`` THRESHOLD, note 2,
+                                               ``[15:8]`` FLOOR, note 3 (added in
+                                               release 1.1)
 0x003      FRAME      RW      adc      0x08    ``[7:0]`` FRAME_LEN, data symbols a frame, 1 to 255
 0x004      WINDOW     RW      core     0x04    ``[4:0]`` ADVANCE, words of prefix taken, 0 to 16
 0x005      CLIP       RW      core     0x00    ``[7:0]`` KAPPA, clipping noise ratio in 1/256
@@ -228,6 +236,14 @@ Note 2: THRESHOLD is in units of 1/128 of the detector's window energy.
 The reset value 0x60 asks for a normalized correlation of 0.75. Values
 below 0x50 are not recommended, because they can detect the tail of a
 frame whose data bins are weak (specification, Section 6.1.3).
+
+Note 3 (added in release 1.1): a window hits only when its energy ``L``
+is at least ``64 + 128 FLOOR``, which covers the whole range of ``L``
+(0 to 28,800). The reset value 0 gives the fixed floor of 64 of release
+1.0, and FLOOR 0xE1 or more ends all detection. FLOOR is raised above a
+slow residue that ambient light leaves in silence, whose two window
+halves are nearly equal, so that it passes the ratio test at any
+THRESHOLD (release 1.1 specification, Section 1).
 
 A bit-loading entry is ``[3:0]`` bits of the bin (0 to 10, larger values act
 as 10) and ``[15:4]`` the bin gain. The bit-loading table is not reset.
@@ -255,6 +271,7 @@ Setting         Used from
 ==============  ============================================================
 RX_EN           the next detection, and a frame in progress continues
 THRESHOLD       the next sample
+FLOOR           the next sample (added in release 1.1)
 FRAME_LEN       the next detected frame
 ADVANCE         the next symbol that fft128 starts, and in chan_est the next
                 training symbol's first bin
@@ -269,6 +286,10 @@ PROFILE and ADVANCE should be changed between frames, and a profile in use
 should not be rewritten, because a symbol can then mix old and new
 entries, and a training symbol can be transformed with one advance and
 estimated with another.
+
+THRESHOLD and FLOOR act only in the search for a frame. A DETECT write
+during a frame or during its peak search leaves that frame unchanged, and
+the next search uses the new values (added in release 1.1).
 
 6. Shared resources
 ===================
