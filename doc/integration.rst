@@ -46,8 +46,9 @@ File                                      Contents                              
 ``bbrx_power.v``                          the same netlist with VDD and VSS           LVS and power-aware simulation
 ``bbrx_slow.spef`` and so on              extracted parasitics of ``bbrx.v``, one     flat chip timing
                                           file a corner
-``bbrx_func_slow.lib`` and so on          timing model of the cell ``bbrx``, one      chip timing with the block as one cell
-                                          file a mode and corner (six files)
+``bbrx_func_slow_late.lib`` and            timing models of the cell ``bbrx``, a late  chip timing with the block as one cell,
+``bbrx_func_slow_early.lib`` and so on    and an early one for each mode and corner   read with ``read_liberty -max`` (late)
+                                          (twelve files)                              and ``-min`` (early)
 ``bbrx_func_slow.sdc`` and so on          constraints of one mode and corner (six     flat chip timing and port budgets
                                           files)
 ``skew_schedule.tcl``                     scheduled clock offsets, with the clock     flat chip timing, review of the
@@ -78,30 +79,49 @@ fast       1.32 V, -40 C        1.32 V, -55 C        1.0           0.88
 2.2 Timing models
 -----------------
 
-Each model is written by ``write_timing_model`` in an OpenROAD session of
-its own, with only that corner's libraries loaded, so that no other
-corner's delays enter it. The session reads the mode's constraints with
-propagated clocks, so the clock-to-output, setup and hold arcs include
-the built clock tree, and the ``max_clock_tree_path`` and
-``min_clock_tree_path`` arcs give the insertion delay of each clock.
+Each mode and corner has two models of the cell ``bbrx``, a late one and
+an early one, written in an OpenROAD session of their own with only that
+corner's libraries loaded, so that no other corner's delays enter them.
+The session reads the mode's constraints with propagated clocks and their
+5% derates. ``write_timing_model`` of that session gives the ports, pin
+capacitances, load axes and arc types, and its file stays in the
+hand-off's logs. Every value of the two models is then timed again in the
+session with the derates, because ``write_timing_model`` sets the derates
+aside and gives each output only the late arrival.
 
-The constraints set ``sg13g2_buf_4`` as the driving cell of every input,
-clock ports included. That command is skipped while a model is written,
-because the driver would otherwise be counted into every arc and would
-delay the clocks as well, and the chip's own drivers take its place.
-Input and output delays are not part of a model, and the port budgets of
-Section 3.2 still apply.
+==========================  =================================================
+Arc                         Value in both models, or in each
+==========================  =================================================
+Setup at an input           late data less early clock plus setup, the worst
+                            over the registers that the input reaches
+Hold at an input            late clock less early data plus hold, the worst
+                            over the same registers
+Clock to output             late model: the latest arrival and slew; early
+                            model: the earliest, at each load of the table
+Insertion delay             ``max_clock_tree_path`` from the late latency,
+                            ``min_clock_tree_path`` from the early one
+==========================  =================================================
 
-The models are estimates for chip planning, for two reasons found in the
-comparison of Section 2.4. ``write_timing_model`` leaves out the 5%
-derates of the constraints, so every setup and hold arc is that much
-optimistic. Each output also has one clock-to-output table an edge, built
-from the late arrival, so a hold check at the chip against the model sees
-a later output than the block gives (up to 0.154 ns at the slow corner in
-run 13). The chip must therefore time the block flat, with ``bbrx.v``,
-the SPEF and the constraints of Section 2.3, for its own sign-off, and
-time a model with propagated clocks, since OpenSTA shifts every arc by the
-block's clock-tree delay when the clock is ideal.
+A chip reads the late model with ``read_liberty -max`` and the early one
+with ``-min``. One file read alone is optimistic for one of the checks,
+since the late clock-to-output then serves the hold check too. OpenSTA
+3.1 reads ``min_delay_arc`` without a message but times the first arc of
+a pin for both edges, so the two edges cannot share one library. The arcs
+already carry the block's derates. A chip that applies a global
+``set_timing_derate -cell_delay`` derates the clock-to-output arcs a
+second time, which is pessimistic, and can set 1.0 on the block instance.
+
+The clock-to-output tables are timed at the loads of the driver's table,
+at the constraints' 10 fF and at the middle of each interval, and a
+midpoint that lies outside the straight line between its neighbours moves
+both points out by the gap (at most 5 ps in func and 24 ps in shift).
+Every value is moved 0.01 ps away from the flat figure and rounded
+outward to 0.1 ps. The constraints set ``sg13g2_buf_4`` as the driving
+cell of every input, clock ports included. That command is skipped while
+a model is written, because the driver would otherwise be counted into
+every arc, and the chip's own drivers take its place. Input and output
+delays are not part of a model, and the port budgets of Section 3.2 still
+apply.
 
 2.3 Constraints and flat timing
 -------------------------------
@@ -121,61 +141,65 @@ pins of its sinks (Section 5.2).
 2.4 Model against flat timing
 -----------------------------
 
-Each timing model is compared with flat timing of ``bbrx.v`` and its SPEF
-under the same constraints, at the same corner (``make handoff-checks``,
-``scripts/handoff_arcs.tcl``). The model is timed as the chip would time
-it, with propagated clocks and 10 fF on each output, and neither side
-counts a driving cell. The following table gives the arcs of each
-interface in ns from run 13. No compared path passes through an SRAM, so
-no figure rests on an SRAM model.
+Each pair of models is compared with flat timing of ``bbrx.v`` and its
+SPEF under the same constraints and derates, at the same corner
+(``make handoff-checks``, ``scripts/handoff_arcs.tcl``), port by port on
+both edges. The models are timed as the chip would time them, with
+propagated clocks and 10 fF on each output, and neither side counts a
+driving cell. An edge on which a model is more optimistic than the flat
+block fails the check, which ``make test-handoff-arcs`` shows failing on
+a planted early model (``llr_data[0]`` 50 ps late and ``adc_valid`` with
+50 ps less hold). The following table gives, for each group of ports and
+edge, the port nearest the flat figure, and the largest difference in
+the group, on the release 1.0 database of run 13. A positive difference
+of a setup, hold or late arc and a negative one of an early arc is
+pessimistic. No compared path passes through an SRAM.
 
-=====  =======  ===============================  ========  =======  =======  ==========  ====
-Mode   Corner   Arc                              Clock     Liberty  Flat     Difference  Note
-=====  =======  ===============================  ========  =======  =======  ==========  ====
-func   slow     adc_data setup                   clk_adc   0.3231   0.3366   -0.0135
-func   slow     adc_data hold                    clk_adc   -0.1324  -0.1202  -0.0122
-func   slow     llr_data clock to output, late   clk_core  2.1704   2.2304   -0.0600
-func   slow     llr_data clock to output, early  clk_core  2.0541   1.9129   +0.1412
-func   slow     tw_word clock to output, late    clk_core  2.4899   2.5636   -0.0737
-func   slow     tw_word clock to output, early   clk_core  2.2838   2.1302   +0.1536
-func   slow     llr_ready setup                  clk_core  0.9971   1.1803   -0.1832
-func   slow     cfg_wdata setup                  clk_cfg   1.2179   1.3007   -0.0828
-func   typical  adc_data setup                   clk_adc   0.1932   0.2018   -0.0086
-func   typical  adc_data hold                    clk_adc   -0.0815  -0.0735  -0.0080
-func   typical  llr_data clock to output, late   clk_core  1.3828   1.4207   -0.0379
-func   typical  llr_data clock to output, early  clk_core  1.3137   1.2243   +0.0894
-func   typical  tw_word clock to output, late    clk_core  1.5877   1.6348   -0.0471
-func   typical  tw_word clock to output, early   clk_core  1.4670   1.3696   +0.0974
-func   typical  llr_ready setup                  clk_core  0.5333   0.6471   -0.1138
-func   typical  cfg_wdata setup                  clk_cfg   0.7369   0.7887   -0.0518
-func   fast     adc_data setup                   clk_adc   0.1153   0.1213   -0.0060
-func   fast     adc_data hold                    clk_adc   -0.0465  -0.0407  -0.0058
-func   fast     llr_data clock to output, late   clk_core  0.9411   0.9679   -0.0268
-func   fast     llr_data clock to output, early  clk_core  0.9016   0.8407   +0.0609
-func   fast     tw_word clock to output, late    clk_core  1.0854   1.1190   -0.0336
-func   fast     tw_word clock to output, early   clk_core  1.0155   0.9485   +0.0670
-func   fast     llr_ready setup                  clk_core  0.2692   0.3443   -0.0751
-func   fast     cfg_wdata setup                  clk_cfg   0.4577   0.4921   -0.0344
-shift  slow     scan_in setup                    scan_clk  0.8385   0.8707   -0.0322
-shift  slow     scan_in hold                     scan_clk  0.9426   1.0449   -0.1023
-shift  slow     scan_out clock to output, late   scan_clk  3.0800   3.2180   -0.1380
-shift  slow     scan_out clock to output, early  scan_clk  2.2715   2.1458   +0.1257
-shift  typical  scan_in setup                    scan_clk  0.4976   0.5185   -0.0209
-shift  typical  scan_in hold                     scan_clk  0.6371   0.7025   -0.0654
-shift  typical  scan_out clock to output, late   scan_clk  1.9285   2.0149   -0.0864
-shift  typical  scan_out clock to output, early  scan_clk  1.4477   1.3674   +0.0803
-shift  fast     scan_in setup                    scan_clk  0.3223   0.3368   -0.0145
-shift  fast     scan_in hold                     scan_clk  0.4592   0.5043   -0.0451
-shift  fast     scan_out clock to output, late   scan_clk  1.2824   1.3401   -0.0577
-shift  fast     scan_out clock to output, early  scan_clk  0.9845   0.9301   +0.0544
-=====  =======  ===============================  ========  =======  =======  ==========  ====
+=====  =======  ============  ======================  =============  =======  =======  ==========  =======
+Mode   Corner   Ports         Edge                    Nearest port   Liberty  Flat     Diff (ps)   Largest
+=====  =======  ============  ======================  =============  =======  =======  ==========  =======
+func   slow     adc_inputs    setup                   adc_data[21]   0.2841   0.2841   +0.01       +0.11
+func   slow     adc_inputs    hold                    adc_data[17]   -0.1826  -0.1826  +0.01       +0.11
+func   slow     llr_ready     setup                   llr_ready      1.1804   1.1803   +0.08       +0.08
+func   slow     llr_ready     hold                    llr_ready      0.8685   0.8684   +0.06       +0.06
+func   slow     cfg_inputs    setup                   cfg_addr[2]    3.6164   3.6164   +0.01       +0.11
+func   slow     cfg_inputs    hold                    cfg_wdata[1]   -0.1171  -0.1171  +0.01       +0.11
+func   slow     llr_outputs   clock to output, late   llr_data[31]   2.1418   2.1417   +0.13       +0.84
+func   slow     llr_outputs   clock to output, early  llr_data[47]   1.9555   1.9555   -0.01       -0.11
+func   slow     tw_outputs    clock to output, late   tw_word[8]     2.4669   2.4665   +0.39       +1.10
+func   slow     tw_outputs    clock to output, early  tw_word[2]     2.2527   2.2527   -0.01       -0.10
+func   slow     cfg_outputs   clock to output, late   cfg_rdata[11]  2.2830   2.2828   +0.20       +0.76
+func   slow     cfg_outputs   clock to output, early  cfg_rdata[3]   1.2841   1.2841   -0.02       -0.11
+func   fast     adc_inputs    setup                   adc_data[2]    0.1042   0.1042   +0.02       +0.11
+func   fast     adc_inputs    hold                    adc_data[10]   -0.0557  -0.0557  +0.01       +0.10
+func   fast     llr_ready     setup                   llr_ready      0.3444   0.3443   +0.08       +0.08
+func   fast     llr_ready     hold                    llr_ready      0.4308   0.4307   +0.11       +0.11
+func   fast     cfg_inputs    setup                   cfg_wdata[9]   0.0533   0.0533   +0.01       +0.11
+func   fast     cfg_inputs    hold                    cfg_wdata[12]  0.0212   0.0212   +0.01       +0.11
+func   fast     llr_outputs   clock to output, late   llr_data[7]    0.9393   0.9392   +0.06       +0.46
+func   fast     llr_outputs   clock to output, early  llr_data[27]   0.8530   0.8530   -0.01       -0.11
+func   fast     tw_outputs    clock to output, late   tw_word[9]     1.1067   1.1066   +0.11       +0.56
+func   fast     tw_outputs    clock to output, early  tw_word[11]    0.9912   0.9912   -0.01       -0.11
+func   fast     cfg_outputs   clock to output, late   cfg_rdata[30]  0.8683   0.8682   +0.12       +0.35
+func   fast     cfg_outputs   clock to output, early  cfg_rdata[14]  0.4457   0.4457   -0.02       -0.10
+shift  slow     scan_inputs   setup                   scan_in[1]     -0.6611  -0.6611  +0.02       +0.11
+shift  slow     scan_inputs   hold                    scan_in[4]     0.4814   0.4814   +0.02       +0.08
+shift  slow     scan_outputs  clock to output, late   scan_out[3]    2.7894   2.7893   +0.14       +0.42
+shift  slow     scan_outputs  clock to output, early  scan_out[1]    2.3139   2.3139   -0.02       -0.07
+shift  fast     scan_inputs   setup                   scan_in[1]     -0.3533  -0.3533  +0.01       +0.10
+shift  fast     scan_inputs   hold                    scan_in[4]     0.2691   0.2691   +0.04       +0.10
+shift  fast     scan_outputs  clock to output, late   scan_out[3]    1.2062   1.2061   +0.14       +0.43
+shift  fast     scan_outputs  clock to output, early  scan_out[2]    1.0629   1.0629   -0.03       -0.10
+=====  =======  ============  ======================  =============  =======  =======  ==========  =======
 
-The setup and hold arcs of the models are smaller than flat timing by
-the 5% derates that ``write_timing_model`` leaves out: without derates
-the flat session gives the model's figures at the slow corner. The
-early clock-to-output of the models is built from the late arrival, so
-it exceeds flat timing by up to 0.154 ns at the slow corner (Section
-2.2).
+The typical corner passes in the same way (``build/handoff/logs/arcs.rst``
+holds all 48 rows). The models of run 13 itself, one file a mode and
+corner written by ``write_timing_model``, fail the same comparison on all
+48 edges (for example the early clock-to-output of ``tw_strobe`` by
+0.173 ns at the slow corner and ``llr_ready`` setup by 0.183 ns). Not
+compared are the reset ports, ``scan_in`` in func mode, the functional
+outputs in shift mode and the insertion-delay arcs, which were checked
+against the tool's own model without derates only.
 
 2.5 Skew schedule report
 ------------------------
@@ -586,9 +610,10 @@ LVS and DRC inside the SRAMs             kit SRAMs compared as black boxes      
 Slow and fast parasitics of the views    one nominal extraction, capacitance scaled
                                          (Section 2.1), not extracted at their corners
 SRAM model at the fast corner            -55 C view in place of -40 C
-Liberty models                           no 5% derates, early clock-to-output from the    13
-                                         late arrival (up to 0.154 ns); estimates
-                                         (Section 2.2)
+Liberty models                           correct only as a pair, the late file read       13
+                                         with ``-max`` and the early one with ``-min``;
+                                         loads other than 10 fF checked at func slow
+                                         only (Section 2.2)
 Abstract obstruction at the south edge   stops 10.71 um inside the outline (Section 8)    13
 Mutants that no run tells apart          3 of 30 survive; each changes no port under      13
                                          any input the specification allows

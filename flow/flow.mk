@@ -311,11 +311,15 @@ handoff-spef-%: handoff-dir
 	    HANDOFF_LIBS="$(CLOCK_LIBS_$*)" $(call handoff_run,flow/handoff.tcl,spef_$*)
 
 # One session for each mode and corner, with that corner's libraries
-# alone, so that no other corner's delays enter the view.
+# alone, so that no other corner's delays enter the view. It writes a late
+# and an early model, which a chip reads with read_liberty -max and -min,
+# and keeps write_timing_model's own in the logs.
 handoff-liberty: $(HANDOFF_LIBERTY)
 
 handoff-lib-%: handoff-dir $(handoff_needs_spef)
-	HANDOFF_STEP=liberty HANDOFF_OUT=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*).lib \
+	HANDOFF_STEP=liberty HANDOFF_OUT=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*)_late.lib \
+	    HANDOFF_EARLY=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*)_early.lib \
+	    HANDOFF_MODEL=$(HANDOFF_LOGS)/lib_$(subst -,_,$*)_tool.lib \
 	    HANDOFF_SDC=constraints/bbrx_$(firstword $(subst -, ,$*)).sdc \
 	    HANDOFF_LIBS="$(CLOCK_LIBS_$(lastword $(subst -, ,$*)))" \
 	    HANDOFF_PARASITICS=$(call handoff_parasitics,$(lastword $(subst -, ,$*))) \
@@ -341,9 +345,9 @@ handoff-schedule-%: handoff-dir $(handoff_needs_spef)
 # Checks of the written views
 # ----------------------------------------------------------------------
 
-.PHONY: handoff-checks handoff-readback test-handoff-readback handoff-arcs
+.PHONY: handoff-checks handoff-readback test-handoff-readback handoff-arcs test-handoff-arcs
 
-handoff-checks: handoff-readback test-handoff-readback handoff-arcs
+handoff-checks: handoff-readback test-handoff-readback handoff-arcs test-handoff-arcs
 
 # Port slacks of the block's own session (the database and the project's
 # constraints with sign-off's helper) against plain sta on the hand-off
@@ -388,10 +392,16 @@ test-handoff-readback: handoff-readback-func-slow
 	    grep -q "^func   slow     llr_ready  setup .*  FAIL$$" $(HANDOFF_DIR)/tests/bad_readback.log && \
 	    test $$(grep -c "  FAIL$$" $(HANDOFF_DIR)/tests/bad_readback.log) -eq 1
 
-# Arcs of each Liberty model, read in plain sta, against the flat block
-# at the same corner (scripts/handoff_arcs.tcl), as a table in
-# $(HANDOFF_LOGS)/arcs.rst.
+# Arcs of each pair of Liberty models, read in plain sta, against the
+# flat block with its derates at the same corner (scripts/handoff_arcs.tcl),
+# port by port on both edges, as a table in $(HANDOFF_LOGS)/arcs.rst. An
+# edge on which a model is more optimistic than the flat block fails.
 HANDOFF_ARCS = $(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),handoff-arcs-$(m)-$(c)))
+
+handoff_model_arcs = ARCS_ROLE=model ARCS_MODE=$(call handoff_mode,$(1)) ARCS_CORNER=$(call handoff_corner,$(1)) \
+                     ARCS_LATE=$(HANDOFF_DIR)/bbrx_$(subst -,_,$(1))_late.lib ARCS_EARLY=$(2) \
+                     ARCS_NETLIST=$(HANDOFF_DIR)/bbrx.v ARCS_WRAPPER=$(HANDOFF_LOGS)/arcs_top_$(1).v \
+                     ARCS_FLAT=$(HANDOFF_LOGS)/arcs_flat_$(1).txt ARCS_OUT=$(3)
 
 handoff-arcs: $(HANDOFF_ARCS)
 	ARCS_ROLE=table ARCS_OUT=$(HANDOFF_LOGS)/arcs.rst \
@@ -403,12 +413,26 @@ handoff-arcs-%: handoff-dir
 	    ARCS_SDC=constraints/bbrx_$(call handoff_mode,$*).sdc ARCS_OUT=$(HANDOFF_LOGS)/arcs_flat_$*.txt \
 	    $(OPENROAD) scripts/handoff_arcs.tcl > $(HANDOFF_LOGS)/arcs_flat_$*.log 2>&1 || \
 	    { grep -v ODB-0227 $(HANDOFF_LOGS)/arcs_flat_$*.log | tail -n 30; exit 1; }
-	ARCS_ROLE=model ARCS_MODE=$(call handoff_mode,$*) ARCS_CORNER=$(call handoff_corner,$*) \
-	    ARCS_MODEL=$(HANDOFF_DIR)/bbrx_$(subst -,_,$*).lib ARCS_NETLIST=$(HANDOFF_DIR)/bbrx.v \
-	    ARCS_WRAPPER=$(HANDOFF_LOGS)/arcs_top_$*.v ARCS_FLAT=$(HANDOFF_LOGS)/arcs_flat_$*.txt \
-	    ARCS_OUT=$(HANDOFF_LOGS)/$@.txt \
+	$(call handoff_model_arcs,$*,$(HANDOFF_DIR)/bbrx_$(subst -,_,$*)_early.lib,$(HANDOFF_LOGS)/$@.txt) \
 	    $(HANDOFF_STA) scripts/handoff_arcs.tcl > $(HANDOFF_LOGS)/$@.log 2>&1 || \
 	    { tail -n 30 $(HANDOFF_LOGS)/$@.log; exit 1; }
+
+# The comparison must fail on exactly two edges of an early model in
+# which llr_data[0] leaves 50 ps later and adc_valid holds 50 ps less
+# (tests/cases/bad_handoff_lib.tcl).
+test-handoff-arcs: handoff-arcs-func-slow
+	mkdir -p $(HANDOFF_DIR)/tests
+	tclsh tests/cases/bad_handoff_lib.tcl $(HANDOFF_DIR)/bbrx_func_slow_early.lib $(HANDOFF_DIR)/tests/bad_func_slow_early.lib
+	$(call handoff_model_arcs,func-slow,$(HANDOFF_DIR)/tests/bad_func_slow_early.lib,$(HANDOFF_DIR)/tests/arcs_bad_func_slow.txt) \
+	    $(HANDOFF_STA) scripts/handoff_arcs.tcl > $(HANDOFF_DIR)/tests/bad_arcs_model.log 2>&1 || \
+	    { tail -n 30 $(HANDOFF_DIR)/tests/bad_arcs_model.log; exit 1; }
+	ARCS_ROLE=table ARCS_OUT=$(HANDOFF_DIR)/tests/bad_arcs.rst ARCS_FILES=$(HANDOFF_DIR)/tests/arcs_bad_func_slow.txt \
+	    tclsh scripts/handoff_arcs.tcl > $(HANDOFF_DIR)/tests/bad_arcs.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_DIR)/tests/bad_arcs.log; \
+	    test $$status -ne 0 && \
+	    grep -q "^func  *slow  *llr_outputs  *clock to output, early  *clk_core  *llr_data\[0\] .* FAIL" $(HANDOFF_DIR)/tests/bad_arcs.log && \
+	    grep -q "^func  *slow  *adc_inputs  *hold  *clk_adc  *adc_valid .* FAIL" $(HANDOFF_DIR)/tests/bad_arcs.log && \
+	    test $$(grep -c " FAIL" $(HANDOFF_DIR)/tests/bad_arcs.log) -eq 2
 
 # Pins by edge and layer, supply straps and the block's shapes nearest
 # each die edge, for the chip floorplan

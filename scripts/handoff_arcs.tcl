@@ -3,39 +3,53 @@
 # ----------------------------------------------------------------------
 
 # flat (openroad, the routed block), model (plain sta, the hand-off
-# Liberty) or table (tclsh, every mode and corner)
+# Liberty pair) or table (tclsh, every mode and corner)
 set role $::env(ARCS_ROLE)
 
-#   mode   arc           kind    ports
-set arcs {
-    func   adc_data      setup   {adc_data[*]}
-    func   adc_data      hold    {adc_data[*]}
-    func   llr_data      late    {llr_data[*]}
-    func   llr_data      early   {llr_data[*]}
-    func   tw_word       late    {tw_word[*]}
-    func   tw_word       early   {tw_word[*]}
-    func   llr_ready     setup   {llr_ready}
-    func   cfg_wdata     setup   {cfg_wdata[*]}
-    shift  scan_in       setup   {scan_in[*]}
-    shift  scan_in       hold    {scan_in[*]}
-    shift  scan_out      late    {scan_out[*]}
-    shift  scan_out      early   {scan_out[*]}
+# Inputs are compared on setup and hold, outputs on the late and the
+# early clock-to-output, port by port.
+#   mode   group         direction  ports
+set groups {
+    func   adc_inputs    input      {adc_data[*] adc_valid}
+    func   llr_ready     input      {llr_ready}
+    func   cfg_inputs    input      {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}
+    func   llr_outputs   output     {llr_data[*] llr_valid}
+    func   tw_outputs    output     {tw_word[*] tw_strobe}
+    func   cfg_outputs   output     {cfg_rdata[*] cfg_ack}
+    shift  scan_inputs   input      {scan_in[*]}
+    shift  scan_outputs  output     {scan_out[*]}
+}
+
+proc mode_groups {mode} {
+    set found {}
+    foreach {group_mode group direction patterns} $::groups {
+        if {$group_mode eq $mode} { lappend found $group $direction $patterns }
+    }
+    return $found
+}
+
+proc kinds {direction} {
+    return [expr {$direction eq "input" ? {setup hold} : {late early}}]
 }
 
 proc side {kind} {
     return [dict get {setup max hold min late max early min} $kind]
 }
 
-proc mode_arcs {mode} {
-    set found {}
-    foreach {arc_mode arc kind ports} $::arcs {
-        if {$arc_mode eq $mode} { lappend found $arc $kind $ports }
-    }
-    return $found
+# The most demanding figure: the largest check or late arrival, the
+# smallest early arrival
+proc worse {kind value worst} {
+    if {$worst eq ""} { return 1 }
+    return [expr {$kind eq "early" ? $value < $worst : $value > $worst}]
 }
 
 proc ns {seconds} {
-    return [format %.4f [expr {$seconds * 1e9}]]
+    return [format %.6f [expr {$seconds * 1e9}]]
+}
+
+proc timed_paths {port kind} {
+    set direction [expr {$kind in {setup hold} ? "-from" : "-to"}]
+    return [find_timing_paths $direction $port -path_delay [side $kind] -group_path_count 100000 -endpoint_path_count 1]
 }
 
 # ======================================================================
@@ -46,7 +60,8 @@ proc ns {seconds} {
 # set_driving_cell skipped, so that both count from an ideal edge at the
 # block's pins. Setup and hold are given as a check at the pin (data
 # delay less capture clock latency, plus the register's setup, or the
-# reverse plus its hold), clock-to-output as the arrival at the pin.
+# reverse plus its hold), clock-to-output as the arrival at the pin. The
+# constraints' derates apply.
 if {$role eq "flat"} {
     set mode $::env(ARCS_MODE)
     foreach lib $::env(ARCS_LIBS) { read_liberty $lib }
@@ -76,38 +91,40 @@ if {$role eq "flat"} {
         puts $out [list clock [get_full_name $clock] [ns [$clock period]] \
             [lmap pin [$clock sources] { get_full_name $pin }]]
     }
-    foreach {arc kind patterns} [mode_arcs $mode] {
+    foreach {group direction patterns} [mode_groups $mode] {
         set ports [get_ports $patterns]
-        set delay [side $kind]
-        set worst ""
-        set macro 0
-        if {$kind in {setup hold}} {
-            set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
-        } else {
-            set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
-            set load [sta::port_ext_pin_cap [lindex $ports 0] max]
-            puts $out [list load $arc [format %.6f [expr {$load * 1e12}]]]
+        if {$direction eq "output"} {
+            puts $out [list load $group [format %.6f [expr {[sta::port_ext_pin_cap [lindex $ports 0] max] * 1e12}]]]
         }
-        foreach end $ends {
-            if {$kind in {setup hold}} {
-                if {![$end is_check]} continue
-                set start [lindex [get_property $end points] 0]
-                set data [expr {[$end data_arrival_time] - [$start arrival]}]
-                set clock [$end target_clk_delay]
-                set value [expr {$kind eq "setup" ? $data - $clock + [$end margin] : $clock - $data + [$end margin]}]
-                set clock_name [get_full_name [$end target_clk]]
-            } else {
-                set value [$end data_arrival_time]
-                set clock_name [get_full_name [get_property $end startpoint_clock]]
+        set timed 0
+        foreach port $ports {
+            foreach kind [kinds $direction] {
+                set worst ""
+                set macro 0
+                foreach end [timed_paths $port $kind] {
+                    if {$kind in {setup hold}} {
+                        if {![$end is_check]} continue
+                        set start [lindex [get_property $end points] 0]
+                        set data [expr {[$end data_arrival_time] - [$start arrival]}]
+                        set clock [$end target_clk_delay]
+                        set value [expr {$kind eq "setup" ? $data - $clock + [$end margin] : $clock - $data + [$end margin]}]
+                        set clock_name [get_full_name [$end target_clk]]
+                    } else {
+                        set value [$end data_arrival_time]
+                        set clock_name [get_full_name [get_property $end startpoint_clock]]
+                    }
+                    if {[worse $kind $value $worst]} {
+                        set worst $value
+                        set worst_clock $clock_name
+                    }
+                    set macro [expr {$macro || [through_macro $end]}]
+                }
+                if {$worst eq ""} continue
+                puts $out [list arc $group $kind [get_full_name $port] $worst_clock [ns $worst] $macro]
+                incr timed
             }
-            if {$worst eq "" || ($kind eq "early" ? $value < $worst : $value > $worst)} {
-                set worst $value
-                set worst_clock $clock_name
-            }
-            set macro [expr {$macro || [through_macro $end]}]
         }
-        if {$worst eq ""} { error "No timed path for $arc $kind in $mode." }
-        puts $out [list arc $arc $kind $worst_clock [ns $worst] $macro]
+        if {!$timed} { error "No timed path for $group in $mode." }
     }
     puts $out end
     close $out
@@ -127,8 +144,9 @@ proc read_figures {file} {
 }
 
 # The model is timed as a chip would time it after its own tree is built:
-# one instance of the cell, propagated clocks that reach its pins without
-# delay, no port delay and the constraints' load on the outputs. A check
+# one instance of the cell, the late model for max and the early one for
+# min timing, propagated clocks that reach its pins without delay, no
+# port delay, no derate and the constraints' load on the outputs. A check
 # arc is then the period less the setup slack, or the hold slack negated.
 # With ideal clocks OpenSTA moves every arc of the model by the model's
 # own clock tree path.
@@ -157,7 +175,8 @@ if {$role eq "model"} {
     puts $wrapper "endmodule"
     close $wrapper
 
-    read_liberty $::env(ARCS_MODEL)
+    read_liberty -max $::env(ARCS_LATE)
+    read_liberty -min $::env(ARCS_EARLY)
     read_verilog $::env(ARCS_WRAPPER)
     link_design bbrx_model_top
 
@@ -171,34 +190,28 @@ if {$role eq "model"} {
             load  { dict set loads [lindex $line 1] [lindex $line 2] }
         }
     }
-    foreach {arc kind patterns} [mode_arcs $mode] {
-        foreach line $flat {
-            lassign $line word flat_arc flat_kind clock
-            if {$word ne "arc" || $flat_arc ne $arc || $flat_kind ne $kind} continue
-            if {$kind in {setup hold}} {
-                set_input_delay 0 -clock $clock [get_ports $patterns]
-            } else {
-                set_output_delay 0 -clock $clock [get_ports $patterns]
-                set_load [dict get $loads $arc] [get_ports $patterns]
-            }
+    set constrained {}
+    foreach line $flat {
+        lassign $line word group kind port clock
+        if {$word ne "arc" || [dict exists $constrained $port]} continue
+        dict set constrained $port 1
+        if {$kind in {setup hold}} {
+            set_input_delay 0 -clock $clock [get_ports $port]
+        } else {
+            set_output_delay 0 -clock $clock [get_ports $port]
+            set_load [dict get $loads $group] [get_ports $port]
         }
     }
     report_checks -digits 4 > /dev/null
 
-    set rows {}
+    # A port that the flat block times and the model does not is written
+    # as none, and fails in the table.
+    set out [open $::env(ARCS_OUT) w]
     foreach line $flat {
-        lassign $line word arc kind clock flat_value macro
+        lassign $line word group kind port clock flat_value macro
         if {$word ne "arc"} continue
-        set patterns [lindex [mode_arcs $mode] [expr {[lsearch -exact [mode_arcs $mode] $arc] + 2}]]
-        set ports [get_ports $patterns]
-        set delay [side $kind]
-        if {$kind in {setup hold}} {
-            set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
-        } else {
-            set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 100000 -endpoint_path_count 1]
-        }
         set worst ""
-        foreach end $ends {
+        foreach end [timed_paths [get_ports $port] $kind] {
             if {$kind eq "setup"} {
                 set value [expr {[[$end target_clk] period] - [$end slack]}]
             } elseif {$kind eq "hold"} {
@@ -206,14 +219,11 @@ if {$role eq "model"} {
             } else {
                 set value [$end data_arrival_time]
             }
-            if {$worst eq "" || ($kind eq "early" ? $value < $worst : $value > $worst)} { set worst $value }
+            if {[worse $kind $value $worst]} { set worst $value }
         }
-        if {$worst eq ""} { error "The model has no $kind arc for $arc against $clock." }
-        lappend rows [list $mode $corner $arc $kind $clock [ns $worst] $flat_value $macro]
+        set model_value [expr {$worst eq "" ? "none" : [ns $worst]}]
+        puts $out [list $mode $corner $group $kind $port $clock $model_value $flat_value $macro]
     }
-
-    set out [open $::env(ARCS_OUT) w]
-    foreach row $rows { puts $out $row }
     puts $out end
     close $out
     exit
@@ -223,26 +233,63 @@ if {$role eq "model"} {
 # Table
 # ======================================================================
 
-# Differences are the model less the flat block. A figure whose path
+# Each row is the port of its group and edge whose model is least
+# pessimistic against the flat block, with the model less the flat block
+# there and at the most pessimistic port. The model fails where it is
+# more optimistic: a smaller setup or hold check, an earlier late or a
+# later early clock-to-output, or a missing arc. A figure whose path
 # passes an SRAM is marked, since it rests on the kit's SRAM view (at the
 # fast corner its -55 C view, which stands in for -40 C).
 if {$role eq "table"} {
     set labels {setup setup hold hold late "clock to output, late" early "clock to output, early"}
-    set rows {{Mode Corner Arc Clock Liberty Flat Difference Note}}
+    set least {}
+    set most {}
     foreach file $::env(ARCS_FILES) {
         foreach row [read_figures $file] {
-            lassign $row mode corner arc kind clock model flat macro
-            set note [expr {$macro ? "SRAM" : ""}]
-            lappend rows [list $mode $corner "$arc [dict get $labels $kind]" $clock $model $flat \
-                [format %+.4f [expr {$model - $flat}]] $note]
+            lassign $row mode corner group kind port clock model flat macro
+            if {$model eq "none"} {
+                set pessimism -Inf
+            } else {
+                set pessimism [expr {$kind eq "early" ? $flat - $model : $model - $flat}]
+            }
+            set key [list $mode $corner $group $kind]
+            if {![dict exists $least $key] || $pessimism < [lindex [dict get $least $key] 0]} {
+                dict set least $key [list $pessimism $row]
+            }
+            if {![dict exists $most $key] || $pessimism > [lindex [dict get $most $key] 0]} {
+                dict set most $key [list $pessimism $row]
+            }
         }
+    }
+
+    set rows {{Mode Corner Ports Edge Clock Port Liberty Flat "Difference (ps)" "Largest (ps)" Result Note}}
+    set failed 0
+    dict for {key entry} $least {
+        lassign $entry pessimism row
+        lassign $row mode corner group kind port clock model flat macro
+        set notes {}
+        if {$macro} { lappend notes SRAM }
+        if {$model eq "none"} {
+            lappend notes "no arc"
+            set difference ""
+        } else {
+            set difference [format %+.2f [expr {($model - $flat) * 1e3}]]
+            set model [format %.4f $model]
+        }
+        lassign [lindex [dict get $most $key] 1] - - - - - - most_model most_flat
+        set largest ""
+        if {$most_model ne "none"} { set largest [format %+.2f [expr {($most_model - $most_flat) * 1e3}]] }
+        set result [expr {$pessimism < 0 ? "FAIL" : "ok"}]
+        if {$result eq "FAIL"} { incr failed }
+        lappend rows [list $mode $corner $group [dict get $labels $kind] $clock $port $model \
+            [format %.4f $flat] $difference $largest $result [join $notes ", "]]
     }
 
     set widths [lrepeat [llength [lindex $rows 0]] 0]
     foreach row $rows {
         set index 0
         foreach cell $row {
-            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
+            lset widths $index [expr {max([lindex $widths $index], [string length $cell], 2)}]
             incr index
         }
     }
@@ -258,6 +305,11 @@ if {$role eq "table"} {
     puts $out [join $lines \n]
     close $out
     puts [join $lines \n]
+    if {$failed} {
+        puts "FAIL $failed of [dict size $least] edges of the models are more optimistic than the flat block."
+        exit 1
+    }
+    puts "ok   every edge of every model is at least as pessimistic as the flat block."
     exit
 }
 
