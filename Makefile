@@ -12,6 +12,7 @@ JOBS    ?= 8
 all: place
 
 include flow/flow.mk
+include eco/floor.mk
 
 # ======================================================================
 # Reference model and test cases
@@ -61,17 +62,21 @@ test-reset-paths:
 
 # CI takes the flow through global placement, where the scan chains are
 # stitched, and runs the checks of the placed design and the early
-# sign-off on that database. The function checks run beside the flow.
-# Each job's output is printed whole when the job ends.
+# sign-off on that database. The function checks run beside the flow,
+# and so does the bench of release 1.1 on its patched copy. Each job's
+# output is printed whole when the job ends.
 CI_DB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_JOBS   = 6
 CI_CHECKS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-paths test-reset-paths
 
-.PHONY: ci-function ci-legalize ci-early $(addprefix ci-,$(CI_CHECKS))
+.PHONY: ci-function ci-floor ci-legalize ci-early $(addprefix ci-,$(CI_CHECKS))
 
 ci:
 	$(MAKE) --no-print-directory --keep-going -j 8 --output-sync=line \
-	    ci-function ci-early $(addprefix ci-,$(CI_CHECKS))
+	    ci-function ci-floor ci-early $(addprefix ci-,$(CI_CHECKS))
+
+ci-floor:
+	$(MAKE) --no-print-directory floor-bench JOBS=4
 
 ci-function:
 	$(MAKE) --no-print-directory bench JOBS=$(CI_JOBS)
