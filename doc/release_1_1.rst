@@ -95,18 +95,32 @@ Gates added                    about 220, most of them the read-back
                                read-back
 Buffers added                  up to 10, for nets that the new loads would
                                take past the fanout limit of 8
-Cells added, in total          at most 260 before the closure rounds, and at
-                               most 300 with their hold and slew cells
+Repeaters added                up to 120, a sg13g2_buf_4 every 350 um on
+                               each new load more than 200 um from its
+                               driver
+Cells added, in total          at most 370 before the closure rounds, and at
+                               most 400 with their hold and slew cells
 Gates removed                  about 60, the old cones' logic
 =============================  ==============================================
 
 Every new cell starts at the median of the cells that it connects to in its
-own clock domain, and the detailed placer then moves it to the nearest free
-sites while every other cell is locked. The clk_cfg copy and the read-back
-logic land beside reg_port under the pin gap. The clk_adc copy and the
-comparison land beside the detector at the west end of the central band,
-because a neighbour on another clock (the held bus from clk_cfg) does not
-pull a cell.
+own clock domain. A gate then moves to the median of the registers that it
+feeds, so that each cone sits at its register, and a new register to the
+median of the gates of its own clock that it drives outside its own cone.
+The clk_cfg copy, its write logic and the read-back logic so land beside
+``access_result`` in reg_port under the pin gap; the clk_adc copy, its
+capture logic and the comparison land beside ``scale_loud`` in the detector
+at the west end of the central band. A neighbour on another clock (the held
+bus from clk_cfg) does not pull a cell. The detailed placer then moves each
+new cell to the nearest free sites while every other cell is locked.
+
+The long wires of the ECO are then the inputs of the cones from their
+leaves, and the held bus from the clk_cfg copy to the clk_adc copy. A new
+load more than 200 um from its net's driver is reached through a chain of
+sg13g2_buf_4 repeaters: the first beside the driver, so that the release
+1.0 net gains only a short stub, then one every 350 um towards the load.
+Loads of one net within 200 um of each other share a chain, at most eight
+a chain. Clock and reset pins take the nearest leaf and get no repeater.
 
 3.3 Clocks, resets and scan
 ---------------------------
@@ -147,7 +161,7 @@ database, whose exceptions name only what the patch must change.
 Target                                 Value
 =====================================  ==========================================
 Cells of release 1.0 moved             none (goal ``cells_moved`` at most 0)
-Cells added                            at most 300 (goal ``cells_added``)
+Cells added                            at most 400 (goal ``cells_added``)
 Cells removed                          stated in the run record, each named in
                                        the ``[frozen]`` exceptions
 Nets rerouted                          stated in the run record

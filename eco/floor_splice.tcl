@@ -271,6 +271,73 @@ for {set pass 0} {$pass < 20} {incr pass} {
         if {[llength $xs]} { dict set place $inst [list [median $xs] [median $ys]] }
     }
 }
+# The median of neighbours leaves a cone gate between its leaves, which
+# may lie far apart, and its register far from both. A gate is moved
+# to the median of the registers that it feeds, so that each cone sits
+# at its register, and a new register to the median of the gates of its
+# own clock that it drives outside its own cone: the clk_adc copy beside
+# the comparison at scale_loud, the clk_cfg copy beside the read-back at
+# access_result. The long wire of a cone is then its input from a leaf,
+# which the repeaters below take.
+set gates [dict values $gate_of]
+set feeds {}
+foreach target [dict get $cones targets] {
+    set register [expr {[dict get $target added] ? [dict get $flop_of [dict get $target register]] \
+                                                  : [find_cell [dict get $target register]]}]
+    set seen {}
+    set queue [list [dict get $target D]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {![dict exists $driven_by $net]} continue
+        set inst [dict get $driven_by $net]
+        if {$inst ni $gates || [dict exists $seen $inst]} continue
+        dict set seen $inst 1
+        dict lappend feeds $inst $register
+        if {[dict exists $inputs_of $inst]} { lappend queue {*}[dict get $inputs_of $inst] }
+    }
+}
+set q_of {}
+foreach target [dict get $cones targets] {
+    if {[dict get $target added]} { dict set q_of [dict get $target Q] [dict get $flop_of [dict get $target register]] }
+}
+set drives {}
+foreach inst $gates {
+    foreach net [dict get $inputs_of $inst] {
+        if {![dict exists $q_of $net]} continue
+        set flop [dict get $q_of $net]
+        if {[dict exists $feeds $inst] && $flop in [dict get $feeds $inst]} continue
+        if {[anchor_clock $inst] ne [anchor_clock $flop]} continue
+        dict lappend drives $flop $inst
+    }
+}
+proc place_of {inst} {
+    if {[dict exists $::place $inst] && [dict get $::place $inst] ne ""} { return [dict get $::place $inst] }
+    return [centre $inst]
+}
+proc median_place {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [place_of $inst] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [median $xs] [median $ys]]
+}
+proc place_gates {} {
+    dict for {inst registers} $::feeds {
+        dict set ::place $inst [median_place $registers]
+    }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+    place_gates
+    dict for {flop loads} $drives {
+        dict set place $flop [median_place [lsort -unique $loads]]
+    }
+}
+place_gates
+puts "FLOOR placement: [dict size $feeds] gates at their registers, [dict size $drives] new registers at their loads"
+
 foreach inst $created {
     if {[dict get $place $inst] eq ""} { splice_fail "no place for [$inst getName]" }
     $inst setLocation {*}[dict get $place $inst]
@@ -753,8 +820,92 @@ foreach inst [dict values $flop_of] {
     lappend touched [$best getName]
 }
 
-# Buffers made for fanout are placed like the other new cells.
-if {$splits} { place_new }
+# ======================================================================
+# Repeaters
+# ======================================================================
+
+# A new load that lies more than 200 um from its net's driver (a leaf
+# of the read-back at reg_port, the held bus from the clk_cfg copy to
+# the clk_adc copy) is reached through a chain of buffers: the first
+# beside the driver, so that the release 1.0 net gains only a short
+# stub, then one every 350 um towards the load. Loads of one net that
+# lie within 200 um of each other share a chain, at most eight a chain.
+# Clock and reset pins, which take the nearest leaf, are left alone.
+set repeat_from [expr {200 * $dbu}]
+set repeat_step [expr {350 * $dbu}]
+set repeat_group [expr {200 * $dbu}]
+set repeaters 0
+proc repeater {input x y} {
+    set name "eco_floor_repeater_[incr ::repeaters]"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend ::created $buffer
+    lappend ::touched ${name}_net
+    return $output
+}
+set chains 0
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    set source [driver $net]
+    if {$source eq "NULL"} continue
+    set from [centre [$source getInst]]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [[$iterm getInst] ni $created]} continue
+        if {[[$iterm getMTerm] getName] in {CLK RESET_B}} continue
+        if {[distance [centre [$iterm getInst]] $from] > $repeat_from} { lappend far $iterm }
+    }
+    set far [lsort -command [list apply {{from a b} {
+        expr {[distance [centre [$a getInst]] $from] - [distance [centre [$b getInst]] $from]}
+    }} $from] $far]
+    while {[llength $far]} {
+        set first [centre [[lindex $far 0] getInst]]
+        set group {}
+        set rest {}
+        foreach iterm $far {
+            if {[llength $group] < $fanout_limit && [distance [centre [$iterm getInst]] $first] <= $repeat_group} {
+                lappend group $iterm
+            } else {
+                lappend rest $iterm
+            }
+        }
+        set far $rest
+        set xs {}
+        set ys {}
+        foreach iterm $group {
+            lassign [centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set to [list [median $xs] [median $ys]]
+        set length [distance $from $to]
+        set count [expr {max(1, int(ceil($length / double($repeat_step))))}]
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set input $net
+        for {set i 0} {$i < $count} {incr i} {
+            set f [expr {$i == 0 ? min(0.5, 20.0 * $dbu / $length) : $i / double($count)}]
+            set input [repeater $input [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]
+        }
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $input
+        }
+        incr chains
+        puts [format "FLOOR repeaters: %s, %d loads %.0f um from the driver, %d buffers" \
+                  $name [llength $group] [expr {$length / double($dbu)}] $count]
+    }
+}
+puts "FLOOR repeaters: $repeaters buffers in $chains chains"
+
+# Buffers made for fanout and repeaters are placed like the other new
+# cells.
+if {$splits || $repeaters} { place_new }
 
 # ======================================================================
 # Route the touched nets

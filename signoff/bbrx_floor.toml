@@ -51,7 +51,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 300
+max    = 400
 
 # ----------------------------------------------------------------------
 # Crossing of the new setting
