@@ -111,8 +111,11 @@ The clk_cfg copy, its write logic and the read-back logic so land beside
 ``access_result`` in reg_port under the pin gap; the clk_adc copy, its
 capture logic and the comparison land beside ``scale_loud`` in the detector
 at the west end of the central band. A neighbour on another clock (the held
-bus from clk_cfg) does not pull a cell. The detailed placer then moves each
-new cell to the nearest free sites while every other cell is locked.
+bus from clk_cfg) does not pull a cell, and a gate that serves cones of
+both clocks, such as an inverter of the clk_cfg copy that the read-back and
+the clk_adc capture share, stays with the registers of its own clock. The
+detailed placer then moves each new cell to the nearest free sites while
+every other cell is locked.
 
 The long wires of the ECO are then the inputs of the cones from their
 leaves, and the held bus from the clk_cfg copy to the clk_adc copy. A new
@@ -120,7 +123,9 @@ load more than 200 um from its net's driver is reached through a chain of
 sg13g2_buf_4 repeaters: the first beside the driver, so that the release
 1.0 net gains only a short stub, then one every 350 um towards the load.
 Loads of one net within 200 um of each other share a chain, at most eight
-a chain. Clock and reset pins take the nearest leaf and get no repeater.
+a chain. Clock and reset pins take the nearest leaf and get no repeater,
+and neither does a scan link that a new flop cuts, since the flop only
+takes over the link's wire.
 
 3.3 Clocks, resets and scan
 ---------------------------
@@ -131,7 +136,9 @@ sinks, and its reset and scan enable in the same way. No clock buffer is
 added. The clk_cfg flops go into the clk_cfg run of their chain and the
 clk_adc flops into the clk_adc run, between the two consecutive flops whose
 link the detour lengthens least, so no lockup latch is added. Both runs lie
-in chains 3 and 0, which then hold eight flops more than the others. The
+in chains 3 and 0, which then hold eight flops more than the others. A
+link between distant flops runs through hop buffers, so the detour is
+measured from the cell that drives the later flop's scan input. The
 chains are balanced again by moving flops between chain ends that meet:
 scan_stitch.tcl cuts the clk_core flops west to east, so the tail of
 chain 0 meets the head of chain 1, the tail of chain 1 the head of

@@ -324,9 +324,16 @@ proc median_place {insts} {
     }
     return [list [median $xs] [median $ys]]
 }
+# A gate that serves cones of two clocks (an inverter of the clk_cfg
+# copy, which both the read-back and the clk_adc capture use) stays with
+# the registers of its own clock.
 proc place_gates {} {
     dict for {inst registers} $::feeds {
-        dict set ::place $inst [median_place $registers]
+        set own [lmap register $registers {
+            expr {[anchor_clock $register] eq [anchor_clock $inst] ? $register : [continue]}
+        }]
+        if {![llength $own]} { set own $registers }
+        dict set ::place $inst [median_place $own]
     }
 }
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -337,6 +344,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 place_gates
 puts "FLOOR placement: [dict size $feeds] gates at their registers, [dict size $drives] new registers at their loads"
+
 
 foreach inst $created {
     if {[dict get $place $inst] eq ""} { splice_fail "no place for [$inst getName]" }
@@ -633,9 +641,12 @@ proc reconnect {iterm net} {
 }
 
 # New flops of one clock go into a run of that clock, between the two
-# consecutive flops that the detour through their centre lengthens
-# least, in nearest-neighbour order from the first of the two.
+# consecutive flops whose link the detour through their centre
+# lengthens least, in nearest-neighbour order from the first of the
+# two. A link between distant flops runs through hop buffers, so its
+# last stage is the cell that drives the later flop's scan input.
 set by_domain {}
+set reach {}
 dict for {name inst} $flop_of {
     dict lappend by_domain [domain $inst] $inst
 }
@@ -654,8 +665,10 @@ dict for {clock group} $by_domain {
         set flops [chain_flops $chain]
         foreach before [lrange $flops 0 end-1] after [lrange $flops 1 end] {
             if {[domain $before] ne $clock || [domain $after] ne $clock} continue
-            set cost [expr {[distance [centre $before] $middle] + [distance $middle [centre $after]] \
-                            - [distance [centre $before] [centre $after]]}]
+            set source [driver [[$after findITerm SCD] getNet]]
+            set from [expr {$source eq "NULL" ? [centre $before] : [centre [$source getInst]]}]
+            set cost [expr {[distance $from $middle] + [distance $middle [centre $after]] \
+                            - [distance $from [centre $after]]}]
             if {$cost < $best_cost} {
                 set best_cost $cost
                 set best [list $chain $before $after]
@@ -664,6 +677,10 @@ dict for {clock group} $by_domain {
     }
     if {$best eq ""} { splice_fail "no run of $clock in any chain" }
     lassign $best chain before after
+    set source [driver [[$after findITerm SCD] getNet]]
+    if {$source ne "NULL"} {
+        dict set reach [[[$after findITerm SCD] getNet] getName] [distance [centre [$source getInst]] [centre $after]]
+    }
     set order {}
     set at [centre $before]
     set rest $group
@@ -830,7 +847,9 @@ foreach inst [dict values $flop_of] {
 # beside the driver, so that the release 1.0 net gains only a short
 # stub, then one every 350 um towards the load. Loads of one net that
 # lie within 200 um of each other share a chain, at most eight a chain.
-# Clock and reset pins, which take the nearest leaf, are left alone.
+# Clock and reset pins, which take the nearest leaf, are left alone, and
+# so is a scan link that a new flop cuts, whose wire the flop only takes
+# over, up to 50 um past the link's old reach.
 set repeat_from [expr {200 * $dbu}]
 set repeat_step [expr {350 * $dbu}]
 set repeat_group [expr {200 * $dbu}]
@@ -854,11 +873,13 @@ foreach name [lsort -unique $touched] {
     set source [driver $net]
     if {$source eq "NULL"} continue
     set from [centre [$source getInst]]
+    set limit $repeat_from
+    if {[dict exists $reach $name]} { set limit [expr {max($limit, [dict get $reach $name] + 50 * $dbu)}] }
     set far {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || [[$iterm getInst] ni $created]} continue
+        if {[$iterm isOutputSignal] || [$iterm getInst] ni $created} continue
         if {[[$iterm getMTerm] getName] in {CLK RESET_B}} continue
-        if {[distance [centre [$iterm getInst]] $from] > $repeat_from} { lappend far $iterm }
+        if {[distance [centre [$iterm getInst]] $from] > $limit} { lappend far $iterm }
     }
     set far [lsort -command [list apply {{from a b} {
         expr {[distance [centre [$a getInst]] $from] - [distance [centre [$b getInst]] $from]}
