@@ -93,8 +93,11 @@ Gates added                    about 220, most of them the read-back
                                multiplexer of ``access_result[15:8]``, which
                                is copied whole with the other registers'
                                read-back
-Buffers added                  up to 10, for nets that the new loads would
-                               take past the fanout limit of 8
+Buffers added                  up to 16, for nets that the new loads would
+                               take past the fanout limit of 8, and for nets
+                               of the new cones that drive more than eight
+                               loads (synthesis leaves their buffering to
+                               the flow)
 Repeaters added                up to 120, a sg13g2_buf_4 every 350 um on
                                each new load more than 200 um from its
                                driver
@@ -125,7 +128,10 @@ sg13g2_buf_4 repeaters: the first beside the driver, so that the release
 Loads of one net within 200 um of each other share a chain, at most eight
 a chain. Clock and reset pins take the nearest leaf and get no repeater,
 and neither does a scan link that a new flop cuts, since the flop only
-takes over the link's wire.
+takes over the link's wire: its new load counts as far only 200 um past
+the link's old reach. A net of the new cones with more than eight loads
+has its loads, in order along the core, split evenly among sg13g2_buf_2
+buffers at the median of their loads.
 
 3.3 Clocks, resets and scan
 ---------------------------

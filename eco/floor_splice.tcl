@@ -838,6 +838,51 @@ foreach inst [dict values $flop_of] {
 }
 
 # ======================================================================
+# Fanout of the new nets
+# ======================================================================
+
+# The patched synthesis leaves buffering to the flow, so a net of the new
+# cones may drive more than eight loads (an address decode of the
+# read-back). Its loads, in order along the core, are split evenly
+# among buffers that the driver feeds, each placed at the median of its
+# loads.
+foreach net [dict values $new_nets] {
+    if {[loads $net] <= $fanout_limit} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend sinks $iterm }
+    }
+    set sinks [lsort -command {apply {{a b} {
+        expr {[lindex [centre [$a getInst]] 0] - [lindex [centre [$b getInst]] 0]}
+    }}} $sinks]
+    set groups [expr {int(ceil([llength $sinks] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set part [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "eco_floor_fanout_[incr splits]"
+        set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] $name]
+        set output [odb::dbNet_create $block ${name}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        set xs {}
+        set ys {}
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $output
+            lassign [centre [$iterm getInst]] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $buffer setLocation [median $xs] [median $ys]
+        $buffer setPlacementStatus PLACED
+        lappend created $buffer
+        lappend touched ${name}_net
+    }
+    lappend touched [$net getName]
+    puts "FLOOR fanout: [$net getName] drives [llength $sinks] loads, now through $groups buffers"
+}
+
+# ======================================================================
 # Repeaters
 # ======================================================================
 
@@ -849,7 +894,8 @@ foreach inst [dict values $flop_of] {
 # lie within 200 um of each other share a chain, at most eight a chain.
 # Clock and reset pins, which take the nearest leaf, are left alone, and
 # so is a scan link that a new flop cuts, whose wire the flop only takes
-# over, up to 50 um past the link's old reach.
+# over: its new load counts as far only past the link's old reach plus
+# the same 200 um.
 set repeat_from [expr {200 * $dbu}]
 set repeat_step [expr {350 * $dbu}]
 set repeat_group [expr {200 * $dbu}]
@@ -874,7 +920,7 @@ foreach name [lsort -unique $touched] {
     if {$source eq "NULL"} continue
     set from [centre [$source getInst]]
     set limit $repeat_from
-    if {[dict exists $reach $name]} { set limit [expr {max($limit, [dict get $reach $name] + 50 * $dbu)}] }
+    if {[dict exists $reach $name]} { set limit [expr {max($limit, [dict get $reach $name] + $repeat_from)}] }
     set far {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal] || [$iterm getInst] ni $created} continue
