@@ -244,6 +244,133 @@ the same form.
        ``rst_cfg_n`` rises (interface, Section 7).
      - runs reset_cfg and reset_cfg_capture fail an earlier ``cfg_ack``
 
+1.2 Found in the review of release 1.0 and during release 1.1
+--------------------------------------------------------------
+
+The review of release 1.0 found three cases (F1 to F3). The work on
+release 1.1, the detector floor made as an ECO (``release_1_1.rst``), found
+eight more (E1 to E8). The table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The Liberty models of release 1.0 give each output one
+       clock-to-output arc, from the late arrival, and leave out the 5%
+       derates, so a chip that reads them is optimistic in its hold check
+       by up to 0.154 ns.
+     - high
+     - A late and an early model for each mode and corner, every value
+       timed again with the derates, early arcs from early arrivals
+       (integration notes, Sections 2.2 and 2.4).
+     - ``make handoff-arcs`` compares both edges of every compared port
+       with flat timing and fails where a model is the more optimistic;
+       ``make test-handoff-arcs`` shows it failing on a planted early
+       model. Run 13's database: all 48 edges pass, the release 1.0
+       models fail all 48. The models of release 1.1 are not yet
+       written
+   * - F2
+     - Run 13 was built across three commits, with one step by hand, so
+       no single command at one commit gave its record.
+     - medium
+     - ``make signoff-floor`` builds release 1.0 to GDS, its closure ECO
+       stage, the functional ECO and its rounds, signs off at the release
+       bars (with ``RECORD=1`` the record first) and runs the own checks.
+     - open: run 14 rebuilt release 1.0 and its closure ECO stage in
+       one such command, but its functional ECO was not reached with a
+       working splice (``runs/14_release_1_1_trial.rst``)
+   * - F3
+     - With clk_core slow, a dropped sample-buffer symbol followed by
+       another data symbol of the same frame fires the equalizer's
+       rotation-update assertion, so no run covers it, and whether the
+       block recovers was not stated.
+     - medium
+     - Interface Section 2.1 states the outcome at the ports and that the
+       next frame is received exactly. The assertion is limited to a
+       symbol whose predecessor was the last symbol started, at least 138
+       cycles earlier (``eco/rotation_check.patch``); no synthesized logic
+       changes.
+     - run core_slow_recovery of the release 1.1 bench: frames 1 and 3
+       after two slow frames are exact
+   * - E1
+     - Synthesis of the patched RTL gives one unchanged register another
+       cell suffix (``access_select[1]``, an enable found), so matching
+       registers by full name fails.
+     - low
+     - Registers are matched by name without the suffix, and the
+       equivalence check proves the result (``eco/floor_splice.tcl``).
+     - sign-off ``equiv`` on the ECO's database
+   * - E2
+     - Six leaf nets of the new cones already drive eight loads, the
+       fanout limit.
+     - low
+     - One load, a new cell's or a scan input where there is one, moves
+       behind a new buffer (``release_1_1.rst``, Section 3.2).
+     - sign-off ``electrical`` (fanout) on the ECO's database
+   * - E3
+     - The eight new flops of each clock join chains 0 and 3, which then
+       hold eight flops more than the others.
+     - low
+     - Flops move between chain ends that meet until the chains differ by
+       one flop at most (``release_1_1.rst``, Section 3.3).
+     - own scan shift through all six chains, and ``crossings`` (no chain
+       ends on a synchronizer's first stage)
+   * - E4
+     - The new cones' inputs and the held bus from the clk_cfg copy to the
+       clk_adc copy span up to 2 mm, and a gate that both clocks' cones
+       share pulled the clk_cfg copy halfway: its clock and reset leaves
+       lay 620 to 740 um away (run 14, trial splice).
+     - medium
+     - Gates at their registers and a shared gate with its own clock's
+       registers, new registers at their loads, and a repeater every
+       350 um on each new load more than 200 um from its driver
+       (``release_1_1.rst``, Section 3.2).
+     - run 14's trial: clk_cfg leaves 12 to 55 um away, 107 repeaters in
+       31 chains, routed without violations; sign-off ``electrical`` and
+       ``slack`` on the ECO's database remain to be run
+   * - E5
+     - The bench raised the first access after a clk_cfg reset after the
+       second clk_cfg edge, while the internal reset ends at the third,
+       so an access that needs no other domain was acknowledged one edge
+       later than the bench allowed.
+     - low
+     - The bench follows the reg_port unit document, Section 6.11.3.
+     - run floor (DETECT access in the first cycle after each reset)
+   * - E6
+     - Sign-off takes at most twelve bench runs, and release 1.1 adds two.
+     - low
+     - A run may hold several cases, separated by a reset of all three
+       domains (back_to_back with profiles, slip_short with slip_long).
+     - sign-off ``bench`` of the patched copy
+   * - E7
+     - Synthesis leaves buffering to the flow, so three nets of the new
+       read-back cone drive 16, 16 and 14 loads against the fanout limit
+       of 8 (run 14's trial: sign-off ``electrical`` failed fanout at
+       every corner and mode).
+     - medium
+     - The splice splits such a net's loads evenly among sg13g2_buf_2
+       buffers at their median (``release_1_1.rst``, Section 3.2).
+     - run 14's placement-only trial: three nets, six buffers, no new
+       driver over eight loads; sign-off ``electrical`` on the ECO's
+       database remains to be run
+   * - E8
+     - The clk_adc copy takes the nearest clk_adc leaves with room, 66 to
+       156 um from their drivers, and the clock slew at a sink of one of
+       them reached 198.8 ps at the typical corner against 150 (run 14's
+       trial, before closure rounds).
+     - medium
+     - open. The closure rounds split a leaf over their 0.135 ns aim,
+       which adds a clock buffer that the ``[frozen]`` clock tree of
+       ``signoff/bbrx_floor.toml`` does not except; the leaf choice must
+       weigh the slew it adds.
+     - sign-off ``clocks`` on the ECO's database
+
 2. Not a fault
 ==============
 

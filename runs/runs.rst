@@ -10,7 +10,9 @@ Each row is one run of the flow. WNS and TNS are setup slack of clk_core
 at the slow corner, hold is the worst hold slack at the fast corner, all
 in ns. Runs 08 to 11 and 13 give sign-off's figures with extracted parasitics,
 and run 12 those of the ECO stage's own timing, which equal sign-off's;
-run 08's hold is its worst over corners (slow). Overflow is global-route overflow and DRC the router's violation
+run 08's hold is its worst over corners (slow). Run 14 gives sign-off's
+figures on a trial splice of release 1.1 on the flow's final database of
+release 1.0, before any closure round. Overflow is global-route overflow and DRC the router's violation
 count. Area is the standard-cell area after the last stage, without
 macros. A dash means the run did not reach the stage that gives the
 figure. The records beside this table describe each run.
@@ -31,4 +33,5 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 11     f16a557     ECO        +0.408     0.0     +0.021   -         0      1.808       SIGNOFF OPEN
 12     7cbc52c     ECO        +0.408     0.0     +0.052   -         0      -           ECO rounds, trial
 13     5f30e3f     ECO        +0.408     0.0     +0.053   -         0      1.808       SIGNOFF PASS, release
+14     349a2d3     splice     +0.408     0.0     -0.005   -         0      -           1.1 trial, before rounds
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================

@@ -61,6 +61,27 @@ ended after 2 h 40 min. They are not run and not judged. The lock check
 is N/A in a clone that has no lock folder beside it; `signoff lock` in the
 working tree prints LOCK PASS.
 
+## Release 1.1, in progress
+
+Release 1.1 makes the detector's silence floor a register field, FLOOR in
+DETECT `[15:8]`, as an ECO on the release 1.0 database
+(`doc/release_1_1.rst`, with the interface rows marked as added in
+release 1.1). The RTL, model and bench changes are patches in `eco/` that
+`make floor-src` applies to a copy under `build/floor/src`, so release
+1.0's sources are unchanged and `make signoff` still builds release 1.0.
+The bench of the patched copy passes its 17 items, with the new runs
+floor and core_slow_recovery, and CI runs it. Release 1.1 is **not signed
+off**: run 14 (`runs/14_release_1_1_trial.rst`) rebuilt release 1.0 and
+tried the functional ECO on a routed release 1.0 database, which found
+faults of the splice; one, the clock slew of a clk_adc leaf that takes new
+flops, is open (`doc/design_review.rst`, E8). No `make signoff-floor` has
+run to its end, and the hand-off views of release 1.1 are not written.
+
+The Liberty models now come in pairs, a late and an early model for each
+mode and corner with the 5% derates, and `make handoff-arcs` compares
+both edges with flat timing (integration notes, Sections 2.2 and 2.4).
+The comparison figures there come from run 13's database.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
@@ -81,11 +102,14 @@ end), Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make scan-shift`, `make reset-paths`, `make four-state`, `make clock-report` | the project's own checks of scan chains, reset assertion paths, unknown outputs after reset, and clock insertion, skew, offsets and hold buffers; each has a `test-` target that shows it failing on a planted input |
 | `make cts`, `make grt`, `make route`, `make final` | the later flow stages, to GDS |
 | `make eco` | the ECO stage on the routed block in rounds of timing at three corners and edits (`flow/eco.sh`, flow variant `eco`), whose database sign-off and the hand-off read |
-| `make signoff` | rebuilds to GDS and the ECO stage, runs `signoff run --release` and the own checks; `RECORD=--record` writes `runs/signoff.csv` |
-| `make handoff` | GDS, LEF, netlists, SPEF and stand-alone SDC at three corners, Liberty for both modes at three corners, the skew schedule report and the pin table, in `build/handoff` |
-| `make handoff-checks` | reads the stand-alone SDC back in plain `sta` against the block's own port slacks (and shows that check failing on a planted budget), and compares the Liberty arcs with flat timing |
+| `make signoff` | rebuilds to GDS and the ECO stage, runs `signoff run --release` and the own checks; `RECORD=1` first writes its rows of `runs/signoff.csv` in a run of its own |
+| `make signoff-floor` | release 1.1: everything `make signoff` builds, then the patched copy (`make floor-src`), its synthesis, the functional ECO on release 1.0's ECO database and its closure rounds (`eco/floor.mk`, flow variant `floor`), `signoff run signoff/bbrx_floor.toml --release` and the own checks on the result; `RECORD=1` as for `make signoff` |
+| `make floor-bench`, `make floor-mutants`, `make floor-coverage` | bench, mutants and coverage of the patched copy |
+| `make handoff-floor`, `make handoff-checks-floor` | the hand-off views of release 1.1 and their checks, in `build/handoff-floor` |
+| `make handoff` | GDS, LEF, netlists, SPEF and stand-alone SDC at three corners, a late and an early Liberty model for both modes at three corners, the skew schedule report and the pin table, in `build/handoff` |
+| `make handoff-checks` | reads the stand-alone SDC back in plain `sta` against the block's own port slacks (and shows that check failing on a planted budget), and compares both edges of the Liberty models with flat timing (and shows that check failing on a planted early model) |
 | `make feed-points`, `make unit-image` | the sign-off feed points of the supply (committed in `signoff/bbrx.power.toml`), and the layout picture by unit |
-| `make ci` | everything CI runs: bench, coverage and mutants beside the flow, which stops after global placement (`make global-place`), then the floorplan, scan shift and reset path checks, their `test-` targets and `signoff run --early` side by side on that database |
+| `make ci` | everything CI runs: bench, coverage and mutants, and the bench of the patched copy of release 1.1 (`make floor-bench`), beside the flow, which stops after global placement (`make global-place`), then the floorplan, scan shift and reset path checks, their `test-` targets and `signoff run --early` side by side on that database |
 
 A stage is redone only when the content of its inputs changes
 (`flow/stage_keep.py`), so `build/` may be a link to a cache folder.
@@ -109,9 +133,7 @@ A stage is redone only when the content of its inputs changes
 
 `signoff/pending` is empty. What stays open or unchecked is listed in the
 integration notes, Section 9: the kit's extra DRC decks and density are
-not run, the SRAMs are black boxes in DRC and LVS, the Liberty models
-leave out the 5% derates and give the late clock-to-output for both edges
-(estimates for planning; the chip times the block flat), and three mutants
+not run, the SRAMs are black boxes in DRC and LVS, and three mutants
 survive that change no port under any input the specification allows
 (`doc/verification.rst`, Section 7). Known weaknesses are listed in
 `doc/design_review.rst` and `doc/verification.rst`.
