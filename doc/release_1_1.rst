@@ -138,8 +138,10 @@ buffers at the median of their loads.
 
 Each new flop takes the nearest leaf of its own tree, among the leaves of
 the flops that share its clock in the netlist, that has fewer than eight
-sinks, and its reset and scan enable in the same way. No clock buffer is
-added. The clk_cfg flops go into the clk_cfg run of their chain and the
+sinks. A flop more than 30 um from that leaf's buffer then moves beside
+it, so that the leaf's wire and its slew at every sink grow little, and
+its data wires take the distance instead. It takes its reset and scan
+enable in the same way from its new place. No clock buffer is added. The clk_cfg flops go into the clk_cfg run of their chain and the
 clk_adc flops into the clk_adc run, between the two consecutive flops whose
 link the detour lengthens least, so no lockup latch is added. Both runs lie
 in chains 3 and 0, which then hold eight flops more than the others. A

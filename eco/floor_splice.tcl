@@ -536,6 +536,7 @@ proc sibling_net {entry pin near} {
     return [list $best $best_distance]
 }
 
+set clock_reach [expr {30 * $dbu}]
 foreach target [dict get $cones targets] {
     if {![dict get $target added]} continue
     set inst [dict get $flop_of [dict get $target register]]
@@ -548,6 +549,16 @@ foreach target [dict get $cones targets] {
         [$inst findITerm $pin] connect $net
         lappend touched [$net getName]
         puts [format "FLOOR %s %s on %s, driver %.1f um away" [$inst getName] $pin [$net getName] [expr {$far / double($dbu)}]]
+        # A flop far from its leaf's buffer lengthens the leaf and its
+        # slew at every sink: it moves beside the buffer, and its data
+        # wires take the distance instead.
+        if {$pin eq "CLK" && $far > $clock_reach} {
+            lassign [centre [[driver $net] getInst]] x y
+            set box [$inst getBBox]
+            $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+            set near [centre $inst]
+            puts [format "FLOOR %s moved beside its clock leaf's buffer" [$inst getName]]
+        }
     }
 }
 
@@ -970,9 +981,9 @@ foreach name [lsort -unique $touched] {
 }
 puts "FLOOR repeaters: $repeaters buffers in $chains chains"
 
-# Buffers made for fanout and repeaters are placed like the other new
-# cells.
-if {$splits || $repeaters} { place_new }
+# Buffers made for fanout, repeaters and flops moved to their clock
+# leaves are placed like the other new cells.
+place_new
 
 # ======================================================================
 # Route the touched nets
