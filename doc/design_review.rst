@@ -365,11 +365,14 @@ eight more (E1 to E8). The table gives them in the same form.
        them reached 198.8 ps at the typical corner against 150 (run 14's
        trial, before closure rounds).
      - medium
-     - open. The closure rounds split a leaf over their 0.135 ns aim,
-       which adds a clock buffer that the ``[frozen]`` clock tree of
-       ``signoff/bbrx_floor.toml`` does not except; the leaf choice must
-       weigh the slew it adds.
-     - sign-off ``clocks`` on the ECO's database
+     - A new flop more than 30 um from its leaf's buffer moves beside it
+       (``release_1_1.rst``, Section 3.3), so that the closure rounds need
+       not split a leaf, which would add a clock buffer that the
+       ``[frozen]`` clock tree of ``signoff/bbrx_floor.toml`` does not
+       except.
+     - open: run 14's placement-only trial put the new flops 7 to 46 um
+       from their leaves' buffers; the slew itself awaits sign-off
+       ``clocks`` on the ECO's database
 
 2. Not a fault
 ==============

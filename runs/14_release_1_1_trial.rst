@@ -10,7 +10,8 @@ Run 14 was meant as the record of release 1.1: one ``make signoff-floor``
 from a clean checkout. It did not get there. It rebuilt release 1.0 and
 its closure ECO stage from an empty ``build/``, and a trial beside it ran
 the functional ECO on a routed release 1.0 database and found four faults
-of the splice, three of them fixed since. No sign-off of release 1.1 has
+of the splice. Three are fixed since, and the fix of the fourth has still
+to be judged by sign-off. No sign-off of release 1.1 has
 been run, and no figure of release 1.1 in the documents comes from a
 sign-off run.
 
@@ -21,17 +22,22 @@ sign-off run.
 Commit      Command                                                     Result
 ==========  ==========================================================  ==========
 b8d0e8d     ``make signoff-floor RECORD=1 FLOW_CORES=8 JOBS=8`` in a    release 1.0 GDS after
-            fresh clone with an empty ``build/`` and ``HOME``           2 h 48 min; closure ECO
-                                                                        stage as run 13
+            fresh clone with an empty ``build/`` and ``HOME``           2 h 48 min; closure
+                                                                        rounds 1 and 2 as run 13
 f967dd9     trial clone, ``make eco FLOW_CORES=7``, stopped after the   flow's final database
             flow's final database (before the closure ECO stage)       after 2 h 46 min
 349a2d3     trial splice (``eco/floor_splice.tcl`` by hand through      356 cells added, routed
             the flow's ``run`` target, 4 to 6 threads) on that          clean
             database, and ``signoff run --only`` on its result
 002dfe7     the same splice stopped after placement                     fanout fix seen working
+9756e43     the same splice stopped after placement                     flops beside their leaves
 ==========  ==========================================================  ==========
 
-The two clones shared the machine, at times with more threads than its 15
+The trial splice ran the script of 349a2d3 without that commit's
+exemption of cut scan links from repeaters, which was added while it ran;
+the splice stopped after placement shows that the exemption changes
+nothing on this database (the two cut links are 17 and 93 um long). The
+two clones shared the machine, at times with more threads than its 15
 cores (three trial splices were left running at once for an hour), so
 their times are not those of a run alone. The release 1.0 build of the
 first clone repeated run 13's closure ECO stage edit for edit::
@@ -76,14 +82,18 @@ Faults of the splice that the trial found, in order:
    placement then split them over six buffers, and no new driver had more
    than eight loads).
 4. A clk_adc leaf that took new flops exceeds the clock slew limit at the
-   typical corner (open, design review E8).
+   typical corner (design review E8). Since 9756e43 a new flop more than 30 um from its leaf's buffer moves beside it; the
+   splice stopped after placement then put every new flop 7 to 46 um from
+   its leaf's buffer (before: up to 156 um). Whether that brings the slew
+   under the limit is open until sign-off runs on the ECO's database.
 
 3. Sign-off checks on the trial database
 ========================================
 
 ``signoff run signoff/bbrx_floor.toml --only electrical,slack,clocks
 -D stage=test_1 -j 4`` on the spliced database, before any closure
-round. The trial database is the flow's final one, without the closure
+round, and then ``--only crossings,equiv,structure,antenna,placement``. The trial
+database is the flow's final one, without the closure
 ECO stage of release 1.0, so misses that stage mends in release 1.0 are
 present too.
 
@@ -100,9 +110,15 @@ slack         34 of 36   hold at the fast corner, -0.005 ns at
 clocks        11 of 13   slew 198.82 ps against 150 at the typical corner,
                          ``u_reg_port.u_adc_side.response[13]`` CLK, 2 of 13,048
                          pins, in func and shift (fault 4)
+equiv         6 of 6     none: the spliced netlist equals the patched synthesis
+                         (with scan_en and test_mode at 0)
+crossings     16 of 16   none, the new qualified crossing of FLOOR included
+structure     7 of 7     none
+placement     3 of 3     none
+antenna       1 of 1     none
 ============  =========  ========================================================
 
-The other checks on the trial database are listed in Section 4.
+The other checks of sign-off were not run on the trial database.
 
 4. Open
 =======
@@ -111,6 +127,6 @@ The other checks on the trial database are listed in Section 4.
   design review F2, and with it the frozen table, the ``cells_added``
   goal, DRC, LVS and the own checks on the ECO's database, are still to
   run.
-- Fault 4 needs a leaf choice that weighs slew, or an exception for a
-  split leaf in the ``[frozen]`` table with its reason.
+- Fault 4: the move of new flops to their leaves' buffers is not yet
+  judged by sign-off ``clocks``.
 - The hand-off views of release 1.1 are not written.
