@@ -163,6 +163,12 @@ repaired, and the core filled. The closure rounds of release 1.0
 that the names of release 1.0's round cells stay unique
 (``eco/floor_rounds.sh``), followed by the flow's final report and GDS.
 
+``eco/floor_rounds.sh`` repeats the round loop of ``flow/eco.sh``, and the
+routing steps at the end of ``eco/floor_splice.tcl`` repeat those of
+``flow/eco.tcl``. Release 1.0's flow scripts stay unchanged, since any
+change to them would rebuild release 1.0's closure stage, so the copies
+are kept in step by hand.
+
 4. Targets
 ==========
 
