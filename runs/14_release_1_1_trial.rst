@@ -120,7 +120,27 @@ antenna       1 of 1     none
 
 The other checks of sign-off were not run on the trial database.
 
-4. Open
+4. Bench of the patched copy
+============================
+
+In the trial clone at 5e242b1, on the patched copy that ``make floor-src``
+writes:
+
+==========================  ===================================================
+Command                     Result
+==========================  ===================================================
+``make floor-bench``        bench 17 of 17 items, design 14 of 14
+``make floor-mutants``      PASS: 90.0% of all mutants and 85.0% of control
+                            mutants killed by the design's own bench (bars of
+                            the locked limits: 26 of 30 and 14 of 20)
+``make floor-coverage``     PASS: 99.0% of lines and 97.5% of branches
+==========================  ===================================================
+
+CI of 6446ccd on a clean clone with an empty ``HOME`` ran the bench of
+release 1.0 and of the patched copy side by side (both 17 of 17) and
+ended with exit 0.
+
+5. Open
 =======
 
 - Release 1.1 has no sign-off run: the single ``make signoff-floor`` of
