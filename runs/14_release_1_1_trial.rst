@@ -123,8 +123,9 @@ The other checks of sign-off were not run on the trial database.
 4. Bench of the patched copy
 ============================
 
-In the trial clone at 5e242b1, on the patched copy that ``make floor-src``
-writes:
+In the trial clone, on the patched copy that ``make floor-src`` writes:
+the bench at f967dd9, mutants and coverage at 5e242b1. The patches are the
+same at both commits.
 
 ==========================  ===================================================
 Command                     Result
