@@ -19,7 +19,7 @@ FLOOR_OUT      = build/signoff/bbrx_floor
 FLOOR_KEEP     = python3 eco/floor_keep.py $(FLOOR_RESULTS)
 
 .PHONY: floor-src floor-bench floor-mutants floor-coverage floor-synth floor-splice floor-eco \
-        signoff-floor floor-own-checks handoff-floor handoff-checks-floor
+        signoff-floor floor-own-checks handoff-floor handoff-checks-floor floor-image
 
 # ======================================================================
 # Patched sources
@@ -99,10 +99,15 @@ floor-eco: floor-splice
 # own) and the own checks, on the ECO's database.
 FLOOR_DB = $(FLOOR_RESULTS)/6_final.odb
 
+# The goals of the ECO's configuration include cells_moved and
+# cells_added, which only the frozen check measures, so the record run
+# needs that check beside release 1.0's.
+FLOOR_RECORD_CHECKS = $(RECORD_CHECKS),frozen
+
 signoff-floor: floor-eco
 	status=0; \
 	if [ -n "$(RECORD)" ]; then \
-	    $(FLOOR_SIGNOFF) --only $(RECORD_CHECKS) -j $(JOBS) --record --out $(FLOOR_OUT)-record || status=1; \
+	    $(FLOOR_SIGNOFF) --only $(FLOOR_RECORD_CHECKS) -j $(JOBS) --record --out $(FLOOR_OUT)-record || status=1; \
 	fi; \
 	$(FLOOR_SIGNOFF) -j $(JOBS) --release --out $(FLOOR_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k floor-own-checks || status=1; \
@@ -124,3 +129,14 @@ handoff-floor:
 
 handoff-checks-floor:
 	$(MAKE) --no-print-directory handoff-checks $(FLOOR_HANDOFF)
+
+# ======================================================================
+# Picture of the ECO's cells
+# ======================================================================
+
+FLOOR_IMAGE ?= $(FLOW_WORK)/bbrx_floor_cells.png
+
+floor-image:
+	klayout -zz -r eco/floor_image.py -rd def_file=$(FLOOR_RESULTS)/6_final.def \
+	    -rd lefs="$(call flow_setting,TECH_LEF) $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+	    -rd out=$(FLOOR_IMAGE) -rd width=1600
