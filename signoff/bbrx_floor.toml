@@ -54,6 +54,26 @@ figure = "cells_added"
 max    = 400
 
 # ----------------------------------------------------------------------
+# Registers that synthesis recoded
+# ----------------------------------------------------------------------
+
+# Release 1.0's synthesis, whose cells the ECO keeps, merged
+# log_denominator5[6] into an equal register of bit 7 and did not keep
+# product_low[1] to [9] as registers of their own; neither netlist, release
+# 1.0's or the patched one, has a register of those names. The rtl check of
+# release 1.0 matched them without help, but on the patched RTL it left them
+# without a partner and then counted scale6, which log_denominator5 feeds,
+# as different (run 15). chan_est and pilot_track are the same in both
+# RTLs, so what these registers feed rests on the random runs.
+[[retimed]]
+registers = ["u_chan_est.log_denominator5[6]", "u_pilot_track.product_low[1]",
+             "u_pilot_track.product_low[2]", "u_pilot_track.product_low[3]",
+             "u_pilot_track.product_low[4]", "u_pilot_track.product_low[5]",
+             "u_pilot_track.product_low[6]", "u_pilot_track.product_low[7]",
+             "u_pilot_track.product_low[8]", "u_pilot_track.product_low[9]"]
+reason = "synthesis merged log_denominator5[6] with bit 7 and recoded the low bits of product_low, in release 1.0's netlist that the ECO keeps"
+
+# ----------------------------------------------------------------------
 # Crossing of the new setting
 # ----------------------------------------------------------------------
 
