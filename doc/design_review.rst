@@ -249,7 +249,7 @@ the same form.
 
 The review of release 1.0 found three cases (F1 to F3). The work on
 release 1.1, the detector floor made as an ECO (``release_1_1.rst``), found
-eight more (E1 to E8). The table gives them in the same form.
+ten more (E1 to E10). The table gives them in the same form.
 
 .. list-table::
    :header-rows: 1
@@ -273,8 +273,8 @@ eight more (E1 to E8). The table gives them in the same form.
        with flat timing and fails where a model is the more optimistic;
        ``make test-handoff-arcs`` shows it failing on a planted early
        model. Run 13's database: all 48 edges pass, the release 1.0
-       models fail all 48. The models of release 1.1 are not yet
-       written
+       models fail all 48. The models of release 1.1, written from run
+       15's database, pass all 48 (``make handoff-checks-floor``)
    * - F2
      - Run 13 was built across three commits, with one step by hand, so
        no single command at one commit gave its record.
@@ -282,9 +282,11 @@ eight more (E1 to E8). The table gives them in the same form.
      - ``make signoff-floor`` builds release 1.0 to GDS, its closure ECO
        stage, the functional ECO and its rounds, signs off at the release
        bars (with ``RECORD=1`` the record first) and runs the own checks.
-     - open: run 14 rebuilt release 1.0 and its closure ECO stage in
-       one such command, but its functional ECO was not reached with a
-       working splice (``runs/14_release_1_1_trial.rst``)
+     - open: run 15 built release 1.0's closure stage and the whole
+       functional ECO with no step by hand, but in two commands (27f983a,
+       then 0c47b08 for the record run) in a clone whose release 1.0 flow
+       stages were built at b8d0e8d, and it ended SIGNOFF FAIL on ``rtl``
+       (``runs/15_release_1_1.rst``)
    * - F3
      - With clk_core slow, a dropped sample-buffer symbol followed by
        another data symbol of the same frame fires the equalizer's
@@ -331,9 +333,9 @@ eight more (E1 to E8). The table gives them in the same form.
        registers, new registers at their loads, and a repeater every
        350 um on each new load more than 200 um from its driver
        (``release_1_1.rst``, Section 3.2).
-     - run 14's trial: clk_cfg leaves 12 to 55 um away, 107 repeaters in
-       31 chains, routed without violations; sign-off ``electrical`` and
-       ``slack`` on the ECO's database remain to be run
+     - run 15: 107 repeaters in 31 chains, routed without violations;
+       sign-off ``electrical`` 19 of 19 and ``slack`` 36 of 36 on the
+       ECO's database, setup +0.408 ns as in release 1.0
    * - E5
      - The bench raised the first access after a clk_cfg reset after the
        second clk_cfg edge, while the internal reset ends at the third,
@@ -356,9 +358,8 @@ eight more (E1 to E8). The table gives them in the same form.
      - medium
      - The splice splits such a net's loads evenly among sg13g2_buf_2
        buffers at their median (``release_1_1.rst``, Section 3.2).
-     - run 14's placement-only trial: three nets, six buffers, no new
-       driver over eight loads; sign-off ``electrical`` on the ECO's
-       database remains to be run
+     - run 15: three nets, six buffers; sign-off ``electrical`` 19 of 19
+       (fanout at every corner and mode) on the ECO's database
    * - E8
      - The clk_adc copy takes the nearest clk_adc leaves with room, 66 to
        156 um from their drivers, and the clock slew at a sink of one of
@@ -370,9 +371,31 @@ eight more (E1 to E8). The table gives them in the same form.
        not split a leaf, which would add a clock buffer that the
        ``[frozen]`` clock tree of ``signoff/bbrx_floor.toml`` does not
        except.
-     - open: run 14's placement-only trial put the new flops 7 to 46 um
-       from their leaves' buffers; the slew itself awaits sign-off
-       ``clocks`` on the ECO's database
+     - run 15: 12 of 16 new flops moved beside their leaves' buffers; no
+       clock sink over the rounds' aim of 135 ps at any corner, so no leaf
+       was split; sign-off ``clocks`` 13 of 13 and ``frozen`` 7 of 7
+   * - E9
+     - The record run of ``make signoff-floor`` ran release 1.0's list of
+       checks, which has no ``frozen``, so the goals ``cells_moved`` and
+       ``cells_added`` had no figure and the record ended with an error
+       (run 15a).
+     - low
+     - The record run of release 1.1 adds ``frozen`` (``eco/floor.mk``,
+       0c47b08).
+     - run 15b: record run passes, goals 9 of 9
+   * - E10
+     - On the patched RTL the ``rtl`` check leaves ten registers that
+       release 1.0's synthesis merged or recoded without a partner
+       (``log_denominator5[6]`` of chan_est, ``product_low[1]`` to ``[9]``
+       of pilot_track), and counts ``scale6``, which the first feeds, as
+       different; on release 1.0's RTL the same netlist passes.
+     - high
+     - The ten registers are listed as retimed in
+       ``signoff/bbrx_floor.toml`` (f8af2dc).
+     - open: run 15 fails ``rtl`` 5 of 6; with the list, ``rtl`` alone
+       passes 7 of 7 on run 15's database, with scale6[5:3] never changed
+       in its random cycles and 153 points on random cycles (release 1.0:
+       14); no whole sign-off has run with it
 
 2. Not a fault
 ==============

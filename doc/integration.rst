@@ -46,7 +46,7 @@ File                                      Contents                              
 ``bbrx_power.v``                          the same netlist with VDD and VSS           LVS and power-aware simulation
 ``bbrx_slow.spef`` and so on              extracted parasitics of ``bbrx.v``, one     flat chip timing
                                           file a corner
-``bbrx_func_slow_late.lib`` and            timing models of the cell ``bbrx``, a late  chip timing with the block as one cell,
+``bbrx_func_slow_late.lib`` and           timing models of the cell ``bbrx``, a late  chip timing with the block as one cell,
 ``bbrx_func_slow_early.lib`` and so on    and an early one for each mode and corner   read with ``read_liberty -max`` (late)
                                           (twelve files)                              and ``-min`` (early)
 ``bbrx_func_slow.sdc`` and so on          constraints of one mode and corner (six     flat chip timing and port budgets
@@ -618,3 +618,89 @@ Abstract obstruction at the south edge   stops 10.71 um inside the outline (Sect
 Mutants that no run tells apart          3 of 30 survive; each changes no port under      13
                                          any input the specification allows
 =======================================  ===============================================  ======
+
+10. Release 1.1
+===============
+
+Release 1.1 adds the detector floor as a register field, made as an ECO
+on the release 1.0 database (release 1.1 specification). It is **not
+signed off**: run 15 (``runs/15_release_1_1.rst``) ends SIGNOFF FAIL on
+the ``rtl`` check alone (Section 10.4). The figures of this Section are
+those of run 15.
+
+10.1 What changes for the chip
+------------------------------
+
+=====================================  ==========================================
+Item                                   Release 1.1 against release 1.0
+=====================================  ==========================================
+Register map                           DETECT (0x002) gains FLOOR in ``[15:8]``,
+                                       RW in the clk_adc domain, reset 0; a
+                                       window hits only when its energy is at
+                                       least 64 + 128 FLOOR (interface, Section
+                                       5.2, note 3). At reset the block behaves
+                                       as release 1.0. A DETECT write during a
+                                       frame takes effect at the next search
+                                       (interface, Section 5.4)
+Pins, outline, supply straps           unchanged (sign-off ``frozen``: ports,
+                                       pins, pin order and outline)
+Cells                                  362 added (227 gates, 16 scan flops, 12
+                                       fanout buffers, 107 repeaters), 59
+                                       removed, none of release 1.0 moved;
+                                       cell area 1,812,166 um2 (+3,973 um2)
+Nets                                   751 rerouted (sign-off ``frozen``)
+Clock sinks                            clk_cfg 173 (+8), clk_adc 2,099 (+8),
+                                       clk_core 10,792 (unchanged); no clock
+                                       buffer added
+Scan                                   13,046 scan flops in six chains of 2,175,
+                                       2,175, 2,174, 2,174, 2,174 and 2,174;
+                                       scan ports and modes unchanged
+Views                                  the same set as Section 2, written by
+                                       ``make handoff-floor`` into
+                                       ``build/handoff-floor``
+=====================================  ==========================================
+
+10.2 Timing and clocks
+----------------------
+
+Setup at the slow corner is +0.408 ns and hold +0.161, +0.094 and +0.052 ns
+at the slow, typical and fast corners in func mode, as in release 1.0
+within 1 ps. The insertion delay of clk_adc at the slow corner rises from
+1.681 to 1.704 ns and its spread outside the scheduled groups from 0.433
+to 0.450 ns (limit 0.5 ns); clk_core stays at 2.007 and 0.383 ns. The
+scheduled offsets at the slow corner are +0.507 to +0.527 ns for
+adc_capture (written +0.49) and -0.662 to -0.548 ns for sram_read
+(written -0.60). Hold buffers remain 704 cells, 0.63% of the cell area.
+Static IR drop is 0.102% on each rail.
+
+10.3 Hand-off views
+-------------------
+
+``make handoff-checks-floor`` passed on the views of release 1.1: the
+stand-alone constraints read back every port slack within 1 ps of the
+block's in both modes at the slow and fast corners, and every one of the
+48 compared edges of the twelve Liberty models is at least as pessimistic
+as the flat block (Section 2.4 describes the comparison). The pin table
+of release 1.1 differs from release 1.0's (both written by ``make
+handoff-pins`` at 27f983a and 0c47b08) only in the signal wires between
+the die edge and the core on the north edge, near the pin gap: Metal2 now
+spans 2,096.06 to 2,313.70 um (2,313.22 before), Metal3 2,130.62 to
+2,313.70 um (2,292.10) and Metal4 2,109.50 to 2,275.78 um (2,221.06).
+Every pin, supply shape and the other edges are unchanged.
+
+10.4 Open
+---------
+
+=======================================  ===============================================
+Item                                     Figure
+=======================================  ===============================================
+Sign-off of release 1.1                  SIGNOFF FAIL, 30 passed, ``rtl`` 5 of 6
+                                         (design review, E10); with the fix of E10
+                                         ``rtl`` alone passes, a whole sign-off
+                                         has not run
+One build from an empty ``build/`` at    not yet run (design review, F2)
+one commit
+=======================================  ===============================================
+
+Until both are closed, the views of release 1.1 are for trial
+integration only.

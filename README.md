@@ -68,19 +68,54 @@ DETECT `[15:8]`, as an ECO on the release 1.0 database
 (`doc/release_1_1.rst`, with the interface rows marked as added in
 release 1.1). The RTL, model and bench changes are patches in `eco/` that
 `make floor-src` applies to a copy under `build/floor/src`, so release
-1.0's sources are unchanged and `make signoff` still builds release 1.0.
-The bench of the patched copy passes its 17 items, with the new runs
-floor and core_slow_recovery, and CI runs it. Release 1.1 is **not signed
-off**: run 14 (`runs/14_release_1_1_trial.rst`) rebuilt release 1.0 and
-tried the functional ECO on a routed release 1.0 database, which found
-faults of the splice; one, the clock slew of a clk_adc leaf that takes new
-flops, is open (`doc/design_review.rst`, E8). No `make signoff-floor` has
-run to its end, and the hand-off views of release 1.1 are not written.
+1.0's sources are unchanged and `make signoff` still builds release 1.0
+(run 15: SIGNOFF PASS with 30 checks passed at 27f983a, own checks pass).
+
+Release 1.1 is **not signed off**. Run 15 (`runs/15_release_1_1.rst`)
+built the functional ECO with `make signoff-floor` and no step by hand,
+and sign-off of `signoff/bbrx_floor.toml` ended **SIGNOFF FAIL** with 30
+checks passed and one failed, `rtl`: on the patched RTL the check left ten
+registers that release 1.0's synthesis merged or recoded without a
+partner (`doc/design_review.rst`, E10). f8af2dc lists them as retimed.
+With that list the `rtl` check alone passes 7 of 7 on run 15's database,
+but no whole sign-off has run with it. Every own check passed on the ECO's database, and the hand-off
+views of release 1.1 (`make handoff-floor`) pass `make
+handoff-checks-floor`. Run 15 took two commands in one clone whose release
+1.0 stages were built at an earlier commit, so it is not yet the single
+run from an empty `build/` at one commit that the release needs
+(`doc/design_review.rst`, F2).
+
+![Cells of the release 1.1 ECO over the routed block](runs/bbrx_floor_cells.png)
+
+The picture shows the cells that the ECO added on run 15's routed block:
+the cone gates, fanout buffers, repeaters and the 16 new flops. The table
+gives the ECO's own targets and those of the requirements against run 15,
+with run 13 (release 1.0) beside them.
+
+| Target | Limit | Release 1.0, run 13 | Release 1.1, run 15 |
+|---|---|---|---|
+| Cells of release 1.0 moved | 0 | - | 0 |
+| Cells added | at most 400 | - | 362 (227 gates, 16 flops, 12 fanout buffers, 107 repeaters) |
+| Cells removed, nets rerouted | stated | - | 59 removed; 751 nets rerouted (sign-off `frozen`) |
+| Ports, pins, pin order, outline, placement, clock tree | unchanged but for the listed exceptions | - | `frozen` 7 of 7 |
+| Setup, slow corner, 5% derates | 0 ns | +0.408 ns | +0.408 ns |
+| Hold, slow / typical / fast | 0 ns | +0.161 / +0.094 / +0.053 ns | +0.161 / +0.094 / +0.052 ns |
+| clk_core insertion and skew, slow | 2.7 ns, 0.6 ns | 1.998, 0.383 ns | 2.007, 0.383 ns |
+| clk_adc insertion and skew, slow | 2.7 ns, 0.5 ns | 1.681, 0.433 ns | 1.704, 0.450 ns |
+| Scheduled offsets | within 0.15 ns | adc_capture +0.504 to +0.524 for +0.49 (slow) | adc_capture +0.507 to +0.527 for +0.49 (slow); all corners within |
+| Hold buffers | under 8% of cell area | 0.63% | 0.63% (no round added a cell) |
+| Static IR drop | 2.5% a rail | 0.102% | 0.102% |
+| Scan | six chains, balanced, shift through all | 2,172 or 2,171 a chain | 2,175 or 2,174 a chain, 13,046 flops; shift passes |
+| Bench, mutants, coverage | pass, 26 of 30 and 14 of 20, 90% | 17 of 17; 27 of 30, 17 of 20; 98.7%, 97.3% | 17 of 17; 27 of 30, 17 of 20; 99.0%, 97.5% |
+| Equivalence with the patched synthesis, RTL | pass | rtl pass | equiv 6 of 6; rtl fails 5 of 6 (E10) |
+| DRC, LVS | clean | pass | pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30) | SIGNOFF FAIL: rtl (30 passed) |
 
 The Liberty models now come in pairs, a late and an early model for each
 mode and corner with the 5% derates, and `make handoff-arcs` compares
 both edges with flat timing (integration notes, Sections 2.2 and 2.4).
-The comparison figures there come from run 13's database.
+The comparison figures there come from run 13's database; the views of
+release 1.1 pass the same comparison on all 48 edges (run 15).
 
 ## Tools
 
@@ -106,6 +141,7 @@ end), Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make signoff-floor` | release 1.1: everything `make signoff` builds, then the patched copy (`make floor-src`), its synthesis, the functional ECO on release 1.0's ECO database and its closure rounds (`eco/floor.mk`, flow variant `floor`), `signoff run signoff/bbrx_floor.toml --release` and the own checks on the result; `RECORD=1` as for `make signoff` |
 | `make floor-bench`, `make floor-mutants`, `make floor-coverage` | bench, mutants and coverage of the patched copy |
 | `make handoff-floor`, `make handoff-checks-floor` | the hand-off views of release 1.1 and their checks, in `build/handoff-floor` |
+| `make floor-image` | the picture of the ECO's new cells over the routed block of release 1.1 |
 | `make handoff` | GDS, LEF, netlists, SPEF and stand-alone SDC at three corners, a late and an early Liberty model for both modes at three corners, the skew schedule report and the pin table, in `build/handoff` |
 | `make handoff-checks` | reads the stand-alone SDC back in plain `sta` against the block's own port slacks (and shows that check failing on a planted budget), and compares both edges of the Liberty models with flat timing (and shows that check failing on a planted early model) |
 | `make feed-points`, `make unit-image` | the sign-off feed points of the supply (committed in `signoff/bbrx.power.toml`), and the layout picture by unit |
