@@ -12,7 +12,6 @@ JOBS    ?= 8
 all: place
 
 include flow/flow.mk
-include eco/floor.mk
 
 # ======================================================================
 # Reference model and test cases
@@ -69,14 +68,11 @@ CI_DB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_JOBS   = 6
 CI_CHECKS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-paths test-reset-paths
 
-.PHONY: ci-function ci-floor ci-legalize ci-early $(addprefix ci-,$(CI_CHECKS))
+.PHONY: ci-function ci-legalize ci-early $(addprefix ci-,$(CI_CHECKS))
 
 ci:
 	$(MAKE) --no-print-directory --keep-going -j 8 --output-sync=line \
-	    ci-function ci-floor ci-early $(addprefix ci-,$(CI_CHECKS))
-
-ci-floor:
-	$(MAKE) --no-print-directory floor-bench JOBS=4
+	    ci-function ci-early $(addprefix ci-,$(CI_CHECKS))
 
 ci-function:
 	$(MAKE) --no-print-directory bench JOBS=$(CI_JOBS)

@@ -87,11 +87,11 @@
       "+test=reset_cfg",
       "+test=reset_cfg_capture",
       "+test=overflow",
-      "+test=back_to_back",
-      "+test=profiles",
+      "+test=back_to_back,profiles",
       "+test=tracking",
-      "+test=slip_short",
-      "+test=slip_long"
+      "+test=slip_short,slip_long",
+      "+test=floor",
+      "+test=core_slow_recovery"
     ]
   },
   "spec": "doc/specification.rst",

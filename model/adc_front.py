@@ -49,6 +49,7 @@ PEAK_SHIFT  = 6
 PEAK_HOLD   = 6
 START_AHEAD = 13
 ENERGY_MIN  = 64
+FLOOR_STEP  = 128
 SEARCH, TRACK, WAIT, FRAME = 0, 1, 2, 3
 
 # Slot release through smp_cdc and fft128. The core's first edge after the
@@ -101,16 +102,17 @@ def symbol_samples(symbol):
     return out
 
 
-def symbols(words, threshold=0x60, frame_len=8, slips=(), core_ratio=None):
-    result = AdcFront(threshold, frame_len).run(words, slips, core_ratio)
+def symbols(words, threshold=0x60, frame_len=8, slips=(), core_ratio=None, floor=0):
+    result = AdcFront(threshold, frame_len, floor=floor).run(words, slips, core_ratio)
     return [(symbol["tag"], symbol_samples(symbol)) for symbol in result["symbols"]]
 
 
 class AdcFront:
     """Each run() starts from reset with constant settings."""
 
-    def __init__(self, threshold=0x60, frame_len=8, rx_enable=1):
+    def __init__(self, threshold=0x60, frame_len=8, rx_enable=1, floor=0):
         self.threshold = threshold
+        self.energy_min = ENERGY_MIN + FLOOR_STEP * floor
         self.frame_lens = list(frame_len) if isinstance(frame_len, (list, tuple)) else [frame_len]
         self.rx_enable = rx_enable
 
@@ -216,7 +218,7 @@ class AdcFront:
         nd["scale_level"] = d["corr_sum"] - (d["energy_sum"] >> PEAK_SHIFT)
         nd["scaled_energy"] = self.threshold * d["larger_sum"]
         nd["hit_valid"] = d["scale_valid"]
-        nd["scale_loud"] = d["larger_sum"] >= 4 * ENERGY_MIN
+        nd["scale_loud"] = d["larger_sum"] >= 4 * self.energy_min
         nd["hit"] = (d["scale_valid"] and d["scale_loud"] and d["scale_corr"] > 0
                      and d["scale_corr"] * 512 >= d["scaled_energy"])
         nd["hit_corr"] = d["scale_corr"]

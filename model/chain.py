@@ -166,6 +166,7 @@ def run(words, settings, tables, wl=12, frame_profiles=None, passes=32, frame_le
     """
     ctrl = _setting(settings, CTRL)
     front = adc_front.AdcFront(threshold=_setting(settings, DETECT) & 0xFF,
+                               floor=(_setting(settings, DETECT) >> 8) & 0xFF,
                                frame_len=frame_lens or (_setting(settings, FRAME) & 0xFF),
                                rx_enable=ctrl & 1)
     slips = []

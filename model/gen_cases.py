@@ -4,6 +4,7 @@
 # ======================================================================
 
 import argparse
+import contextlib
 import glob
 import os
 import sys
@@ -12,7 +13,9 @@ import numpy as np
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
+from model import adc_front                                  # noqa: E402
 from model import chain                                      # noqa: E402
+from model import sequences                                  # noqa: E402
 from model import transmitter as tx                          # noqa: E402
 
 CASE_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -53,7 +56,7 @@ ID_VALUE = 0x42425258
 # Reset value and writable bits
 SETTINGS = {
     CTRL:   (0x0002, 0x0037),
-    DETECT: (0x0060, 0x00FF),
+    DETECT: (0x0060, 0xFFFF),
     FRAME:  (0x0008, 0x00FF),
     WINDOW: (0x0004, 0x001F),
     CLIP:   (0x0000, 0x00FF),
@@ -195,6 +198,50 @@ def profile_odd():
 
 
 # ----------------------------------------------------------------------
+# DETECT written in the stream
+# ----------------------------------------------------------------------
+
+class ScheduledFront(adc_front.AdcFront):
+    """Front end that takes new DETECT values at given stream cycles."""
+
+    def __init__(self, writes, threshold=0x60, floor=0, **settings):
+        super().__init__(threshold=threshold, floor=floor, **settings)
+        self.first_value = (floor << 8) | threshold
+        self.writes = dict(writes)
+        self.cycle = 0
+
+    def detect(self, value):
+        self.threshold = value & 0xFF
+        self.energy_min = adc_front.ENERGY_MIN + adc_front.FLOOR_STEP * ((value >> 8) & 0xFF)
+
+    def run(self, words, slips=(), core_ratio=None, tail=400):
+        self.cycle = 0
+        self.detect(self.first_value)
+        return super().run(words, slips, core_ratio, tail)
+
+    def _step(self, r, *inputs):
+        if self.cycle in self.writes:
+            self.detect(self.writes[self.cycle])
+        self.cycle += 1
+        super()._step(r, *inputs)
+
+
+@contextlib.contextmanager
+def detect_schedule(writes):
+    """chain.run builds its own front end, so the class is swapped while
+    it runs when a case writes DETECT in the stream."""
+    if not writes:
+        yield
+        return
+    plain = adc_front.AdcFront
+    adc_front.AdcFront = lambda **settings: ScheduledFront(writes, **settings)
+    try:
+        yield
+    finally:
+        adc_front.AdcFront = plain
+
+
+# ----------------------------------------------------------------------
 # Case
 # ----------------------------------------------------------------------
 
@@ -211,11 +258,13 @@ class Case:
         self.cfg_delay_ps = 0
         self.clock_changes = []
         self.unchecked_frames = set()
+        self.undefined = set()                 # (frame, index) of LLRs not defined
         self.tables = {}
         self.registers = {addr: value for addr, (value, _) in SETTINGS.items()}
         self.transfers = {DOMAIN_ADC: 0, DOMAIN_CORE: 0}
         self.frame_settings = []
         self.figures = []
+        self.detect_writes = []
 
     # stream
     def idle(self, symbols):
@@ -368,12 +417,14 @@ class Case:
         """Chain model run from the settings at the start, with changes."""
         settings = dict(self.settings)
         settings.update(changes or {})
-        return chain.run(self.words, settings, self.tables, wl, core_ratio=self.core_ratio)
+        with detect_schedule(self.detect_writes):
+            return chain.run(self.words, settings, self.tables, wl, core_ratio=self.core_ratio)
 
     def expected(self, wl):
         if not self.exact:
             return None
-        return chain.expect(self, wl=wl)
+        with detect_schedule(self.detect_writes):
+            return chain.expect(self, wl=wl)
 
     # files
     def header(self, kind):
@@ -395,6 +446,9 @@ class Case:
             if len(drops) != 1:
                 raise SystemExit("%s: model drops differ between word lengths" % self.name)
             self.drop(drops.pop())
+        for symbol in self.symbols:
+            if symbol.kind == tx.DATA and (symbol.frame, symbol.index) in self.undefined:
+                symbol.beats = [(bits, present, 0) for bits, present, _ in symbol.beats]
         beats = [b for s in self.symbols for b in s.beats]
 
         # Exact files for each word length
@@ -453,7 +507,9 @@ class Case:
             out.write(self.header("sym"))
             for s in self.symbols:
                 unchecked = s.frame in self.unchecked_frames
-                flags = int(s.last) | (int(s.dropped) << 1) | (int(unchecked) << 2)
+                undefined = s.kind == tx.DATA and (s.frame, s.index) in self.undefined
+                flags = (int(s.last) | (int(s.dropped) << 1) | (int(unchecked) << 2)
+                         | (int(undefined) << 3))
                 out.write("%x %02x %02x %x %04x %05x %06x %06x\n" % (
                     s.kind, s.frame, s.index, flags, len(s.beats),
                     s.first_beat, s.start_cycle, s.end_cycle))
@@ -945,6 +1001,56 @@ def case_overflow():
     return case
 
 
+def case_core_slow_recovery():
+    case = Case("core_slow_recovery", tx.Link(seed=131), 132,
+                "clk_core 8% slow for a frame that loses a data symbol in its middle at the "
+                "sample buffers and goes on, then the next frame at the nominal clock")
+    case.tables[0] = profile_uniform(4)
+    case.idle(LEAD_IN)
+    for _ in range(2):
+        case.frame(0, 4)
+        case.idle(8)
+        case.frame(0, 4)
+        case.idle(8)
+    case.render()
+    frames = [[s for s in case.symbols if s.frame == frame] for frame in range(4)]
+
+    program(case, {0: case.tables[0]}, {FRAME: 4, CTRL: RX_EN | TRACK_EN})
+    case.start()
+
+    # clk_core slow for the first frame after reset, whose update slots are
+    # empty, and for the third, whose slots hold the second frame's updates
+    for symbols in frames:
+        frame = symbols[0].frame
+        slow = frame % 2 == 0
+        if frame == 0:
+            first = 100
+        else:
+            first = case.symbols[case.symbols.index(symbols[0]) - 1].end_cycle + CHANGE_AFTER
+        case.clocks(first, first + 100, 0, SLOW_CORE_PPM if slow else 0)
+        case.pilots(not slow, frame)
+
+        # Symbols reach the core 133 cycles apart, so every data symbol
+        # after the first is rotated by an undefined correction
+        if slow:
+            case.undefined.update((frame, s.index) for s in symbols
+                                  if s.kind == tx.DATA and s.index > 0)
+        case.at(symbols[-1].end_cycle + CHANGE_AFTER // 2)
+        case.read(STATUS, 0x2 if slow else 0x0, 0x3)
+        case.read(DROPS, 0)
+        case.read(FRAMES, frame + 1)
+        if slow:
+            case.write(STATUS, 0x2)
+            case.read(STATUS, 0x0, 0x3)
+
+    case.drain()
+    case.read(FRAMES, 4)
+    case.read(STATUS, 0)
+    case.op(OP_DROPS, 0, 1)
+    case.op(OP_TIMING)
+    return case
+
+
 def case_back_to_back():
     case = Case("back_to_back", tx.Link(taps=(0.8, 0.25, -0.05), seed=71), 72,
                 "frames without gaps, a training symbol after a data symbol")
@@ -1082,9 +1188,270 @@ def case_slip_long():
                      "slow against clk_core")
 
 
+# Ambient light from a dimmed lamp, as DC removal leaves it: a sine of
+# 200 codes peak and 2,048 samples period gives windows up to L = 512 in
+# silence, which pass the ratio test at any THRESHOLD. FLOOR 8 asks for
+# L >= 1,088, below the L of about 2,000 of a frame at 500 codes rms.
+RESIDUE_CODES  = 200
+RESIDUE_PERIOD = 2048
+FLOOR_SET      = 0x08
+
+# Bursts of a pattern that repeats every 128 samples, so that both halves
+# of a full window hold it and L is exactly the energy of one period. Each
+# entry gives the samples at +-256 codes (x = +-2) and at +-384 codes
+# (x = +-3) in each half period: L = 56 and 64 around the floor of FLOOR
+# 0, and L = 1,080 and 1,088 around that of FLOOR 8.
+BURSTS = ((0x00, (7, 0), False), (0x00, (8, 0), True),
+          (FLOOR_SET, (0, 60), False), (FLOOR_SET, (1, 60), True))
+BURST_WORDS = 256
+
+# A DETECT write reaches the clk_adc copy within this many stream cycles
+# of its OP_AT, and the model takes it there. Each write is placed where
+# any cycle up to WRITE_SPAN gives the same detections.
+WRITE_TAKEN = 24
+WRITE_SPAN  = 120
+
+# Stream cycles after a reset in which FLOOR 0 would detect the residue
+STRETCH = 1800
+
+
+def add_samples(words, wave):
+    """ADC words with a sample offset added, clipped to the ADC range."""
+    out = []
+    for n, (valid, data) in enumerate(words):
+        first = min(tx.ADC_TOP, max(0, (data & tx.ADC_TOP) + int(wave[2 * n])))
+        second = min(tx.ADC_TOP, max(0, (data >> tx.ADC_BITS) + int(wave[2 * n + 1])))
+        out.append((valid, (second << tx.ADC_BITS) | first))
+    return out
+
+
+def residue(count, off, on):
+    """The residue in samples, switched off from word off to word on."""
+    times = np.arange(2 * count)
+    wave = np.round(RESIDUE_CODES * np.sin(2.0 * np.pi * times / RESIDUE_PERIOD))
+    wave[2 * off:2 * on] = 0
+    return wave.astype(int)
+
+
+def burst_period(twos, threes):
+    period = np.zeros(128, int)
+    period[:threes] = 384
+    period[threes:threes + twos] = 256
+    period[64:] = -period[:64]
+    return period
+
+
+def burst_energy(twos, threes):
+    return 2 * (4 * twos + 9 * threes)
+
+
+class LevelFront(ScheduledFront):
+    """Front end model that keeps L of every tested window."""
+
+    def run(self, words, slips=(), core_ratio=None, tail=400):
+        self.levels = []
+        return super().run(words, slips, core_ratio, tail)
+
+    def _step(self, r, *inputs):
+        self.levels.append(r.detector["larger_sum"] // 4 if r.detector["scale_valid"] else 0)
+        super()._step(r, *inputs)
+
+
+def front_model(case, writes, front_class=ScheduledFront):
+    settings = case.settings
+    front = front_class(writes, threshold=settings[DETECT] & 0xFF,
+                        floor=(settings[DETECT] >> 8) & 0xFF,
+                        frame_len=settings[FRAME] & 0xFF, rx_enable=settings[CTRL] & RX_EN)
+    return front, front.run(case.words)["symbols"]
+
+
+def front_run(case, writes):
+    return front_model(case, writes)[1]
+
+
+def detections(case, writes=None):
+    """sym_done cycles of the training windows that the front end hands over."""
+    symbols = front_run(case, case.detect_writes if writes is None else writes)
+    return [s["cycle"] for s in symbols if s["kind"] == 0]
+
+
+def write_detect(case, cycle, value):
+    """DETECT written at a stream cycle, with every outcome of its timing checked."""
+    outcomes = set()
+    for offset in range(0, WRITE_SPAN + 1, WRITE_SPAN // 4):
+        symbols = front_run(case, case.detect_writes + [(cycle + offset, value)])
+        outcomes.add(tuple((s["cycle"], s["tag"]) for s in symbols))
+    if len(outcomes) != 1:
+        raise SystemExit("%s: DETECT %04x at cycle %d depends on its timing"
+                         % (case.name, value, cycle))
+    case.at(cycle)
+    case.write(DETECT, value)
+    case.read(DETECT, value)
+    case.detect_writes.append((cycle + WRITE_TAKEN, value))
+
+
+def frames_before(case, cycle):
+    """FRAMES at a stream cycle, which must lie clear of every detection."""
+    done = detections(case)
+    for training in done:
+        if training - 2 * WORDS_A_SYMBOL <= cycle <= training:
+            raise SystemExit("%s: FRAMES read at cycle %d near a detection" % (case.name, cycle))
+    return sum(1 for training in done if training < cycle)
+
+
+def residue_stretch(case, start):
+    """Checks that FLOOR 0 would detect the residue in the stretch from start."""
+    done = detections(case, case.detect_writes + [(start, 0x0060)])
+    if not any(start < training < start + STRETCH - WORDS_A_SYMBOL for training in done):
+        raise SystemExit("%s: FLOOR 0 finds no residue from cycle %d" % (case.name, start))
+    case.at(start + STRETCH)
+    case.read(FRAMES, 0)
+
+
+def model_symbols(case):
+    """Symbol table from the front end model, with the windows of frames
+    that no transmitter sent added as symbols whose LLR values only the
+    exact files give."""
+    handed = front_run(case, case.detect_writes)
+    table = case.tables[0]
+    count = sum(tx.bin_bits(table[k]) for k in range(1, tx.BINS) if k not in sequences.pilots())
+    symbols = []
+    frame = -1
+    for window in handed:
+        kind = tx.TRAINING if window["kind"] == 0 else tx.DATA
+        if kind == tx.TRAINING:
+            frame += 1
+            case.frame_settings.append({"profile": 0, "frame_len": case.settings[FRAME]})
+        end = window["cycle"] - 4
+        sent = [s for s in case.symbols if s.kind == kind and abs(s.end_cycle - end) < 40
+                and (kind == tx.TRAINING or s.index == window["index"])]
+        if sent:
+            symbol = sent[0]
+        else:
+            symbol = tx.Symbol(kind, None, [0] * count if kind == tx.DATA else None,
+                               window["index"], bool(window["last"]), [0.0] * count)
+            symbol.start_cycle = end - WORDS_A_SYMBOL + 1
+            symbol.end_cycle = end
+        symbol.frame = frame
+        symbol.dropped = False
+        symbol.beats = tx.beats(symbol.bits, symbol.margins) if kind == tx.DATA else []
+        symbols.append(symbol)
+    case.symbols = symbols
+    case.frame_settings = case.frame_settings[:frame + 1]
+    case.number_beats()
+
+
+def case_floor():
+    case = Case("floor", tx.Link(seed=121), 122,
+                "slow residue in silence against DETECT.FLOOR, L at the floor of FLOOR 0 and 8, "
+                "writes of DETECT in mid-stream and in the first cycle after each reset")
+    case.tables[0] = profile_uniform(4)
+    case.idle(36)
+    for rest in (14, 10, 150):
+        case.frame(0, 4)
+        case.idle(rest)
+    case.render()
+    sent = [[s for s in case.symbols if s.frame == frame] for frame in range(3)]
+
+    # The lamp goes off after the third frame, for the bursts, and on again
+    # at a zero crossing of the residue
+    period_words = RESIDUE_PERIOD // tx.WORD_SAMPLES
+    off = -(-(sent[2][-1].end_cycle + 600) // period_words) * period_words
+    bursts = [off + 2000 + 1500 * step for step in range(len(BURSTS))]
+    on = -(-(bursts[-1] + 2000) // period_words) * period_words
+    wave = residue(len(case.words), off, on)
+    for start, (_, counts, _) in zip(bursts, BURSTS):
+        wave[2 * start:2 * (start + BURST_WORDS)] = np.tile(burst_period(*counts), BURST_WORDS // 64)
+    case.words = add_samples(case.words, wave)
+
+    program(case, {0: case.tables[0]}, {FRAME: 4, CTRL: RX_EN | TRACK_EN})
+    case.start()
+
+    # FLOOR 0 takes the residue for a frame, and FLOOR 8 stops it there
+    first = detections(case)[0]
+    write_detect(case, first + WORDS_A_SYMBOL + 72, (FLOOR_SET << 8) | 0x58)
+    case.read(FRAMES, 1)
+    quiet = sent[0][0].start_cycle - 2 * WORDS_A_SYMBOL
+    if quiet - first < 20 * WORDS_A_SYMBOL:
+        raise SystemExit("floor: quiet stretch too short")
+    case.at(quiet)
+    case.read(FRAMES, frames_before(case, quiet))
+
+    # FLOOR 0 written in a frame, which ends unchanged, and the next search
+    # takes the residue again until FLOOR 8 is back
+    write_detect(case, case.middle(sent[0][2]), 0x0060)
+    extra = [c for c in detections(case) if c > sent[0][-1].end_cycle]
+    if not extra or extra[0] > sent[1][0].start_cycle - 4 * WORDS_A_SYMBOL:
+        raise SystemExit("floor: FLOOR 0 after the first frame finds no residue")
+    write_detect(case, extra[0] + WORDS_A_SYMBOL + 72, (FLOOR_SET << 8) | 0x60)
+
+    # FLOOR 0xFF written in a frame keeps the next frame from being found
+    write_detect(case, case.middle(sent[1][2]), 0xFF60)
+    if any(c > sent[1][-1].end_cycle + WORDS_A_SYMBOL for c in detections(case)):
+        raise SystemExit("floor: a frame is found with FLOOR 0xFF")
+    case.at(off)
+    case.read(FRAMES, frames_before(case, off))
+
+    # Bursts just below and at the floor, each followed by FRAMES
+    for start, (floor, counts, found) in zip(bursts, BURSTS):
+        if case.detect_writes[-1][1] >> 8 != floor:
+            write_detect(case, start - 600, (floor << 8) | 0x60)
+        front, _ = front_model(case, case.detect_writes, LevelFront)
+        level = max(front.levels[start:start + BURST_WORDS + 16])
+        if level != burst_energy(*counts):
+            raise SystemExit("floor: burst at %d gives L = %d" % (start, level))
+        hits = [c for c in detections(case) if start < c < start + 1200]
+        if bool(hits) != found:
+            raise SystemExit("floor: burst of L = %d at FLOOR %d %s" % (
+                level, floor, "missed" if found else "found"))
+        case.at(start + 1300)
+        case.read(FRAMES, frames_before(case, start + 1300))
+        case.figures.append("burst of L = %d at FLOOR %d %s" % (
+            level, floor, "found" if found else "not found"))
+
+    # Each reset alone with an access to DETECT in the first cycle. A read
+    # follows a reset while FLOOR 8 and RX_EN 1 are in the register file. A
+    # write of FLOOR 8 follows one while FLOOR 0 is in the file and RX_EN is
+    # 0, so that only the value written keeps the residue out afterwards.
+    start = on + 1000
+    if case.detect_writes[-1][1] != (FLOOR_SET << 8) | 0x60:
+        write_detect(case, start, (FLOOR_SET << 8) | 0x60)
+    for domain, written in ((DOMAIN_ADC, False), (DOMAIN_ADC, True), (DOMAIN_CORE, True),
+                            (DOMAIN_CFG, False), (DOMAIN_CFG, True)):
+        start += 200
+        case.at(start)
+        if written and domain != DOMAIN_CFG:
+            case.write(CTRL, TRACK_EN)
+            case.write(DETECT, 0x0060)
+        case.reset(domain, width_ps=300000)
+        if not written:
+            case.read(DETECT, case.registers[DETECT])
+            case.read_settings()
+            if domain == DOMAIN_CFG:
+                continue
+        else:
+            case.write(DETECT, (FLOOR_SET << 8) | 0x60)
+            case.read_settings()
+            case.write(CTRL, RX_EN | TRACK_EN)
+            case.write(FRAME, 4)
+        residue_stretch(case, start + 200)
+        start += 200 + STRETCH
+    if start > len(case.words) - 2 * WORDS_A_SYMBOL:
+        raise SystemExit("floor: stream too short for the resets")
+
+    model_symbols(case)
+    case.drain()
+    case.read(FRAMES, 0)
+    case.read(SLIPS, 0)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
 CASES = [case_workload, case_registers, case_reset_adc, case_reset_core, case_reset_cfg,
          case_reset_cfg_capture, case_overflow, case_back_to_back, case_profiles, case_tracking,
-         case_slip_short, case_slip_long]
+         case_slip_short, case_slip_long, case_floor, case_core_slow_recovery]
 
 
 

@@ -11,6 +11,7 @@ module adc_detector (
   input  logic signed [12:0] in_sample0,
   input  logic signed [12:0] in_sample1,
   input  logic [7:0]         threshold,
+  input  logic [7:0]         floor,
 
   output logic               hit_valid,
   output logic               hit,
@@ -211,11 +212,13 @@ module adc_detector (
     end
   end
 
+  // FLOOR counts steps of 128 in L above a base of 64, so 4L is held
+  // against 512 FLOOR + 256, and FLOOR 0 is the fixed floor of release 1.0.
   always_ff @(posedge clk) begin
     scale_corr    <= corr_sum;
     scale_level   <= 17'(corr_sum) - 17'(energy_sum >>> 6);
     scaled_energy <= 25'(threshold) * 25'(larger_sum);
-    scale_loud    <= larger_sum[16:8] != 9'd0;
+    scale_loud    <= larger_sum[16:8] >= {floor, 1'b1};
   end
 
   // 512 P >= THRESHOLD max(4 E(late), 3 E(early)), that is 128 P against

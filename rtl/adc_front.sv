@@ -12,6 +12,7 @@ module adc_front (
 
   input  logic        rx_enable,
   input  logic [7:0]  det_threshold,
+  input  logic [7:0]  det_floor,
   input  logic [7:0]  frame_len,
 
   input  logic        slip_valid,
@@ -131,6 +132,7 @@ module adc_front (
     .in_sample0 (sample0),
     .in_sample1 (sample1),
     .threshold  (det_threshold),
+    .floor      (det_floor),
     .hit_valid  (hit_valid),
     .hit        (hit),
     .hit_corr   (hit_corr),

@@ -81,6 +81,7 @@ module bbrx #(
 
   logic        adc_rx_enable;
   logic [7:0]  adc_det_threshold;
+  logic [7:0]  adc_det_floor;
   logic [7:0]  adc_frame_len;
   logic [15:0] adc_frame_count;
   logic [15:0] adc_slip_count;
@@ -179,6 +180,7 @@ module bbrx #(
     .adc_valid      (adc_valid),
     .rx_enable      (adc_rx_enable),
     .det_threshold  (adc_det_threshold),
+    .det_floor      (adc_det_floor),
     .frame_len      (adc_frame_len),
     .slip_valid     (adc_slip_valid),
     .slip_dir       (adc_slip_dir),
@@ -695,6 +697,7 @@ module bbrx #(
     .cfg_ack            (cfg_ack),
     .adc_rx_enable      (adc_rx_enable),
     .adc_det_threshold  (adc_det_threshold),
+    .adc_det_floor      (adc_det_floor),
     .adc_frame_len      (adc_frame_len),
     .adc_frame_count    (adc_frame_count),
     .adc_slip_count     (adc_slip_count),

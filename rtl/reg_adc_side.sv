@@ -13,12 +13,14 @@ module reg_adc_side (
   input  logic        clear,
   input  logic        bus_rx_enable,
   input  logic [7:0]  bus_threshold,
+  input  logic [7:0]  bus_floor,
   input  logic [7:0]  bus_frame_len,
   output logic        ack,
   output logic [15:0] response,
 
   output logic        rx_enable,
   output logic [7:0]  threshold,
+  output logic [7:0]  floor_level,
   output logic [7:0]  frame_len,
 
   input  logic        overflow_event,
@@ -72,13 +74,15 @@ module reg_adc_side (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rx_enable <= 1'b0;
-      threshold <= 8'h60;
-      frame_len <= 8'h08;
+      rx_enable   <= 1'b0;
+      threshold   <= 8'h60;
+      floor_level <= 8'h00;
+      frame_len   <= 8'h08;
     end else if (take && op == OP_SETTINGS) begin
-      rx_enable <= bus_rx_enable;
-      threshold <= bus_threshold;
-      frame_len <= bus_frame_len;
+      rx_enable   <= bus_rx_enable;
+      threshold   <= bus_threshold;
+      floor_level <= bus_floor;
+      frame_len   <= bus_frame_len;
     end
   end
 

@@ -21,6 +21,7 @@ module reg_port #(
 
   output logic        adc_rx_enable,
   output logic [7:0]  adc_det_threshold,
+  output logic [7:0]  adc_det_floor,
   output logic [7:0]  adc_frame_len,
   input  logic [15:0] adc_frame_count,
   input  logic [15:0] adc_slip_count,
@@ -124,6 +125,7 @@ module reg_port #(
   logic        dd_enable;
   logic [1:0]  profile;
   logic [7:0]  threshold;
+  logic [7:0]  floor_level;
   logic [7:0]  frame_len;
   logic [4:0]  window;
   logic [7:0]  clip;
@@ -177,7 +179,7 @@ module reg_port #(
         12'h002: begin
           is_setting = 1'b1;
           needs_adc  = write;
-          readback   = {8'd0, threshold};
+          readback   = {floor_level, threshold};
         end
         12'h003: begin
           is_setting = 1'b1;
@@ -349,11 +351,15 @@ module reg_port #(
     if (!cfg_rst_n) begin
       rx_enable    <= 1'b0;
       threshold    <= 8'h60;
+      floor_level  <= 8'h00;
       frame_len    <= 8'h08;
     end else if (adc_launch && access_write && access_op == OP_SETTINGS) begin
       case (access_addr)
         12'h001: rx_enable <= access_data[0];
-        12'h002: threshold <= access_data[7:0];
+        12'h002: begin
+          threshold   <= access_data[7:0];
+          floor_level <= access_data[15:8];
+        end
         12'h003: frame_len <= access_data[7:0];
         default: begin
         end
@@ -494,11 +500,13 @@ module reg_port #(
     .clear          (access_clear[1]),
     .bus_rx_enable  (rx_enable),
     .bus_threshold  (threshold),
+    .bus_floor      (floor_level),
     .bus_frame_len  (frame_len),
     .ack            (adc_ack),
     .response       (adc_response),
     .rx_enable      (adc_rx_enable),
     .threshold      (adc_det_threshold),
+    .floor_level    (adc_det_floor),
     .frame_len      (adc_frame_len),
     .overflow_event (adc_overflow_event),
     .frame_count    (adc_frame_count),

@@ -104,7 +104,7 @@ reason = "request and acknowledgement toggles of the clk_adc register channel, e
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_reg_port.u_adc_channel.op", "u_reg_port.access_select", "u_reg_port.access_data[1]",
-            "u_reg_port.rx_enable", "u_reg_port.threshold", "u_reg_port.frame_len"]
+            "u_reg_port.rx_enable", "u_reg_port.threshold", "u_reg_port.floor_level", "u_reg_port.frame_len"]
 to       = ["u_reg_port.u_adc_side.*"]
 gated_by = ["u_reg_port.u_adc_channel.req"]
 reason   = "operation, read select, clear bit and clk_cfg setting copies, changed only as the channel launches and held until the clk_adc acknowledgement returns"

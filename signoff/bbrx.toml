@@ -30,8 +30,9 @@ files    = ["tb/bbrx_tb.sv"]
 defines  = ["BBRX_WL=14"]
 plusargs = ["+test=workload +wl=14", "+test=registers +wl=14", "+test=reset_adc +wl=14",
             "+test=reset_core +wl=14", "+test=reset_cfg +wl=14", "+test=reset_cfg_capture +wl=14",
-            "+test=overflow +wl=14", "+test=back_to_back +wl=14", "+test=profiles +wl=14",
-            "+test=tracking +wl=14", "+test=slip_short +wl=14", "+test=slip_long +wl=14"]
+            "+test=overflow +wl=14", "+test=back_to_back,profiles +wl=14", "+test=tracking +wl=14",
+            "+test=slip_short,slip_long +wl=14", "+test=floor +wl=14",
+            "+test=core_slow_recovery +wl=14"]
 
 # ----------------------------------------------------------------------
 # Planted faults for the project's own checks
@@ -41,4 +42,9 @@ plusargs = ["+test=workload +wl=14", "+test=registers +wl=14", "+test=reset_adc 
 # one cycle fires on this fault (back_to_back, tracking and others).
 [[fault]]
 patch = "tests/faults/weight_collision.patch"
+fails = "bench"
+
+# The floor run checks both ends of the floor at FLOOR 0 and 8.
+[[fault]]
+patch = "tests/faults/detector_floor_base.patch"
 fails = "bench"

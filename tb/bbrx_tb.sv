@@ -80,6 +80,10 @@ module bbrx_tb;
   // clk_adc rises at this clk_cfg edge after rst_cfg_n rises at the earliest
   localparam int FIRST_ACK_EDGE = 23;
 
+  // The internal clk_cfg reset ends at this clk_cfg edge after rst_cfg_n
+  // rises, so an access raised before it is taken at the edge after
+  localparam int CFG_RELEASE_EDGE = 3;
+
   localparam int CFG_TIMEOUT    = 4000;
   localparam int SYMBOL_TIMEOUT = 40000;
   localparam int QUIET_CYCLES   = 600;
@@ -150,6 +154,7 @@ module bbrx_tb;
   logic [63:0] tw_mem     [0:MAX_SYMBOLS-1];
 
   string test_name;
+  string case_folder;
   int    design_wl;
   bit    verbose;
   int    max_errors;
@@ -166,6 +171,7 @@ module bbrx_tb;
   function automatic int sym_index(int s);      return int'(sym_mem[8*s+2]);   endfunction
   function automatic bit sym_dropped(int s);    return sym_mem[8*s+3][1];      endfunction
   function automatic bit sym_unchecked(int s);  return sym_mem[8*s+3][2];      endfunction
+  function automatic bit sym_undefined(int s);  return sym_mem[8*s+3][3];      endfunction
   function automatic int sym_beats(int s);      return int'(sym_mem[8*s+4]);   endfunction
   function automatic int sym_first(int s);      return int'(sym_mem[8*s+5]);   endfunction
   function automatic int sym_start(int s);      return int'(sym_mem[8*s+6]);   endfunction
@@ -187,7 +193,7 @@ module bbrx_tb;
 
   task automatic load_case();
     string base;
-    base = {"tests/cases/", test_name};
+    base = {case_folder, test_name};
     for (int i = 0; i < 5 * MAX_LINES; i++) script_mem[i] = EMPTY;
     for (int i = 0; i < MAX_WORDS; i++) adc_mem[i] = EMPTY;
     for (int i = 0; i < 3 * MAX_BEATS; i++) beat_mem[i] = EMPTY;
@@ -499,7 +505,7 @@ module bbrx_tb;
           what = $sformatf("LLR %0d is -16", j);
         else if (present[j] && checked[j] && (llr == 5'd0 || llr[4] != bits[j]))
           what = $sformatf("LLR %0d is %0d for a %0d", j, $signed(llr), bits[j]);
-        else if ((case_flags & FLAG_EXACT_LLR) && llr != llr_mem[b][5*j +: 5])
+        else if ((case_flags & FLAG_EXACT_LLR) && !sym_undefined(s) && llr != llr_mem[b][5*j +: 5])
           what = $sformatf("LLR %0d is %0d, model %0d", j, $signed(llr), $signed(llr_mem[b][5*j +: 5]));
         if (what != "") begin
           if (wrong < 3) detail = {detail, wrong > 0 ? ", " : "", what};
@@ -654,6 +660,7 @@ module bbrx_tb;
   task automatic cfg_access(input bit we, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output int outcome);
     int wait_cycles;
+    int ack_cycles;
     rdata   = 32'd0;
     outcome = ACCESS_TIMEOUT;
     if (host_busy) begin
@@ -668,6 +675,9 @@ module bbrx_tb;
     cfg_addr  = addr;
     cfg_wdata = wdata;
     cfg_req   = 1'b1;
+    ack_cycles = 1;
+    if (cfg_edges_since_rise < CFG_RELEASE_EDGE)
+      ack_cycles = CFG_RELEASE_EDGE + 1 - cfg_edges_since_rise;
 
     wait_cycles = 0;
     forever begin
@@ -682,9 +692,9 @@ module bbrx_tb;
         outcome = ACCESS_DONE;
         if (we && rdata != 32'd0)
           fail($sformatf("cfg_rdata %08h for the write of %03h", rdata, addr));
-        if (!needs_domain(we, addr, wdata) && wait_cycles != 1)
-          fail($sformatf("access to %03h needs no other domain but took %0d cycles",
-                         addr, wait_cycles + 1));
+        if (!needs_domain(we, addr, wdata) && wait_cycles != ack_cycles)
+          fail($sformatf("access to %03h needs no other domain but took %0d cycles, not %0d",
+                         addr, wait_cycles + 1, ack_cycles + 1));
         break;
       end
       if (++wait_cycles > CFG_TIMEOUT) break;
@@ -1068,15 +1078,9 @@ module bbrx_tb;
   // Run
   // ====================================================================
 
-  initial begin
-    longint limit_ns;
-    int     adc_ppm;
-    int     core_ppm;
-
-    errors       = 0;
-    max_errors   = 20;
+  // Bench state at the start of a case
+  function automatic void clear_state();
     armed        = 1'b0;
-    clocks_on    = 1'b0;
     streaming    = 1'b0;
     stream_cycle = 0;
     core_cycle   = 0;
@@ -1133,6 +1137,21 @@ module bbrx_tb;
       was_erased[s]       = 1'b0;
       first_beat_cycle[s] = 0;
     end
+  endfunction
+
+  // A run takes one case, or several separated by commas, each from a
+  // reset of all three domains
+  initial begin
+    string  test_list;
+    string  names [$];
+    int     first;
+    real    deadline;
+    int     adc_ppm;
+    int     core_ppm;
+
+    errors    = 0;
+    clocks_on = 1'b0;
+    clear_state();
 
     rst_adc_n  = 1'b0;
     rst_core_n = 1'b0;
@@ -1148,47 +1167,79 @@ module bbrx_tb;
     scan_en    = 1'b0;
     scan_in    = 6'd0;
 
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 20;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.333;
     if (!$value$plusargs("wl=%d", design_wl)) design_wl = 11;
-    load_case();
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases/";
 
-    // clk_core takes the given period, and the others keep their ratio to it
-    adc_ppm     = int'(script_mem[6]);
-    core_ppm    = int'(script_mem[7]);
-    core_period = period_ns * (1.0 + real'(core_ppm) * 1.0e-6);
-    adc_period  = period_ns * (1.0 + real'(adc_ppm) * 1.0e-6);
-    cfg_period  = period_ns * 20.0 / 8.333;
-    cfg_delay   = real'(script_mem[8]) / 1000.0;
-    $display("%s: clk_adc %0.4f ns, clk_core %0.4f ns, clk_cfg %0.3f ns from %0.3f ns, %0d words, %0d beats",
-             test_name, adc_period, core_period, cfg_period, cfg_delay, word_count, beat_count);
-    clocks_on = 1'b1;
+    first = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list[i] == ",") begin
+        names.push_back(test_list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
-    limit_ns = longint'(real'(word_count) * adc_period * 3.0) + 3_000_000;
+    // Watchdog, armed anew for each case
+    deadline = 0.0;
     fork
-      begin
-        #(real'(limit_ns));
-        fail($sformatf("watchdog after %0d ns", limit_ns));
-        $finish;
+      forever begin
+        #(1000.0);
+        if (deadline > 0.0 && $realtime > deadline) begin
+          fail($sformatf("watchdog at %0.0f ns", deadline));
+          $finish;
+        end
       end
     join_none
 
-    // Power-on reset of all three domains
-    repeat (8) @(posedge clk_cfg);
-    #(DRIVE_NS);
-    rst_adc_n  = 1'b1;
-    rst_core_n = 1'b1;
-    rst_cfg_n  = 1'b1;
-    repeat (4) @(posedge clk_cfg);
-    armed = 1'b1;
+    foreach (names[i]) begin
+      test_name = names[i];
 
-    run_script();
-    if (test_name == "workload") symbol_figure();
+      // Reset of all three domains between cases
+      if (i > 0) begin
+        armed = 1'b0;
+        @(posedge clk_cfg);
+        #(DRIVE_NS);
+        rst_adc_n  = 1'b0;
+        rst_core_n = 1'b0;
+        rst_cfg_n  = 1'b0;
+        clear_state();
+      end
+      load_case();
+
+      // clk_core takes the given period, and the others keep their ratio to
+      // it. clk_cfg keeps the phase that the first case of the run sets.
+      adc_ppm     = int'(script_mem[6]);
+      core_ppm    = int'(script_mem[7]);
+      core_period = period_ns * (1.0 + real'(core_ppm) * 1.0e-6);
+      adc_period  = period_ns * (1.0 + real'(adc_ppm) * 1.0e-6);
+      cfg_period  = period_ns * 20.0 / 8.333;
+      if (i == 0)
+        cfg_delay = real'(script_mem[8]) / 1000.0;
+      else if (real'(script_mem[8]) / 1000.0 != cfg_delay)
+        fail("case sets a clk_cfg phase, so it must come first in its run");
+      $display("%s: clk_adc %0.4f ns, clk_core %0.4f ns, clk_cfg %0.3f ns from %0.3f ns, %0d words, %0d beats",
+               test_name, adc_period, core_period, cfg_period, cfg_delay, word_count, beat_count);
+      clocks_on = 1'b1;
+      deadline = $realtime + real'(word_count) * adc_period * 3.0 + 3.0e6;
+
+      // Power-on reset
+      repeat (8) @(posedge clk_cfg);
+      #(DRIVE_NS);
+      rst_adc_n  = 1'b1;
+      rst_core_n = 1'b1;
+      rst_cfg_n  = 1'b1;
+      repeat (4) @(posedge clk_cfg);
+      armed = 1'b1;
+
+      run_script();
+      if (test_name == "workload") symbol_figure();
+    end
 
     if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    else $display("BENCH FAIL %s: %0d errors", test_list, errors);
     $finish;
   end
 
