@@ -92,8 +92,9 @@ set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 
 # scan_in reaches only the scan inputs of the flops, which scan_en
 # deselects in functional operation, so its budget times no path here.
-# Every chain starts on a clk_core flop, and the budget is the shift
-# mode's share of 40% of the period.
+# Chains 0 and 3 start on the clk_adc and the clk_cfg run and the others
+# on clk_core flops. The port takes 40% of the clk_core period so that it
+# is constrained.
 set scan_inputs [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -max 3.333 $scan_inputs
 set_input_delay {*}$core_outside -min 0.0   $scan_inputs

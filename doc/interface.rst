@@ -107,7 +107,7 @@ the first of its frame is rotated by an undefined correction. The first
 data symbol of a frame is not rotated, and its LLRs are as specified.
 Below 128 cycles no outcome is defined.
 
-The block recovers without a reset (added in release 1.1). Once clk_core
+The block recovers without a reset. Once clk_core
 is back within its specified period, the next frame is detected and
 received exactly, with the LLRs and timing words of a frame that follows
 no overflow. SAMPLE_OVERFLOW stays 1 until it is cleared, and the symbols
@@ -210,8 +210,7 @@ Address    Name       Access  Domain   Reset   Fields
 0x001      CTRL       RW      both     0x2     ``[0]`` RX_EN (adc), ``[1]`` TRACK_EN (core),
                                                ``[2]`` DD_EN (core), ``[5:4]`` PROFILE (core)
 0x002      DETECT     RW      adc      0x60    ``[7:0]`` THRESHOLD, note 2,
-                                               ``[15:8]`` FLOOR, note 3 (added in
-                                               release 1.1)
+                                               ``[15:8]`` FLOOR, note 3
 0x003      FRAME      RW      adc      0x08    ``[7:0]`` FRAME_LEN, data symbols a frame, 1 to 255
 0x004      WINDOW     RW      core     0x04    ``[4:0]`` ADVANCE, words of prefix taken, 0 to 16
 0x005      CLIP       RW      core     0x00    ``[7:0]`` KAPPA, clipping noise ratio in 1/256
@@ -237,13 +236,12 @@ The reset value 0x60 asks for a normalized correlation of 0.75. Values
 below 0x50 are not recommended, because they can detect the tail of a
 frame whose data bins are weak (specification, Section 6.1.3).
 
-Note 3 (added in release 1.1): a window hits only when its energy ``L``
-is at least ``64 + 128 FLOOR``, which covers the whole range of ``L``
-(0 to 28,800). The reset value 0 gives the fixed floor of 64 of release
-1.0, and FLOOR 0xE1 or more ends all detection. FLOOR is raised above a
-slow residue that ambient light leaves in silence, whose two window
-halves are nearly equal, so that it passes the ratio test at any
-THRESHOLD (release 1.1 specification, Section 1).
+Note 3: a window hits only when its energy ``L`` is at least
+``64 + 128 FLOOR``, which covers the whole range of ``L`` (0 to 28,800).
+The reset value 0 gives a floor of 64, and FLOOR 0xE1 or more ends all
+detection. FLOOR is raised above a slow residue that ambient light leaves
+in silence, whose two window halves are nearly equal, so that it passes
+the ratio test at any THRESHOLD (specification, Section 6.1.3).
 
 A bit-loading entry is ``[3:0]`` bits of the bin (0 to 10, larger values act
 as 10) and ``[15:4]`` the bin gain. The bit-loading table is not reset.
@@ -271,7 +269,7 @@ Setting         Used from
 ==============  ============================================================
 RX_EN           the next detection, and a frame in progress continues
 THRESHOLD       the next sample
-FLOOR           the next sample (added in release 1.1)
+FLOOR           the next sample
 FRAME_LEN       the next detected frame
 ADVANCE         the next symbol that fft128 starts, and in chan_est the next
                 training symbol's first bin
@@ -289,7 +287,7 @@ estimated with another.
 
 THRESHOLD and FLOOR act only in the search for a frame. A DETECT write
 during a frame or during its peak search leaves that frame unchanged, and
-the next search uses the new values (added in release 1.1).
+the next search uses the new values.
 
 6. Shared resources
 ===================

@@ -25,6 +25,7 @@ adc_data           in   24    sample pair, ``[11:0]`` first, offset binary
 adc_valid          in   1     ``adc_data`` holds a new word
 rx_enable          in   1     CTRL.RX_EN
 det_threshold      in   8     DETECT.THRESHOLD
+det_floor          in   8     DETECT.FLOOR
 frame_len          in   8     FRAME.FRAME_LEN
 slip_valid         in   1     slip request, one cycle, with the two below
 slip_dir           in   1     1 shortening (287), 0 lengthening (289)
@@ -121,13 +122,18 @@ window position ``d = 2q - 254`` closed by word ``q``, where words and
 samples are counted from reset and sample ``2q`` is ``[11:0]`` of word
 ``q``. A window hits when
 
-``P > 0``, ``L >= 64`` and ``128 P >= THRESHOLD x L``,
+``P > 0``, ``L >= 64 + 128 FLOOR`` and ``128 P >= THRESHOLD x L``,
 
 computed as ``512 P >= THRESHOLD x 4L`` without rounding. THRESHOLD is
 therefore in units of 1/128 of the window energy, and its reset value
-0x60 asks for a normalized correlation of 0.75. The floor of 64 (an rms
-of 0.7 in units of ``x``, about 90 codes) keeps noise in silence from
-hitting.
+0x60 asks for a normalized correlation of 0.75. The floor of 64 at FLOOR 0
+(an rms of 0.7 in units of ``x``, about 90 codes) keeps noise in silence
+from hitting. Mains-driven and PWM-dimmed lamps leave a slow residue after
+DC removal that is almost equal in the two halves of the window, so in
+silence it passes the ratio test at any THRESHOLD, and FLOOR is raised
+above its level. Both low bytes of ``4 (64 + 128 FLOOR)`` are zero, so the
+floor test compares bits ``[16:8]`` of the ``4L`` register with
+``{FLOOR, 1}``.
 
 The earlier half enters the test because of the tail of a frame that runs
 into silence. When the later half holds only the last ``m`` samples of the
@@ -343,9 +349,9 @@ least 143 cycles apart, which is the figure that Section 3.2 starts from.
 6.1.8 Settings and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-THRESHOLD is used by the test of the next word. RX_EN is checked at each
-hit, so a frame found before RX_EN falls is cut to its end. FRAME_LEN is
-sampled at detection.
+THRESHOLD and FLOOR are used by the test of the next word. RX_EN is
+checked at each hit, so a frame found before RX_EN falls is cut to its
+end. FRAME_LEN is sampled at detection.
 
 ``rst_n`` restarts the search and clears the delay line, the sums and
 the DC sum (mean 2048 codes). The queue empties and the slot pointer
