@@ -116,14 +116,14 @@ module adc_detector (
   assign corr_diff0 = 6'(line0[0]) - 6'(line0[128]);
   assign corr_diff1 = 6'(line1[0]) - 6'(line1[128]);
 
-  always_ff @(posedge clk) begin
-    corr_step0   <= 10'(line0[64]) * 10'(corr_diff0);
-    corr_step1   <= 10'(line1[64]) * 10'(corr_diff1);
-    energy_step0 <= 9'(square(line0[0])) - 9'(square(line0[64]));
-    energy_step1 <= 9'(square(line1[0])) - 9'(square(line1[64]));
-    early_step0  <= 9'(square(line0[64])) - 9'(square(line0[128]));
-    early_step1  <= 9'(square(line1[64])) - 9'(square(line1[128]));
-  end
+  // The terms stay unregistered, because a register here would put them
+  // one word behind line_valid.
+  assign corr_step0   = 10'(line0[64]) * 10'(corr_diff0);
+  assign corr_step1   = 10'(line1[64]) * 10'(corr_diff1);
+  assign energy_step0 = 9'(square(line0[0])) - 9'(square(line0[64]));
+  assign energy_step1 = 9'(square(line1[0])) - 9'(square(line1[64]));
+  assign early_step0  = 9'(square(line0[64])) - 9'(square(line0[128]));
+  assign early_step1  = 9'(square(line1[64])) - 9'(square(line1[128]));
 
   // ====================================================================
   // Word steps

@@ -89,13 +89,16 @@ For the window that starts at sample ``d``, the detector keeps
 ``F(d) = sum over i = 0..127 of x(d+i)^2`` (earlier half)
 
 as running sums that move by two samples a cycle. The entering and
-leaving terms are formed in the stage before the sums as
+leaving terms
 
 ``x(n-128) (x(n) - x(n-256))``, ``x(n)^2 - x(n-128)^2`` and
 ``x(n-128)^2 - x(n-256)^2``
 
-and their word totals in the stage after that, so each loop holds a
-single adder. ``F`` is kept as ``3F``, and the window energy
+are formed from the delay line without a register, and their word totals
+are the first register after the line. The totals of a word are
+registered at the end of its first cycle in the line, under the valid of
+that word, and each running sum adds them in the next cycle with a single
+adder in its loop. ``F`` is kept as ``3F``, and the window energy
 
 ``L = max(E, 3F/4)``
 
@@ -366,7 +369,8 @@ normal operation.
 6.1.10 Size
 ~~~~~~~~~~~
 
-Yosys with the slow-corner library gives 5,710 cells, of which 2,002 are
+Yosys with the slow-corner library gives 5,668 cells, of which 1,946 are
 flops and 1,290 of those the delay line. The worst register-to-register
-path in OpenSTA on that netlist, without wires, has 1.9 ns of slack at
-the slow corner.
+path in OpenSTA on that netlist, without wires and with the setup
+uncertainty of 0.25 ns, has 1.56 ns of slack at the slow corner. The path
+from the delay line through the terms to the word totals has 2.84 ns.
