@@ -34,10 +34,11 @@ module adc_front (
   output logic        overflow_event
 );
 
-  localparam int DC_SHIFT    = 10;
-  localparam int LAST_WORD   = 143;
-  localparam int QUEUE_DEPTH = 4;
-  localparam int TABLE_SIZE  = 8;
+  localparam int DC_SHIFT     = 10;
+  localparam int LAST_WORD    = 143;
+  localparam int QUEUE_DEPTH  = 4;
+  localparam int TABLE_SIZE   = 8;
+  localparam int STALE_CYCLES = 432;
 
   typedef enum logic [1:0] {
     SEARCH = 2'd0,
@@ -527,10 +528,26 @@ module adc_front (
   // Checks
   // ====================================================================
 
+  // Cycles since reset
+  logic [8:0] reset_age;
+  logic       reset_settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_age <= 9'd0;
+    end else if (!reset_settled) begin
+      reset_age <= reset_age + 9'd1;
+    end
+  end
+
+  assign reset_settled = (reset_age == 9'(STALE_CYCLES));
+
   // Requests of another frame are dropped without a message, because
-  // back-to-back frames produce them in normal operation.
+  // back-to-back frames produce them in normal operation. Requests in the
+  // first STALE_CYCLES after a reset are not checked either, because the
+  // core can still send one for a symbol handed over before the reset.
   always_ff @(posedge clk) begin
-    if (rst_n && slip_valid && slip_own && slip_inside) begin
+    if (rst_n && reset_settled && slip_valid && slip_own && slip_inside) begin
       assert (slip_open ? !slip_late : state == TRACK)
         else $error("adc_front: slip for symbol %0d after it started", slip_target);
       assert (!slip_open || !slip_far)

@@ -321,7 +321,8 @@ in one direction, half of them from odd windows.
 The parity restarts at 0 with ``rst_n``. A request from a frame cut by
 the reset that reaches clk_adc after the next frame has been detected
 therefore belongs to that frame when the two parities happen to agree,
-and is used if its target has not started.
+and is used if its target has not started and dropped otherwise, without
+an assertion (Section 6.1.9).
 
 6.1.7 Latency and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -365,6 +366,21 @@ starts in the cycle of the request, or belongs to a frame that has ended,
 and one for a target eight or more windows ahead. Requests of another
 frame raise no assertion, because back-to-back frames produce them in
 normal operation.
+
+Neither assertion is checked in the first 432 cycles after ``rst_n``
+rises, because a request that the core made for a symbol handed over
+before the reset can still arrive then. The core takes the last such
+symbol at most three clk_core cycles after ``rst_n`` falls, when the
+reset flag reaches it (Section 6.2.5). pilot_track requests the slip 420
+clk_core cycles after ``core_sym_start`` (Sections 6.3.4, 6.4.3 and
+6.6.9), and smp_cdc delivers it 5 to 7 clk_adc cycles later (Section
+6.2.6), so the request arrives at most 431 cycles after ``rst_n`` falls,
+one cycle being the phase between the two clocks.
+A request of a frame detected after the reset comes no earlier than about
+800 cycles after ``rst_n`` rises, because the first hit needs 64 words of
+the new frame in the delay line and data symbol 0 must then be written
+and measured. The counter that times the 432 cycles feeds only the
+assertions and is removed in synthesis.
 
 6.1.10 Size
 ~~~~~~~~~~~
