@@ -385,8 +385,8 @@ assertions and is removed in synthesis.
 6.1.10 Size
 ~~~~~~~~~~~
 
-Yosys with the slow-corner library gives 5,668 cells, of which 1,946 are
+Yosys with the slow-corner library gives 5,690 cells, of which 1,946 are
 flops and 1,290 of those the delay line. The worst register-to-register
 path in OpenSTA on that netlist, without wires and with the setup
-uncertainty of 0.25 ns, has 1.56 ns of slack at the slow corner. The path
-from the delay line through the terms to the word totals has 2.84 ns.
+uncertainty of 0.25 ns, has 1.70 ns of slack at the slow corner. The path
+from the delay line through the terms to the word totals has 2.76 ns.
