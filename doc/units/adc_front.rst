@@ -90,13 +90,16 @@ For the window that starts at sample ``d``, the detector keeps
 ``F(d) = sum over i = 0..127 of x(d+i)^2`` (earlier half)
 
 as running sums that move by two samples a cycle. The entering and
-leaving terms are formed in the stage before the sums as
+leaving terms
 
 ``x(n-128) (x(n) - x(n-256))``, ``x(n)^2 - x(n-128)^2`` and
 ``x(n-128)^2 - x(n-256)^2``
 
-and their word totals in the stage after that, so each loop holds a
-single adder. ``F`` is kept as ``3F``, and the window energy
+are formed from the delay line without a register, and their word totals
+are the first register after the line. The totals of a word are
+registered at the end of its first cycle in the line, under the valid of
+that word, and each running sum adds them in the next cycle with a single
+adder in its loop. ``F`` is kept as ``3F``, and the window energy
 
 ``L = max(E, 3F/4)``
 
@@ -324,7 +327,8 @@ in one direction, half of them from odd windows.
 The parity restarts at 0 with ``rst_n``. A request from a frame cut by
 the reset that reaches clk_adc after the next frame has been detected
 therefore belongs to that frame when the two parities happen to agree,
-and is used if its target has not started.
+and is used if its target has not started and dropped otherwise, without
+an assertion (Section 6.1.9).
 
 6.1.7 Latency and cycle budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,10 +373,26 @@ and one for a target eight or more windows ahead. Requests of another
 frame raise no assertion, because back-to-back frames produce them in
 normal operation.
 
+Neither assertion is checked in the first 432 cycles after ``rst_n``
+rises, because a request that the core made for a symbol handed over
+before the reset can still arrive then. The core takes the last such
+symbol at most three clk_core cycles after ``rst_n`` falls, when the
+reset flag reaches it (Section 6.2.5). pilot_track requests the slip 420
+clk_core cycles after ``core_sym_start`` (Sections 6.3.4, 6.4.3 and
+6.6.9), and smp_cdc delivers it 5 to 7 clk_adc cycles later (Section
+6.2.6), so the request arrives at most 431 cycles after ``rst_n`` falls,
+one cycle being the phase between the two clocks.
+A request of a frame detected after the reset comes no earlier than about
+800 cycles after ``rst_n`` rises, because the first hit needs 64 words of
+the new frame in the delay line and data symbol 0 must then be written
+and measured. The counter that times the 432 cycles feeds only the
+assertions and is removed in synthesis.
+
 6.1.10 Size
 ~~~~~~~~~~~
 
-Yosys with the slow-corner library gives 5,710 cells, of which 2,002 are
+Yosys with the slow-corner library gives 5,690 cells, of which 1,946 are
 flops and 1,290 of those the delay line. The worst register-to-register
-path in OpenSTA on that netlist, without wires, has 1.9 ns of slack at
-the slow corner.
+path in OpenSTA on that netlist, without wires and with the setup
+uncertainty of 0.25 ns, has 1.70 ns of slack at the slow corner. The path
+from the delay line through the terms to the word totals has 2.76 ns.
