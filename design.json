@@ -81,7 +81,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=registers,low_level",
       "+test=reset_adc",
       "+test=reset_core",
       "+test=reset_cfg",

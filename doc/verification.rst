@@ -171,8 +171,8 @@ LLRs of the model's own output are wrong, over the first frame for the
 two reset runs. Such an LLR is a decision that the bit-true chain itself
 loses to the channel, so the generator takes it out of the sign check and
 leaves it to the exact files. A failing sign check on the RTL is then a
-fault of the RTL and not of the stimulus. The ``workload`` case has one
-such LLR at WL 11, and every other case has none.
+fault of the RTL and not of the stimulus. The ``floor`` case has 11 such
+LLRs at WL 11 and one at WL 14, and every other case has none.
 
 The files of one case are listed below. Values are hexadecimal, one record a
 line.
@@ -439,6 +439,10 @@ Run                    Stimulus                                    Checks
 ``slip_long``          receiver 100 ppm fast, one frame of 160     SLIPS exactly 5, TIMING negative, clk_adc
                        symbols, otherwise as ``slip_short``        100 ppm slow against clk_core, symbol
                                                                    indices and a slip target above 127
+``low_level``          three frames of two QPSK data symbols at    training start at word ``q + 13`` of the
+                       250 codes rms and 40 dB, in the run of      word whose own window holds the peak
+                       ``registers``                               (specification, Section 6.1.4), through
+                                                                   exact LLRs and every timing word
 =====================  ==========================================  ==========================================
 
 4.1 Slips
@@ -476,8 +480,8 @@ sixteenth of its error a symbol, and STEP 3 already lags the drift.
 Setting              WL 11         WL 14
 ===================  ============  ============
 DD_EN 1, STEP 2      0             0
-DD_EN 1, STEP 3      17            15
-DD_EN 0              379           360
+DD_EN 1, STEP 3      14            9
+DD_EN 0              366           357
 ===================  ============  ============
 
 The run uses DD_EN 1 and STEP 2. ``python3 model/gen_cases.py tracking``

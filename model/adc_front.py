@@ -196,14 +196,14 @@ class AdcFront:
             nd["line"] = [(coarse(r.sample0), coarse(r.sample1))] + d["line"][:DEPTH - 1]
         nd["line_valid"] = r.sample_valid
         line = d["line"]
-        nd["corr_step"] = [line[64][i] * (line[0][i] - line[128][i]) for i in (0, 1)]
-        nd["energy_step"] = [(line[0][i] - line[64][i]) * (line[0][i] + line[64][i]) for i in (0, 1)]
-        nd["early_step"] = [(line[64][i] - line[128][i]) * (line[64][i] + line[128][i]) for i in (0, 1)]
+        corr_step = [line[64][i] * (line[0][i] - line[128][i]) for i in (0, 1)]
+        energy_step = [(line[0][i] - line[64][i]) * (line[0][i] + line[64][i]) for i in (0, 1)]
+        early_step = [(line[64][i] - line[128][i]) * (line[64][i] + line[128][i]) for i in (0, 1)]
         nd["step_valid"] = d["line_valid"]
         if d["line_valid"]:
-            nd["corr_word"] = sum(d["corr_step"])
-            nd["energy_word"] = sum(d["energy_step"])
-            nd["early_word"] = 3 * sum(d["early_step"])
+            nd["corr_word"] = sum(corr_step)
+            nd["energy_word"] = sum(energy_step)
+            nd["early_word"] = 3 * sum(early_step)
         else:
             nd["corr_word"] = 0
             nd["energy_word"] = 0
@@ -406,9 +406,8 @@ class _Registers:
         self.dc_sum = 0
         self.dc_saved = 0
         self.detector = {
-            "line": [(0, 0)] * DEPTH, "line_valid": 0,
-            "corr_step": [0, 0], "energy_step": [0, 0], "step_valid": 0,
-            "early_step": [0, 0], "early_word": 0, "early_sum": 0, "larger_sum": 0,
+            "line": [(0, 0)] * DEPTH, "line_valid": 0, "step_valid": 0,
+            "early_word": 0, "early_sum": 0, "larger_sum": 0,
             "corr_word": 0, "energy_word": 0, "sum_valid": 0,
             "corr_sum": 0, "energy_sum": 0, "scale_valid": 0,
             "scale_corr": 0, "scale_level": 0, "scaled_energy": 0,

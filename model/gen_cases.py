@@ -1072,6 +1072,28 @@ def case_back_to_back():
     return case
 
 
+def case_low_level():
+    case = Case("low_level", tx.Link(amplitude=250.0, snr_db=40.0, seed=141), 142,
+                "three frames of two QPSK data symbols at 250 codes rms and 40 dB, training "
+                "start from the peak word's own window")
+    case.tables[0] = profile_uniform(2)
+    case.idle(LEAD_IN)
+    for _ in range(3):
+        case.frame(0, 2)
+        case.idle(2)
+    case.render()
+
+    program(case, {0: case.tables[0]}, {FRAME: 2, CTRL: RX_EN | TRACK_EN})
+    case.start()
+    case.drain()
+    case.read(FRAMES, 3)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    case.figures.append("WL 11 model first tw_word %04x" % (case.model(11)["tw"][0] & 0xFFFF))
+    return case
+
+
 def case_profiles():
     case = Case("profiles", tx.Link(taps=(0.9, 0.1), seed=81), 82,
                 "four profiles, every size from 1 to 10 bits, strong comb, adc_valid gaps")
@@ -1450,8 +1472,8 @@ def case_floor():
 
 
 CASES = [case_workload, case_registers, case_reset_adc, case_reset_core, case_reset_cfg,
-         case_reset_cfg_capture, case_overflow, case_back_to_back, case_profiles, case_tracking,
-         case_slip_short, case_slip_long, case_floor, case_core_slow_recovery]
+         case_reset_cfg_capture, case_overflow, case_back_to_back, case_profiles, case_low_level,
+         case_tracking, case_slip_short, case_slip_long, case_floor, case_core_slow_recovery]
 
 
 

@@ -89,13 +89,13 @@ For the window that starts at sample ``d``, the detector keeps
 ``F(d) = sum over i = 0..127 of x(d+i)^2`` (earlier half)
 
 as running sums that move by two samples a cycle. The entering and
-leaving terms are formed in the stage before the sums as
+leaving terms of a word are formed from the delay line as
 
 ``x(n-128) (x(n) - x(n-256))``, ``x(n)^2 - x(n-128)^2`` and
 ``x(n-128)^2 - x(n-256)^2``
 
-and their word totals in the stage after that, so each loop holds a
-single adder. ``F`` is kept as ``3F``, and the window energy
+and added into word totals in the same cycle, so the word totals are the
+first register after the line and each loop holds a single adder. ``F`` is kept as ``3F``, and the window energy
 
 ``L = max(E, 3F/4)``
 
