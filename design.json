@@ -87,7 +87,7 @@
       "+test=reset_cfg",
       "+test=reset_cfg_capture",
       "+test=overflow",
-      "+test=back_to_back,profiles",
+      "+test=back_to_back,profiles,follow_on",
       "+test=tracking",
       "+test=slip_short,slip_long",
       "+test=floor",

@@ -171,8 +171,8 @@ LLRs of the model's own output are wrong, over the first frame for the
 two reset runs. Such an LLR is a decision that the bit-true chain itself
 loses to the channel, so the generator takes it out of the sign check and
 leaves it to the exact files. A failing sign check on the RTL is then a
-fault of the RTL and not of the stimulus. The ``floor`` case has 11 such
-LLRs at WL 11 and one at WL 14, and every other case has none.
+fault of the RTL and not of the stimulus. At WL 11 the ``workload`` case
+has one such LLR and the ``floor`` case 11, and every other case has none.
 
 The files of one case are listed below. Values are hexadecimal, one record a
 line.
@@ -363,8 +363,9 @@ RTL with Verilator each takes under 0.7 s, and all twelve take about 4 s
 in each build.
 
 The following table gives each run's stimulus and what it checks beyond
-Section 3. At WL 11 every run but ``reset_adc`` and ``reset_core`` compares
-every LLR and timing word with the model. The two reset runs set KAPPA to
+Section 3. At WL 11 every case but ``reset_adc`` and ``reset_core``
+compares every LLR and timing word with the model. The two reset cases
+set KAPPA to
 8, so their bit-loading tables carry the bin gains scaled by 256/264, as
 the channel estimator section requires, and they use LLR.SHIFT 4.
 
@@ -443,6 +444,11 @@ Run                    Stimulus                                    Checks
                        250 codes rms and 40 dB, in the run of      word whose own window holds the peak
                        ``registers``                               (specification, Section 6.1.4), through
                                                                    exact LLRs and every timing word
+``follow_on``          six frames of one data symbol with no gap,  every frame received with exact LLRs and
+                       each with its own synchronization symbol,   timing words, FRAMES 6. The plateau
+                       3,000 samples of silence before, 35 dB,     search on ``3D`` (specification, Section
+                       profile 0 at 4 bits, in the run of          6.1.4) keeps each training start within
+                       ``back_to_back``                            a few samples of the prefix
 =====================  ==========================================  ==========================================
 
 4.1 Slips
@@ -480,8 +486,8 @@ sixteenth of its error a symbol, and STEP 3 already lags the drift.
 Setting              WL 11         WL 14
 ===================  ============  ============
 DD_EN 1, STEP 2      0             0
-DD_EN 1, STEP 3      14            9
-DD_EN 0              366           357
+DD_EN 1, STEP 3      13            12
+DD_EN 0              376           355
 ===================  ============  ============
 
 The run uses DD_EN 1 and STEP 2. ``python3 model/gen_cases.py tracking``

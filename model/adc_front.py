@@ -45,7 +45,7 @@ LAST_WORD   = 143
 QUEUE_DEPTH = 4
 TABLE_SIZE  = 8
 DEPTH       = 129
-PEAK_SHIFT  = 6
+PEAK_SHIFT  = 5
 PEAK_HOLD   = 6
 START_AHEAD = 13
 ENERGY_MIN  = 64
@@ -215,13 +215,14 @@ class AdcFront:
         nd["larger_sum"] = max(4 * nd["energy_sum"], nd["early_sum"])
         nd["scale_valid"] = d["sum_valid"]
         nd["scale_corr"] = d["corr_sum"]
-        nd["scale_level"] = d["corr_sum"] - (d["energy_sum"] >> PEAK_SHIFT)
+        nd["scale_difference"] = 3 * d["energy_sum"] + d["early_sum"] - 6 * d["corr_sum"]
+        nd["scale_level"] = nd["scale_difference"] + (d["energy_sum"] >> PEAK_SHIFT)
         nd["scaled_energy"] = self.threshold * d["larger_sum"]
         nd["hit_valid"] = d["scale_valid"]
         nd["scale_loud"] = d["larger_sum"] >= 4 * self.energy_min
         nd["hit"] = (d["scale_valid"] and d["scale_loud"] and d["scale_corr"] > 0
                      and d["scale_corr"] * 512 >= d["scaled_energy"])
-        nd["hit_corr"] = d["scale_corr"]
+        nd["hit_difference"] = d["scale_difference"]
         nd["hit_level"] = d["scale_level"]
         n.detector = nd
 
@@ -229,7 +230,7 @@ class AdcFront:
         hit_valid = d["hit_valid"]
         detect = (r.state == SEARCH and self.rx_enable and hit_valid
                   and not r.filter_on and d["hit"])
-        new_peak = r.state == TRACK and hit_valid and d["hit_level"] >= r.peak_corr
+        new_peak = r.state == TRACK and hit_valid and d["hit_level"] <= r.peak_difference
         peak_done = r.state == TRACK and hit_valid and not new_peak and r.peak_hold == PEAK_HOLD - 1
 
         # windows
@@ -295,7 +296,7 @@ class AdcFront:
             n.frame_count = min(r.frame_count + 1, 0xFFFF)
             n.frame_parity = r.frame_parity ^ 1
         if detect or new_peak:
-            n.peak_corr = d["hit_corr"]
+            n.peak_difference = d["hit_difference"]
             n.peak_word = r.hit_word
             n.peak_hold = 0
         elif r.state == TRACK and hit_valid:
@@ -410,14 +411,15 @@ class _Registers:
             "early_word": 0, "early_sum": 0, "larger_sum": 0,
             "corr_word": 0, "energy_word": 0, "sum_valid": 0,
             "corr_sum": 0, "energy_sum": 0, "scale_valid": 0,
-            "scale_corr": 0, "scale_level": 0, "scaled_energy": 0,
-            "scale_loud": False, "hit_valid": 0, "hit": False, "hit_corr": 0, "hit_level": 0}
+            "scale_corr": 0, "scale_difference": 0, "scale_level": 0, "scaled_energy": 0,
+            "scale_loud": False, "hit_valid": 0, "hit": False, "hit_difference": 0,
+            "hit_level": 0}
         self.state = SEARCH
         self.hit_word = 0
         self.filter_on = False
         self.filter_word = 0
         self.start_word = 0
-        self.peak_corr = 0
+        self.peak_difference = 0
         self.peak_word = 0
         self.peak_hold = 0
         self.frame_last = 0

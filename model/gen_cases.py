@@ -270,9 +270,9 @@ class Case:
     def idle(self, symbols):
         self.stream.idle(int(symbols * WORDS_A_SYMBOL))
 
-    def frame(self, profile, frame_len, table=None):
+    def frame(self, profile, frame_len, table=None, random_sync=False):
         table = self.tables[profile] if table is None else table
-        self.stream.frame(table, frame_len, profile)
+        self.stream.frame(table, frame_len, profile, random_sync)
         self.frame_settings.append({"profile": profile, "frame_len": frame_len})
 
     def render(self, gaps=None):
@@ -1094,6 +1094,35 @@ def case_low_level():
     return case
 
 
+# Frames that follow one another at once, each with a synchronization
+# symbol of its own, after 3,000 samples of silence at 35 dB. With a
+# search on P alone, frames 1 and 5 of this stream start 44 and 48
+# samples early.
+FOLLOW_LINK_SEED   = 7021
+FOLLOW_STREAM_SEED = 8021
+
+
+def case_follow_on():
+    case = Case("follow_on", tx.Link(snr_db=35.0, seed=FOLLOW_LINK_SEED), FOLLOW_STREAM_SEED,
+                "six frames of one data symbol without gaps, each with its own synchronization "
+                "symbol, after 3,000 samples of silence at 35 dB")
+    case.tables[0] = profile_uniform(4)
+    case.stream.idle(3000 // tx.WORD_SAMPLES)
+    for _ in range(6):
+        case.frame(0, 1, random_sync=True)
+    case.idle(2)
+    case.render()
+
+    program(case, {0: case.tables[0]}, {FRAME: 1, CTRL: RX_EN | TRACK_EN})
+    case.start()
+    case.drain()
+    case.read(FRAMES, 6)
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
 def case_profiles():
     case = Case("profiles", tx.Link(taps=(0.9, 0.1), seed=81), 82,
                 "four profiles, every size from 1 to 10 bits, strong comb, adc_valid gaps")
@@ -1473,7 +1502,8 @@ def case_floor():
 
 CASES = [case_workload, case_registers, case_reset_adc, case_reset_core, case_reset_cfg,
          case_reset_cfg_capture, case_overflow, case_back_to_back, case_profiles, case_low_level,
-         case_tracking, case_slip_short, case_slip_long, case_floor, case_core_slow_recovery]
+         case_follow_on, case_tracking, case_slip_short, case_slip_long, case_floor,
+         case_core_slow_recovery]
 
 
 

@@ -117,11 +117,16 @@ class Symbol:
         self.last = last
 
 
-def sync_spectrum():
+def sync_spectrum(rng=None):
+    """sqrt(2) t(k) on the even bins, or with rng random QPSK of the same
+    magnitude."""
     values = sequences.training()
     spectrum = np.zeros(BINS, complex)
     for k in range(2, BINS, 2):
-        spectrum[k] = np.sqrt(2.0) * values[k]
+        if rng is None:
+            spectrum[k] = np.sqrt(2.0) * values[k]
+        else:
+            spectrum[k] = complex(*(1 - 2 * rng.integers(0, 2, 2)))
     return spectrum
 
 
@@ -155,8 +160,9 @@ def data_symbol(table, rng, index, last):
     return Symbol(DATA, spectrum, bits, index, last, margins)
 
 
-def frame_symbols(table, frame_len, rng):
-    symbols = [Symbol(None, sync_spectrum()), Symbol(TRAINING, training_spectrum())]
+def frame_symbols(table, frame_len, rng, random_sync=False):
+    sync = sync_spectrum(rng if random_sync else None)
+    symbols = [Symbol(None, sync), Symbol(TRAINING, training_spectrum())]
     for index in range(frame_len):
         symbols.append(data_symbol(table, rng, index, index == frame_len - 1))
     return symbols
@@ -281,8 +287,8 @@ class Stream:
         self.pieces.append(np.zeros(words * WORD_SAMPLES))
         self.length += words * WORD_SAMPLES
 
-    def frame(self, table, frame_len, profile=0):
-        for symbol in frame_symbols(table, frame_len, self.rng):
+    def frame(self, table, frame_len, profile=0, random_sync=False):
+        for symbol in frame_symbols(table, frame_len, self.rng, random_sync):
             symbol.frame = self.frame_count
             symbol.profile = profile
             symbol.table = list(table)

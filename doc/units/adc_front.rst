@@ -146,9 +146,8 @@ which the samples of a data symbol do not give. On the plateau both
 halves hold the same signal, and on the rise from silence ``F`` is the
 smaller, so ``L = E`` in both and the detection of a real frame is that
 of the later half alone. The factor 3/4 leaves room for noise between
-the halves on the plateau. A plain ``max(E, F)`` missed 10 more of the
-288 frames of the sweep in Section 6.1.4, all at THRESHOLD 0x50 and 0x70
-with SNR of 12 dB and below.
+the halves on the plateau. A plain ``max(E, F)`` missed 8 more of the
+288 frames of the first sweep in Section 6.1.4.
 
 Every even bin, pilots included, repeats after 128 samples within one
 symbol, so a symbol whose power lies mostly on even bins correlates with
@@ -164,14 +163,30 @@ symbol start ``s0`` to ``s0 + 159``. Without noise, ``P(d) = E(d)`` for the 33 p
 ``d = s0`` to ``s0 + 32`` (the plateau). Before the plateau ``P / E``
 rises over 128 positions, and after it falls over 128.
 
-The first hit between frames detects the frame. The unit then searches the
-plateau start as the last rise of ``P``:
+The first hit between frames detects the frame. The unit then searches
+the plateau start as the last fall of the squared difference of the two
+halves,
 
-1. The hit sets the peak to ``P`` of that word.
-2. A later word with ``P - floor(E / 64) >= peak`` moves the peak to its
-   own ``P`` and position. The margin of ``E / 64`` keeps noise on the
-   flat plateau from moving the peak late, while the ramp before it rises
-   by about ``E / 128`` a sample.
+``D(d) = sum over i = 0..127 of (x(d+i) - x(d+i+128))^2 = E + F - 2P``
+
+which is 0 on the plateau without noise. On the ramp each word takes two
+pairs of unequal samples out of ``D`` and brings two equal pairs in, so
+``D`` falls with every word, by about ``E / 64`` after silence and
+``E / 32`` after the data symbol of a frame that has just ended. ``P``
+rises there only on average, because the products of the earlier
+frame's samples with the synchronization symbol leave it one pair a word
+and are as likely to be negative as positive. Noise enters ``D`` only as
+the difference of two noise samples, so ``D`` stays flat on the plateau.
+
+The search works on ``3D = 3E + 3F - 6P``, formed from the sums of the
+tested word in the stage that forms ``THRESHOLD x 4L``, as an unsigned
+value below 2^19 (0 to 345,600). It takes no multiplier. For each tested
+word, in order:
+
+1. The hit sets the peak to ``3D`` of that word.
+2. A later word with ``3D + floor(E / 32) <= peak`` moves the peak to its
+   own ``3D`` and position. The margin of two thirds of the fall after
+   silence keeps noise on the plateau from moving the peak late.
 3. The search ends with the sixth word in a row that does not move the
    peak.
 
@@ -185,14 +200,16 @@ write stage, so the decision at word ``q + 6`` is taken with at most word
 ``q + 11`` written, and the DC sum can still be frozen from word
 ``q + 12``.
 
-The model was run over SNR 8, 12, 18 and 30 dB, a flat and two multipath
-channels, THRESHOLD 0x30, 0x50 and 0x70 and eight seeds (288 frames).
-Where the frame was detected once, the training start fell from 10 to 4
-samples before the true start between the 5th and 95th percentiles. The
-extremes, 54 samples early and 22 late, occurred at 8 dB. A flat channel
-without noise gives 10 samples early. The test against ``L`` gives the
-same figures as a test against ``E`` alone, except that four frames that
-``E`` alone detected a second time on their tail are detected once.
+The figures below come from ``model/plateau_figures.py``. The model was
+run over SNR 8, 12, 18 and 30 dB, a flat and two multipath channels,
+THRESHOLD 0x30, 0x50 and 0x70 and eight seeds, one frame after silence
+each (288 frames). Of the 271 frames detected once, the training start
+fell from 12 samples before the true start to the true start between the
+5th and 95th percentiles. The extremes, 14 samples early and 20 late,
+occurred at 8 dB, where 17 frames were missed. A flat channel without
+noise gives 12 samples early. A test against ``E`` alone gives the same
+figures, except that 24 of the frames are detected a second time on
+their tail.
 
 A second run sends four frames of three data symbols, each followed by
 two or three idle symbols, at 250, 500 and 1,000 codes rms, SNR 12, 18,
@@ -202,17 +219,24 @@ two or three idle symbols, at 250, 500 and 1,000 codes rms, SNR 12, 18,
 ==================================  ==============  ==============
 Outcome                             Test against E  Test against L
 ==================================  ==============  ==============
-training within 8 words of its      1,110           1,141
+training within 8 words of its      1,072           1,151
 true start
-training 9 to 17 words off          10              10
-detection on the previous tail      31              0
-frame missed                        32              1
+training 9 to 17 words off          1               1
+detection on the previous tail      92              0
+frame missed                        79              0
 ==================================  ==============  ==============
 
 A detection on a tail also costs the frame that follows, because its
-synchronization symbol passes while the unit cuts the false frame.
-The detections 9 to 17 words off all have SNR of 18 dB or less, eight of
-them at 250 codes with the longest channel. Nine of the ten are late.
+synchronization symbol passes while the unit cuts the false frame. The
+one frame 9 to 17 words off starts late, at 12 dB.
+
+A third run sends six frames of one data symbol with no gap between
+them, each with its own synchronization symbol, after 3,000 samples of
+silence. It uses 500 codes rms, a flat channel, 35 dB, THRESHOLD 0x60,
+FLOOR 0, FRAME_LEN 1 and a uniform profile of 1 to 6 bits, over 60 seeds
+(360 frames). Every frame was received without a bit wrong, and the
+training start fell from 10 to 8 samples early between the 5th and 95th
+percentiles, with extremes of 14 samples early and 0.
 
 6.1.5 Windows and buffer writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
