@@ -82,7 +82,7 @@
     "plusargs": [
       "+test=workload",
       "+test=registers,low_level",
-      "+test=reset_adc",
+      "+test=reset_adc,slip_reset",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_cfg_capture",

@@ -363,9 +363,9 @@ RTL with Verilator each takes under 0.7 s, and all twelve take about 4 s
 in each build.
 
 The following table gives each run's stimulus and what it checks beyond
-Section 3. At WL 11 every case but ``reset_adc`` and ``reset_core``
-compares every LLR and timing word with the model. The two reset cases
-set KAPPA to
+Section 3. At WL 11 every case but ``reset_adc``, ``slip_reset`` and
+``reset_core`` compares every LLR and timing word with the model. The
+``reset_adc`` and ``reset_core`` cases set KAPPA to
 8, so their bit-loading tables carry the bin gains scaled by 256/264, as
 the channel estimator section requires, and they use LLR.SHIFT 4.
 
@@ -449,6 +449,13 @@ Run                    Stimulus                                    Checks
                        3,000 samples of silence before, 35 dB,     search on ``3D`` (specification, Section
                        profile 0 at 4 bits, in the run of          6.1.4) keeps each training start within
                        ``back_to_back``                            a few samples of the prefix
+``slip_reset``         frame A of 60 data symbols, 100 ppm, asks   no assertion fires. Every beat and LLR
+                       after data symbol 16 for a shortening       sign of frame B, FRAMES 0 after the reset
+                       slip of symbol 21. rst_adc_n pulses for     and 1 at the end, SLIPS of frame B alone,
+                       30 ns 44 cycles after that symbol, and      DROPS and STATUS. The request reaches
+                       frame B, parity 1 again, begins 40 samples  clk_adc in B's first windows, more than
+                       after the reset. In the run of              eight windows ahead, and is dropped
+                       ``reset_adc``                               (specification, Section 6.1.6)
 =====================  ==========================================  ==========================================
 
 4.1 Slips
@@ -677,8 +684,9 @@ cycle (R5)                                     on every run. The sign-off ``faul
                                                address 0x97)
 Rotator loads only at a symbol's first bin,    assertions in ``equalizer`` and ``pilot_track``
 the 28-cycle pilot loop (R6)
-Exact LLRs after a reset of clk_adc or         the model has no resets, so ``reset_adc`` and
-clk_core                                       ``reset_core`` check signs, counts and order
+Exact LLRs after a reset of clk_adc or         the model has no resets, so ``reset_adc``,
+clk_core                                       ``slip_reset`` and ``reset_core`` check signs,
+                                               counts and order
 Exact LLRs and timing words at WL 14           the mutant check cannot build WL 14, so only
                                                signs, counts and registers are checked there
 WL 12 and WL 13                                no build

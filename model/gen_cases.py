@@ -1239,6 +1239,93 @@ def case_slip_long():
                      "slow against clk_core")
 
 
+# Frame A, the first after reset, asks after data symbol 16 for a
+# shortening slip of symbol 21 at this sampling offset. A clk_adc reset
+# cuts A 44 cycles after that symbol's last word, which keeps the symbol
+# delivered, and frame B begins 20 words after the reset with parity 1
+# again. The request reaches clk_adc while B cuts its first windows.
+RESET_SLIP_FRAME  = 60
+RESET_SLIP_OFFSET = -0.12
+RESET_SLIP_SOURCE = 16
+RESET_SLIP_AFTER  = 44
+RESET_SLIP_LEAD   = 20
+RESET_SLIP_WIDTH  = 30000
+
+
+def case_slip_reset():
+    case = Case("slip_reset", tx.Link(sco_ppm=SLIP_PPM, taps=(0.9, 0.15),
+                                      offset=RESET_SLIP_OFFSET, seed=151), 152,
+                "clk_adc reset after the slip request of frame A, frame B of the same parity "
+                "40 samples after the reset")
+    case.exact = False
+    case.tables[2] = profile_graded()
+    case.idle(LEAD_IN)
+
+    # Frame A ends inside data symbol 17, where frame B begins
+    case.frame(2, RESET_SLIP_SOURCE + 2)
+    stream = case.stream
+    stream.symbols.pop()
+    keep = 2 * (RESET_SLIP_AFTER + RESET_SLIP_LEAD)
+    stream.length -= tx.SYMBOL - keep
+    stream.pieces[-1] = stream.pieces[-1][:keep]
+    case.frame_settings[-1]["frame_len"] = RESET_SLIP_FRAME
+    case.frame(2, RESET_SLIP_FRAME)
+    case.idle(2)
+    case.render()
+    source = [s for s in case.data_symbols(0) if s.index == RESET_SLIP_SOURCE][0]
+    fall = source.end_cycle + RESET_SLIP_AFTER + 1
+    sync = [s for s in case.symbols if s.frame == 1 and s.kind == tx.TRAINING][0]
+    if abs(sync.start_cycle - WORDS_A_SYMBOL - fall - RESET_SLIP_LEAD) > 1:
+        raise SystemExit("slip_reset: frame B starts %d words after the reset"
+                         % (sync.start_cycle - WORDS_A_SYMBOL - fall))
+
+    program(case, {2: case.tables[2]},
+            {FRAME: RESET_SLIP_FRAME, CTRL: RX_EN | TRACK_EN | DD_EN | (2 << 4)})
+    case.start()
+
+    # The request of frame A, made after the reset
+    requests = case.model(11)["slips"]
+    if not requests or requests[0][1:] != (1, RESET_SLIP_SOURCE + 5, 1):
+        raise SystemExit("slip_reset: frame A requests %s" % requests[:1])
+
+    # Frame B alone, from reset, with and without the stale request at any
+    # cycle of its first three windows
+    after = case.words[fall:]
+    counts = set()
+    beats = [b for s in case.data_symbols(1) for b in s.beats]
+    for wl in BUILD_WLS:
+        result = chain.run(after, dict(case.settings), case.tables, wl)
+        counts.add(result["handed"]["slips"])
+        if len(result["beats"]) != len(beats):
+            raise SystemExit("slip_reset: model gives %d beats for frame B" % len(result["beats"]))
+        case.figures.append("WL %d model %d sign errors in frame B from reset" % (
+            wl, sign_errors(beats, result["beats"])))
+    if len(counts) != 1:
+        raise SystemExit("slip_reset: model slip counts %s" % sorted(counts))
+    own = result["slips"]
+    front = adc_front.AdcFront(0x60, RESET_SLIP_FRAME)
+    plain = front.run(after, own)
+    first = sync.start_cycle - fall
+    for arrival in range(first, first + 3 * WORDS_A_SYMBOL, 16):
+        stale = sorted(own + [(arrival, 1, RESET_SLIP_SOURCE + 5, 1)])
+        moved = front.run(after, stale)
+        if moved["symbols"] != plain["symbols"] or moved["slips"] != plain["slips"]:
+            raise SystemExit("slip_reset: the stale request at cycle %d is used" % arrival)
+    case.figures.append("request for data symbol %d of frame A dropped in frame B, %d slips of B"
+                        % (RESET_SLIP_SOURCE + 5, plain["slips"]))
+
+    case.at(fall - 1)
+    case.reset(DOMAIN_ADC, width_ps=RESET_SLIP_WIDTH)
+    case.read(FRAMES, 0)
+    case.drain()
+    case.read(FRAMES, 1)
+    case.read(SLIPS, counts.pop())
+    case.read(STATUS, 0)
+    case.read(DROPS, 0)
+    case.op(OP_TIMING)
+    return case
+
+
 # Ambient light from a dimmed lamp, as DC removal leaves it: a sine of
 # 200 codes peak and 2,048 samples period gives windows up to L = 512 in
 # silence, which pass the ratio test at any THRESHOLD. FLOOR 8 asks for
@@ -1502,7 +1589,7 @@ def case_floor():
 
 CASES = [case_workload, case_registers, case_reset_adc, case_reset_core, case_reset_cfg,
          case_reset_cfg_capture, case_overflow, case_back_to_back, case_profiles, case_low_level,
-         case_follow_on, case_tracking, case_slip_short, case_slip_long, case_floor,
+         case_follow_on, case_tracking, case_slip_short, case_slip_long, case_slip_reset, case_floor,
          case_core_slow_recovery]
 
 

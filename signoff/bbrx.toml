@@ -29,7 +29,7 @@ top      = "bbrx_tb"
 files    = ["tb/bbrx_tb.sv"]
 defines  = ["BBRX_WL=14"]
 plusargs = ["+test=workload +wl=14", "+test=registers,low_level +wl=14",
-            "+test=reset_adc +wl=14", "+test=reset_core +wl=14",
+            "+test=reset_adc,slip_reset +wl=14", "+test=reset_core +wl=14",
             "+test=reset_cfg +wl=14", "+test=reset_cfg_capture +wl=14", "+test=overflow +wl=14",
             "+test=back_to_back,profiles,follow_on +wl=14", "+test=tracking +wl=14",
             "+test=slip_short,slip_long +wl=14", "+test=floor +wl=14",
