@@ -81,13 +81,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=registers",
-      "+test=reset_adc",
+      "+test=registers,low_level",
+      "+test=reset_adc,slip_reset",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_cfg_capture",
       "+test=overflow",
-      "+test=back_to_back,profiles",
+      "+test=back_to_back,profiles,follow_on",
       "+test=tracking",
       "+test=slip_short,slip_long",
       "+test=floor",

@@ -171,8 +171,8 @@ LLRs of the model's own output are wrong, over the first frame for the
 two reset runs. Such an LLR is a decision that the bit-true chain itself
 loses to the channel, so the generator takes it out of the sign check and
 leaves it to the exact files. A failing sign check on the RTL is then a
-fault of the RTL and not of the stimulus. The ``workload`` case has one
-such LLR at WL 11, and every other case has none.
+fault of the RTL and not of the stimulus. At WL 11 the ``workload`` case
+has one such LLR and the ``floor`` case 11, and every other case has none.
 
 The files of one case are listed below. Values are hexadecimal, one record a
 line.
@@ -363,8 +363,9 @@ RTL with Verilator each takes under 0.7 s, and all twelve take about 4 s
 in each build.
 
 The following table gives each run's stimulus and what it checks beyond
-Section 3. At WL 11 every run but ``reset_adc`` and ``reset_core`` compares
-every LLR and timing word with the model. The two reset runs set KAPPA to
+Section 3. At WL 11 every case but ``reset_adc``, ``slip_reset`` and
+``reset_core`` compares every LLR and timing word with the model. The
+``reset_adc`` and ``reset_core`` cases set KAPPA to
 8, so their bit-loading tables carry the bin gains scaled by 256/264, as
 the channel estimator section requires, and they use LLR.SHIFT 4.
 
@@ -439,6 +440,22 @@ Run                    Stimulus                                    Checks
 ``slip_long``          receiver 100 ppm fast, one frame of 160     SLIPS exactly 5, TIMING negative, clk_adc
                        symbols, otherwise as ``slip_short``        100 ppm slow against clk_core, symbol
                                                                    indices and a slip target above 127
+``low_level``          three frames of two QPSK data symbols at    training start at word ``q + 13`` of the
+                       250 codes rms and 40 dB, in the run of      word whose own window holds the peak
+                       ``registers``                               (specification, Section 6.1.4), through
+                                                                   exact LLRs and every timing word
+``follow_on``          six frames of one data symbol with no gap,  every frame received with exact LLRs and
+                       each with its own synchronization symbol,   timing words, FRAMES 6. The plateau
+                       3,000 samples of silence before, 35 dB,     search on ``3D`` (specification, Section
+                       profile 0 at 4 bits, in the run of          6.1.4) keeps each training start within
+                       ``back_to_back``                            a few samples of the prefix
+``slip_reset``         frame A of 60 data symbols, 100 ppm, asks   no assertion fires. Every beat and LLR
+                       after data symbol 16 for a shortening       sign of frame B, FRAMES 0 after the reset
+                       slip of symbol 21. rst_adc_n pulses for     and 1 at the end, SLIPS of frame B alone,
+                       30 ns 44 cycles after that symbol, and      DROPS and STATUS. The request reaches
+                       frame B, parity 1 again, begins 40 samples  clk_adc in B's first windows, more than
+                       after the reset. In the run of              eight windows ahead, and is dropped
+                       ``reset_adc``                               (specification, Section 6.1.6)
 =====================  ==========================================  ==========================================
 
 4.1 Slips
@@ -476,8 +493,8 @@ sixteenth of its error a symbol, and STEP 3 already lags the drift.
 Setting              WL 11         WL 14
 ===================  ============  ============
 DD_EN 1, STEP 2      0             0
-DD_EN 1, STEP 3      17            15
-DD_EN 0              379           360
+DD_EN 1, STEP 3      13            12
+DD_EN 0              376           355
 ===================  ============  ============
 
 The run uses DD_EN 1 and STEP 2. ``python3 model/gen_cases.py tracking``
@@ -667,8 +684,9 @@ cycle (R5)                                     on every run. The sign-off ``faul
                                                address 0x97)
 Rotator loads only at a symbol's first bin,    assertions in ``equalizer`` and ``pilot_track``
 the 28-cycle pilot loop (R6)
-Exact LLRs after a reset of clk_adc or         the model has no resets, so ``reset_adc`` and
-clk_core                                       ``reset_core`` check signs, counts and order
+Exact LLRs after a reset of clk_adc or         the model has no resets, so ``reset_adc``,
+clk_core                                       ``slip_reset`` and ``reset_core`` check signs,
+                                               counts and order
 Exact LLRs and timing words at WL 14           the mutant check cannot build WL 14, so only
                                                signs, counts and registers are checked there
 WL 12 and WL 13                                no build
