@@ -294,9 +294,9 @@ the synchronization symbol of the next frame. ``sym_done`` is 1 in the
 cycle after word 143 of a written window is presented to the macro, with
 ``sym_slot`` and ``sym_tag``. The synchronization symbol is never written.
 
-After the last word of window FRAME_LEN the unit searches again. Only
-windows whose last sample comes after the last sample of the frame are
-tested, so a frame may follow the previous one immediately.
+After the last word F of window FRAME_LEN the unit searches again, from
+the window closed by word F + 1, so a frame may follow the previous one
+immediately.
 
 6.1.6 Sample slips
 ~~~~~~~~~~~~~~~~~~
