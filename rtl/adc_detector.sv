@@ -15,8 +15,8 @@ module adc_detector (
 
   output logic               hit_valid,
   output logic               hit,
-  output logic signed [15:0] hit_corr,
-  output logic signed [16:0] hit_level
+  output logic [18:0]        hit_difference,
+  output logic [18:0]        hit_level
 );
 
   localparam int DEPTH = 129;
@@ -200,9 +200,11 @@ module adc_detector (
 
   logic               scale_valid;
   logic signed [15:0] scale_corr;
-  logic signed [16:0] scale_level;
   logic [24:0]        scaled_energy;
   logic               scale_loud;
+  logic [18:0]        difference_next;
+  logic [18:0]        scale_difference;
+  logic [9:0]         scale_margin;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,13 +214,20 @@ module adc_detector (
     end
   end
 
+  // 3D = 3E + 3F - 6P, three times the squared difference of the halves.
+  // D is never negative and 3D stays below 2^19, so the sum may wrap at
+  // 19 bits and P needs no wider operand.
+  assign difference_next = 19'(energy_sum) + (19'(energy_sum) <<< 1) + 19'(early_sum)
+                           - (19'(corr_sum) <<< 2) - (19'(corr_sum) <<< 1);
+
   // FLOOR counts steps of 128 in L above a base of 64, so 4L is held
   // against 512 FLOOR + 256, and FLOOR 0 is the fixed floor of release 1.0.
   always_ff @(posedge clk) begin
-    scale_corr    <= corr_sum;
-    scale_level   <= 17'(corr_sum) - 17'(energy_sum >>> 6);
-    scaled_energy <= 25'(threshold) * 25'(larger_sum);
-    scale_loud    <= larger_sum[16:8] >= {floor, 1'b1};
+    scale_corr       <= corr_sum;
+    scaled_energy    <= 25'(threshold) * 25'(larger_sum);
+    scale_loud       <= larger_sum[16:8] >= {floor, 1'b1};
+    scale_difference <= difference_next;
+    scale_margin     <= energy_sum[14:5];
   end
 
   // 512 P >= THRESHOLD max(4 E(late), 3 E(early)), that is 128 P against
@@ -235,10 +244,10 @@ module adc_detector (
     end
   end
 
-  // Peak search inputs
+  // Peak search inputs, 3D and 3D + floor(E/32)
   always_ff @(posedge clk) begin
-    hit_corr  <= scale_corr;
-    hit_level <= scale_level;
+    hit_difference <= scale_difference;
+    hit_level      <= scale_difference + 19'(scale_margin);
   end
 
 endmodule

@@ -122,22 +122,22 @@ module adc_front (
 
   logic               hit_valid;
   logic               hit;
-  logic signed [15:0] hit_corr;
-  logic signed [16:0] hit_level;
+  logic [18:0]        hit_difference;
+  logic [18:0]        hit_level;
 
   adc_detector u_detector (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (scan_en),
-    .in_valid   (sample_valid),
-    .in_sample0 (sample0),
-    .in_sample1 (sample1),
-    .threshold  (det_threshold),
-    .floor      (det_floor),
-    .hit_valid  (hit_valid),
-    .hit        (hit),
-    .hit_corr   (hit_corr),
-    .hit_level  (hit_level)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .in_valid       (sample_valid),
+    .in_sample0     (sample0),
+    .in_sample1     (sample1),
+    .threshold      (det_threshold),
+    .floor          (det_floor),
+    .hit_valid      (hit_valid),
+    .hit            (hit),
+    .hit_difference (hit_difference),
+    .hit_level      (hit_level)
   );
 
   // ====================================================================
@@ -156,7 +156,7 @@ module adc_front (
   logic               detect;
   logic               new_peak;
   logic               peak_done;
-  logic signed [15:0] peak_corr;
+  logic [18:0]        peak_difference;
   logic [9:0]         peak_word;
   logic [2:0]         peak_hold;
   logic               frame_parity;
@@ -165,23 +165,23 @@ module adc_front (
   // frame is ignored.
   assign detect = (state == SEARCH) && rx_enable && hit_valid && !filter_on && hit;
 
-  // The peak moves only when P beats it by E/64, so that noise on the
-  // plateau does not drag it late.
-  assign new_peak  = (state == TRACK) && hit_valid && (hit_level >= 17'(peak_corr));
+  // The peak moves only when 3D falls below it by E/32, so that noise on
+  // the plateau does not drag it late.
+  assign new_peak  = (state == TRACK) && hit_valid && (hit_level <= peak_difference);
   assign peak_done = (state == TRACK) && hit_valid && !new_peak && (peak_hold == 3'd5);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_word     <= 10'd0;
-      filter_on    <= 1'b0;
-      filter_word  <= 10'd0;
-      start_word   <= 10'd0;
-      frame_last   <= 8'd0;
-      frame_count  <= 16'd0;
-      frame_parity <= 1'b0;
-      peak_corr    <= 16'sd0;
-      peak_word    <= 10'd0;
-      peak_hold    <= 3'd0;
+      hit_word        <= 10'd0;
+      filter_on       <= 1'b0;
+      filter_word     <= 10'd0;
+      start_word      <= 10'd0;
+      frame_last      <= 8'd0;
+      frame_count     <= 16'd0;
+      frame_parity    <= 1'b0;
+      peak_difference <= 19'd0;
+      peak_word       <= 10'd0;
+      peak_hold       <= 3'd0;
     end else begin
       if (hit_valid) begin
         hit_word <= hit_word + 10'd1;
@@ -206,9 +206,9 @@ module adc_front (
       end
 
       if (detect || new_peak) begin
-        peak_corr <= hit_corr;
-        peak_word <= hit_word;
-        peak_hold <= 3'd0;
+        peak_difference <= hit_difference;
+        peak_word       <= hit_word;
+        peak_hold       <= 3'd0;
       end else if (state == TRACK && hit_valid) begin
         peak_hold <= peak_hold + 3'd1;
       end

@@ -199,6 +199,11 @@ word, in order:
 3. The search ends with the sixth word in a row that does not move the
    peak.
 
+The margin ``floor(E / 32)`` of the same word is added to ``3D`` in the
+stage after it, alongside the hit test. The peak is a 19-bit unsigned
+register, and the sum, at most 346,500, is compared with it without
+rounding.
+
 With the peak at word ``q`` (``d = 2q - 254``), the training symbol starts
 at sample ``d + 280``, that is word ``q + 13``, always at an even sample.
 The estimate is biased eight samples early, because a window that starts
@@ -415,8 +420,10 @@ assertions and is removed in synthesis.
 6.1.10 Size
 ~~~~~~~~~~~
 
-Yosys with the slow-corner library gives 5,690 cells, of which 1,946 are
+Yosys with the slow-corner library gives 6,024 cells, of which 1,966 are
 flops and 1,290 of those the delay line. The worst register-to-register
 path in OpenSTA on that netlist, without wires and with the setup
-uncertainty of 0.25 ns, has 1.70 ns of slack at the slow corner. The path
-from the delay line through the terms to the word totals has 2.76 ns.
+uncertainty of 0.25 ns, has 1.17 ns of slack at the slow corner and runs
+from the window index to the slip table. The path from the delay line
+through the terms to the word totals has 2.76 ns, and the ``3D`` sum of
+the threshold stage has 2.64 ns.
