@@ -76,13 +76,20 @@ reason = "request and acknowledgement toggles of the clk_core register channel, 
 [[crossing]]
 scheme   = "qualified"
 from     = ["u_reg_port.u_core_channel.op", "u_reg_port.access_select", "u_reg_port.access_clear[0]",
-            "u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_data",
-            "u_reg_port.window", "u_reg_port.clip", "u_reg_port.noise_floor", "u_reg_port.track_enable",
+            "u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_data"]
+to       = ["u_reg_port.u_core_side.*"]
+gated_by = ["u_reg_port.u_core_channel.req"]
+reason   = "operation and access fields, held without reset, loaded while the channel is idle and kept until the clk_core acknowledgement returns"
+
+# The copies change as the channel launches, but the clk_cfg reset also
+# clears them at a clk_cfg edge, unrelated to the clk_core capture.
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.window", "u_reg_port.clip", "u_reg_port.noise_floor", "u_reg_port.track_enable",
             "u_reg_port.loop_gains", "u_reg_port.dd_enable", "u_reg_port.dd_step",
             "u_reg_port.profile", "u_reg_port.llr_shift"]
 to       = ["u_reg_port.u_core_side.*"]
-gated_by = ["u_reg_port.u_core_channel.req"]
-reason   = "operation, access fields and clk_cfg setting copies, changed only as the channel launches and held until the clk_core acknowledgement returns"
+reason   = "clk_cfg setting copies for clk_core, changed as the channel launches and cleared by the clk_cfg reset at any time, so they can change under a capture"
 
 [[crossing]]
 scheme   = "qualified"
@@ -103,11 +110,16 @@ reason = "request and acknowledgement toggles of the clk_adc register channel, e
 # cfg_wdata bit, so the clear bit of STATUS arrives under that name.
 [[crossing]]
 scheme   = "qualified"
-from     = ["u_reg_port.u_adc_channel.op", "u_reg_port.access_select", "u_reg_port.access_data[1]",
-            "u_reg_port.rx_enable", "u_reg_port.threshold", "u_reg_port.floor_level", "u_reg_port.frame_len"]
+from     = ["u_reg_port.u_adc_channel.op", "u_reg_port.access_select", "u_reg_port.access_data[1]"]
 to       = ["u_reg_port.u_adc_side.*"]
 gated_by = ["u_reg_port.u_adc_channel.req"]
-reason   = "operation, read select, clear bit and clk_cfg setting copies, changed only as the channel launches and held until the clk_adc acknowledgement returns"
+reason   = "operation, read select and clear bit, held without reset, loaded while the channel is idle and kept until the clk_adc acknowledgement returns"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_reg_port.rx_enable", "u_reg_port.threshold", "u_reg_port.floor_level", "u_reg_port.frame_len"]
+to       = ["u_reg_port.u_adc_side.*"]
+reason   = "clk_cfg setting copies for clk_adc, changed as the channel launches and cleared by the clk_cfg reset at any time, so they can change under a capture"
 
 [[crossing]]
 scheme   = "qualified"
