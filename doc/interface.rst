@@ -348,12 +348,15 @@ rst_core_n      Every symbol in the core is lost, ``llr_valid`` is 0, the LLR
                 register file before any other transfer. A register access
                 that needs clk_core, a BITLOAD access included, waits and is
                 then completed.
-rst_cfg_n       The register file returns to its reset values. An access in
-                progress is abandoned without ``cfg_ack``, although a write
-                that it had passed to another domain may still take effect
-                there, which matters for BITLOAD because the table is not
-                reset. Both other domains then receive the reset values of
-                their settings.
+rst_cfg_n       The register file returns to its reset values, and a read of a
+                setting returns them from the first access after the reset.
+                An access in progress is abandoned without ``cfg_ack``,
+                although a write that it had passed to another domain may
+                still take effect there, which matters for BITLOAD because
+                the table is not reset. Until the register file sends the
+                settings again, each other domain keeps the settings that it
+                held, or those of a write that had been passed to it, never
+                mixed with reset values. It then receives the reset values.
 ==============  ==============================================================
 
 In the first cycle after a domain's internal reset ends, its ports accept

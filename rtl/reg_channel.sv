@@ -12,6 +12,8 @@ module reg_channel (
   output logic       access_launch,
   output logic       access_done,
   output logic       access_pending,
+  output logic       defaults_pending,
+  output logic       defaults_launch,
 
   output logic       req,
   output logic [1:0] op,
@@ -43,16 +45,25 @@ module reg_channel (
   assign access_launch = send_access;
   assign access_done   = !link_down && in_flight && (ack_seen == req) && !flight_resend;
 
+  // The first resend after the own reset carries the reset values of the
+  // settings, which the clk_cfg copies take as it launches.
+  assign defaults_launch = send_resend && defaults_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req            <= 1'b0;
-      in_flight      <= 1'b0;
-      flight_resend  <= 1'b0;
-      resend         <= 1'b1;
-      access_pending <= 1'b0;
+      req              <= 1'b0;
+      in_flight        <= 1'b0;
+      flight_resend    <= 1'b0;
+      resend           <= 1'b1;
+      access_pending   <= 1'b0;
+      defaults_pending <= 1'b1;
     end else begin
       if (access_start) begin
         access_pending <= 1'b1;
+      end
+
+      if (send_resend) begin
+        defaults_pending <= 1'b0;
       end
 
       // A transfer cut by a partner reset is abandoned and sent again

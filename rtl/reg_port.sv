@@ -120,6 +120,19 @@ module reg_port #(
   // Register file, clk_cfg copies
   // ====================================================================
 
+  localparam logic        RX_ENABLE_RESET    = 1'b0;
+  localparam logic [7:0]  THRESHOLD_RESET    = 8'h60;
+  localparam logic [7:0]  FLOOR_RESET        = 8'h00;
+  localparam logic [7:0]  FRAME_LEN_RESET    = 8'h08;
+  localparam logic        TRACK_ENABLE_RESET = 1'b1;
+  localparam logic        DD_ENABLE_RESET    = 1'b0;
+  localparam logic [1:0]  PROFILE_RESET      = 2'd0;
+  localparam logic [4:0]  WINDOW_RESET       = 5'h04;
+  localparam logic [7:0]  CLIP_RESET         = 8'h00;
+  localparam logic [15:0] NOISE_FLOOR_RESET  = 16'h0010;
+  localparam logic [3:0]  DD_STEP_RESET      = 4'h6;
+  localparam logic [3:0]  LLR_SHIFT_RESET    = 4'h0;
+
   logic        rx_enable;
   logic        track_enable;
   logic        dd_enable;
@@ -133,6 +146,64 @@ module reg_port #(
   logic [15:0] loop_gains;
   logic [3:0]  dd_step;
   logic [3:0]  llr_shift;
+
+  logic        file_rx_enable;
+  logic        file_track_enable;
+  logic        file_dd_enable;
+  logic [1:0]  file_profile;
+  logic [7:0]  file_threshold;
+  logic [7:0]  file_floor_level;
+  logic [7:0]  file_frame_len;
+  logic [4:0]  file_window;
+  logic [7:0]  file_clip;
+  logic [15:0] file_noise_floor;
+  logic [15:0] file_loop_gains;
+  logic [3:0]  file_dd_step;
+  logic [3:0]  file_llr_shift;
+
+  logic        core_defaults_pending;
+  logic        core_defaults_launch;
+  logic        adc_defaults_pending;
+  logic        adc_defaults_launch;
+
+  // Values read back
+  // The copies have no reset, so until the first resend after a clk_cfg
+  // reset gives them the reset values, a read shows those values instead.
+  always_comb begin
+    if (adc_defaults_pending) begin
+      file_rx_enable   = RX_ENABLE_RESET;
+      file_threshold   = THRESHOLD_RESET;
+      file_floor_level = FLOOR_RESET;
+      file_frame_len   = FRAME_LEN_RESET;
+    end else begin
+      file_rx_enable   = rx_enable;
+      file_threshold   = threshold;
+      file_floor_level = floor_level;
+      file_frame_len   = frame_len;
+    end
+
+    if (core_defaults_pending) begin
+      file_track_enable = TRACK_ENABLE_RESET;
+      file_dd_enable    = DD_ENABLE_RESET;
+      file_profile      = PROFILE_RESET;
+      file_window       = WINDOW_RESET;
+      file_clip         = CLIP_RESET;
+      file_noise_floor  = NOISE_FLOOR_RESET;
+      file_loop_gains   = LOOP_RESET;
+      file_dd_step      = DD_STEP_RESET;
+      file_llr_shift    = LLR_SHIFT_RESET;
+    end else begin
+      file_track_enable = track_enable;
+      file_dd_enable    = dd_enable;
+      file_profile      = profile;
+      file_window       = window;
+      file_clip         = clip;
+      file_noise_floor  = noise_floor;
+      file_loop_gains   = loop_gains;
+      file_dd_step      = dd_step;
+      file_llr_shift    = llr_shift;
+    end
+  end
 
   // ====================================================================
   // Access decode
@@ -174,47 +245,47 @@ module reg_port #(
           is_setting = 1'b1;
           needs_core = write;
           needs_adc  = write;
-          readback   = {10'd0, profile, 1'b0, dd_enable, track_enable, rx_enable};
+          readback   = {10'd0, file_profile, 1'b0, file_dd_enable, file_track_enable, file_rx_enable};
         end
         12'h002: begin
           is_setting = 1'b1;
           needs_adc  = write;
-          readback   = {floor_level, threshold};
+          readback   = {file_floor_level, file_threshold};
         end
         12'h003: begin
           is_setting = 1'b1;
           needs_adc  = write;
-          readback   = {8'd0, frame_len};
+          readback   = {8'd0, file_frame_len};
         end
         12'h004: begin
           is_setting = 1'b1;
           needs_core = write;
-          readback   = {11'd0, window};
+          readback   = {11'd0, file_window};
         end
         12'h005: begin
           is_setting = 1'b1;
           needs_core = write;
-          readback   = {8'd0, clip};
+          readback   = {8'd0, file_clip};
         end
         12'h006: begin
           is_setting = 1'b1;
           needs_core = write;
-          readback   = noise_floor;
+          readback   = file_noise_floor;
         end
         12'h007: begin
           is_setting = 1'b1;
           needs_core = write;
-          readback   = loop_gains;
+          readback   = file_loop_gains;
         end
         12'h008: begin
           is_setting = 1'b1;
           needs_core = write;
-          readback   = {12'd0, dd_step};
+          readback   = {12'd0, file_dd_step};
         end
         12'h009: begin
           is_setting = 1'b1;
           needs_core = write;
-          readback   = {12'd0, llr_shift};
+          readback   = {12'd0, file_llr_shift};
         end
         12'h010: begin
           decode_op  = write ? OP_CLEAR : OP_READ;
@@ -345,14 +416,16 @@ module reg_port #(
   // Settings writes
   // ====================================================================
 
-  // A copy changes only as its channel launches, so the held bus never
-  // moves under a transfer in flight.
-  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      rx_enable    <= 1'b0;
-      threshold    <= 8'h60;
-      floor_level  <= 8'h00;
-      frame_len    <= 8'h08;
+  // The copies that clk_core and clk_adc capture have no reset and change
+  // only as their channel launches, so a clk_cfg reset never moves them
+  // under a capture. The first resend after that reset carries the reset
+  // values.
+  always_ff @(posedge clk_cfg) begin
+    if (adc_defaults_launch) begin
+      rx_enable   <= RX_ENABLE_RESET;
+      threshold   <= THRESHOLD_RESET;
+      floor_level <= FLOOR_RESET;
+      frame_len   <= FRAME_LEN_RESET;
     end else if (adc_launch && access_write && access_op == OP_SETTINGS) begin
       case (access_addr)
         12'h001: rx_enable <= access_data[0];
@@ -367,17 +440,17 @@ module reg_port #(
     end
   end
 
-  always_ff @(posedge clk_cfg or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      track_enable <= 1'b1;
-      dd_enable    <= 1'b0;
-      profile      <= 2'd0;
-      window       <= 5'h04;
-      clip         <= 8'h00;
-      noise_floor  <= 16'h0010;
+  always_ff @(posedge clk_cfg) begin
+    if (core_defaults_launch) begin
+      track_enable <= TRACK_ENABLE_RESET;
+      dd_enable    <= DD_ENABLE_RESET;
+      profile      <= PROFILE_RESET;
+      window       <= WINDOW_RESET;
+      clip         <= CLIP_RESET;
+      noise_floor  <= NOISE_FLOOR_RESET;
       loop_gains   <= LOOP_RESET;
-      dd_step      <= 4'h6;
-      llr_shift    <= 4'h0;
+      dd_step      <= DD_STEP_RESET;
+      llr_shift    <= LLR_SHIFT_RESET;
     end else if (core_launch && access_write && access_op == OP_SETTINGS) begin
       case (access_addr)
         12'h001: begin
@@ -408,31 +481,35 @@ module reg_port #(
   assign adc_start  = start && needs_adc;
 
   reg_channel u_core_channel (
-    .clk            (clk_cfg),
-    .rst_n          (cfg_rst_n),
-    .link_down      (cfg_core_down),
-    .access_start   (core_start),
-    .access_op      (access_op),
-    .access_launch  (core_launch),
-    .access_done    (core_done),
-    .access_pending (core_pending),
-    .req            (core_req),
-    .op             (core_op),
-    .ack            (core_ack)
+    .clk              (clk_cfg),
+    .rst_n            (cfg_rst_n),
+    .link_down        (cfg_core_down),
+    .access_start     (core_start),
+    .access_op        (access_op),
+    .access_launch    (core_launch),
+    .access_done      (core_done),
+    .access_pending   (core_pending),
+    .defaults_pending (core_defaults_pending),
+    .defaults_launch  (core_defaults_launch),
+    .req              (core_req),
+    .op               (core_op),
+    .ack              (core_ack)
   );
 
   reg_channel u_adc_channel (
-    .clk            (clk_cfg),
-    .rst_n          (cfg_rst_n),
-    .link_down      (cfg_adc_down),
-    .access_start   (adc_start),
-    .access_op      (access_op),
-    .access_launch  (adc_launch),
-    .access_done    (adc_done),
-    .access_pending (adc_pending),
-    .req            (adc_req),
-    .op             (adc_op),
-    .ack            (adc_ack)
+    .clk              (clk_cfg),
+    .rst_n            (cfg_rst_n),
+    .link_down        (cfg_adc_down),
+    .access_start     (adc_start),
+    .access_op        (access_op),
+    .access_launch    (adc_launch),
+    .access_done      (adc_done),
+    .access_pending   (adc_pending),
+    .defaults_pending (adc_defaults_pending),
+    .defaults_launch  (adc_defaults_launch),
+    .req              (adc_req),
+    .op               (adc_op),
+    .ack              (adc_ack)
   );
 
   // ====================================================================

@@ -79,17 +79,16 @@ from     = ["u_reg_port.u_core_channel.op", "u_reg_port.access_select", "u_reg_p
             "u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_data"]
 to       = ["u_reg_port.u_core_side.*"]
 gated_by = ["u_reg_port.u_core_channel.req"]
-reason   = "operation and access fields, held without reset, loaded while the channel is idle and kept until the clk_core acknowledgement returns"
+reason   = "operation and access fields, held without reset and changed only as the channel launches or an access starts, never under a clk_core transfer that uses them"
 
-# The copies change as the channel launches, but the clk_cfg reset also
-# clears them at a clk_cfg edge, unrelated to the clk_core capture.
 [[crossing]]
-scheme   = "synchroniser"
+scheme   = "qualified"
 from     = ["u_reg_port.window", "u_reg_port.clip", "u_reg_port.noise_floor", "u_reg_port.track_enable",
             "u_reg_port.loop_gains", "u_reg_port.dd_enable", "u_reg_port.dd_step",
             "u_reg_port.profile", "u_reg_port.llr_shift"]
 to       = ["u_reg_port.u_core_side.*"]
-reason   = "clk_cfg setting copies for clk_core, changed as the channel launches and cleared by the clk_cfg reset at any time, so they can change under a capture"
+gated_by = ["u_reg_port.u_core_channel.req"]
+reason   = "clk_cfg setting copies for clk_core, held without reset, changed only as the channel launches a write or the first resend after a clk_cfg reset, and kept until the acknowledgement returns"
 
 [[crossing]]
 scheme   = "qualified"
@@ -113,13 +112,14 @@ scheme   = "qualified"
 from     = ["u_reg_port.u_adc_channel.op", "u_reg_port.access_select", "u_reg_port.access_data[1]"]
 to       = ["u_reg_port.u_adc_side.*"]
 gated_by = ["u_reg_port.u_adc_channel.req"]
-reason   = "operation, read select and clear bit, held without reset, loaded while the channel is idle and kept until the clk_adc acknowledgement returns"
+reason   = "operation, read select and clear bit, held without reset and changed only as the channel launches or an access starts, never under a clk_adc transfer that uses them"
 
 [[crossing]]
-scheme   = "synchroniser"
+scheme   = "qualified"
 from     = ["u_reg_port.rx_enable", "u_reg_port.threshold", "u_reg_port.floor_level", "u_reg_port.frame_len"]
 to       = ["u_reg_port.u_adc_side.*"]
-reason   = "clk_cfg setting copies for clk_adc, changed as the channel launches and cleared by the clk_cfg reset at any time, so they can change under a capture"
+gated_by = ["u_reg_port.u_adc_channel.req"]
+reason   = "clk_cfg setting copies for clk_adc, held without reset, changed only as the channel launches a write or the first resend after a clk_cfg reset, and kept until the acknowledgement returns"
 
 [[crossing]]
 scheme   = "qualified"

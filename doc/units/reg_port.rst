@@ -33,9 +33,9 @@ clk_adc     17 setting bits, SAMPLE_OVERFLOW, 16-bit response,
 Each sender and receiver pair is a toggle handshake that qualifies a held
 bus. The sender's bus is an operation code and, for clk_core, the table
 address and data, together with the clk_cfg copies of that domain's
-settings. The receiver's bus is its 16-bit response, which has no reset so
-that a reset of the receiver after its acknowledgement never changes it
-under the capture. The four operations are listed below.
+settings. The receiver's bus is its 16-bit response. Neither bus has a
+reset, so that a reset of either end never changes a bus under the
+capture on the other. The four operations are listed below.
 
 =========  ================================================================
 Operation  Done in the destination domain
@@ -94,14 +94,15 @@ access to an unlisted address
 
 An access that needs no domain is acknowledged in the second clk_cfg cycle
 after ``cfg_req`` rises. For the others, a clk_cfg copy changes only in the
-cycle in which its transfer starts, so a held bus never moves under a
-transfer. ``cfg_ack`` rises when every domain that the access needs has
-returned its acknowledgement. A write has then been taken by the
-destination, and a status read carries a value sampled in the source
-domain after the request. With both other clocks at 120 MHz this takes 10
-to 11 clk_cfg cycles, and a table access adds the demapper's wait. A
-STATUS read ORs LLR_OVERFLOW into bit 0 and SAMPLE_OVERFLOW into bit 1.
-``cfg_ack`` falls in the cycle after ``cfg_req`` is seen low.
+cycle in which a transfer to its domain starts, either the SETTINGS of a
+write or the first SETTINGS after a clk_cfg reset, so a held bus never
+moves under a transfer. ``cfg_ack`` rises when every domain that the
+access needs has returned its acknowledgement. A write has then been taken
+by the destination, and a status read carries a value sampled in the
+source domain after the request. With both other clocks at 120 MHz this
+takes 10 to 11 clk_cfg cycles, and a table access adds the demapper's
+wait. A STATUS read ORs LLR_OVERFLOW into bit 0 and SAMPLE_OVERFLOW into
+bit 1. ``cfg_ack`` falls in the cycle after ``cfg_req`` is seen low.
 
 On the clk_core side, a table access registers ``table_we``,
 ``table_addr = cfg_addr[8:0]`` and ``table_wdata = cfg_wdata[15:0]``,
@@ -122,20 +123,25 @@ is up and the flag is set, the sender's next transfer is SETTINGS, before
 any other. A transfer that is open when the link goes down is abandoned.
 The access behind it stays pending and is sent again after the settings,
 which is safe because every operation gives the same result when repeated.
-The destination copies its settings from the clk_cfg register file, so
-after rst_cfg_n it receives the reset values.
+The destination copies its settings from the clk_cfg copies, which have
+no reset. Each sender also keeps a defaults flag, which is set by the
+clk_cfg reset and cleared when the sender's first SETTINGS starts. In that
+cycle the clk_cfg copies of its domain take their reset values, so the
+destination receives them in that transfer. While the flag is set, a read
+of a setting of that domain returns the reset value and not the copy.
 
 The table gives the outcome of each reset.
 
 =============  ================================================================
 Reset          Outcome
 =============  ================================================================
-rst_cfg_n      The register file returns to its reset values. An access in
-               progress is abandoned without ``cfg_ack``. A transfer that it
-               had started may still take effect in its domain. Both other
-               domains then receive the reset values of their settings. A
-               request raised in the first cycle after the reset is taken and
-               served once the settings are out.
+rst_cfg_n      The register file reads back its reset values from the first
+               access after the reset. An access in progress is abandoned
+               without ``cfg_ack``. A transfer that it had started may still
+               take effect in its domain. Both other domains keep their
+               settings until the first SETTINGS after the reset, which
+               carries the reset values. A request raised in the first cycle
+               after the reset is taken and served once the settings are out.
 rst_core_n     The clk_core copies return to their reset values and
                LLR_OVERFLOW clears. The next transfer to clk_core is
                SETTINGS. An access that needs clk_core is acknowledged only
@@ -171,7 +177,8 @@ own reset flag cleared                     6     flag flop
 acknowledgement seen low                   8     the partner's ``sync_2ff`` sees the flag low
                                                  within 16.7 ns, before edge 7, then
                                                  ``sync_2ff`` on clk_cfg
-SETTINGS request toggled                   9     link up after edge 8
+SETTINGS request toggled                   9     link up after edge 8, and the clk_cfg copies
+                                                 take their reset values
 SETTINGS acknowledged                      14    five partner edges (``toggle_sync`` and the
                                                  acknowledgement flop), 33.3 ns at the least,
                                                  taken at edge 11, then four stages of
@@ -194,5 +201,5 @@ table access in progress.
 6.11.5 Size
 ~~~~~~~~~~~
 
-Yosys with the slow-corner library gives 1,102 cells, of which 317 are
+Yosys with the slow-corner library gives 1,387 cells, of which 335 are
 flops.
