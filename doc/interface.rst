@@ -190,12 +190,13 @@ read or write of BITLOAD               clk_core, then a free cycle of the
 
 A write is acknowledged after every domain that it needs holds the new
 value. A read of status is acknowledged with a value sampled in its domain
-after ``cfg_req`` rose. A read of a setting returns the register file,
-which is the value that the domain uses or, while the domain is in reset,
-the value that it will receive (Section 7). With clk_core and clk_adc at
-120 MHz an access that needs them takes 10 to 11 clk_cfg cycles from
-``cfg_req`` to ``cfg_ack``, and a BITLOAD access adds the wait for the
-table.
+after ``cfg_req`` rose. A read of a setting returns the register file.
+That is the value that the domain uses, except while the domain is in
+reset and from ``rst_cfg_n`` until the settings sent after it have been
+taken, when it is the value that the domain will receive (Section 7).
+With clk_core and clk_adc at 120 MHz, ``cfg_ack`` of an access that needs
+them rises at the 9th or 10th rising edge of clk_cfg at which ``cfg_req``
+is 1, and a BITLOAD access adds the wait for the table.
 
 5.2 Register map
 ----------------

@@ -99,9 +99,9 @@ write or the first SETTINGS after a clk_cfg reset, so a held bus never
 moves under a transfer. ``cfg_ack`` rises when every domain that the
 access needs has returned its acknowledgement. A write has then been taken
 by the destination, and a status read carries a value sampled in the
-source domain after the request. With both other clocks at 120 MHz this
-takes 10 to 11 clk_cfg cycles, and a table access adds the demapper's
-wait. A STATUS read ORs LLR_OVERFLOW into bit 0 and SAMPLE_OVERFLOW into
+source domain after the request. With both other clocks at 120 MHz,
+``cfg_ack`` rises at the 9th or 10th rising edge of clk_cfg at which
+``cfg_req`` is 1, and a table access adds the demapper's wait. A STATUS read ORs LLR_OVERFLOW into bit 0 and SAMPLE_OVERFLOW into
 bit 1. ``cfg_ack`` falls in the cycle after ``cfg_req`` is seen low.
 
 On the clk_core side, a table access registers ``table_we``,
