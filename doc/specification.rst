@@ -366,6 +366,29 @@ Commit      Change                                       Reason
             split read address are the registers that    synthesis merged the
             they equalled (``phase``, ``rot_valid``,     equal registers that the
             ``read_count[1]``)                           RTL holds twice
+461d056     DETECT.FLOOR and the detector floor test     lamp residue detected in
+            ``L >= 64 + 128 FLOOR`` (Section 6.1.3);     silence; rotation check
+            equalizer rotation check limited to the      fired where interface
+            symbols that interface Section 2.1 defines   Section 2.1 leaves the
+                                                         rotation undefined
+854ec93     The six detector term registers removed, so  the test of word ``q``
+            the word totals are the first register       carried the window of
+            after the delay line                         word ``q - 1`` (run
+                                                         ``low_level`` failed)
+03e6dbc     Slip-request assertions skip the first 432   assertion fired after a
+            cycles after a clk_adc reset; no             legal clk_adc reset (run
+            synthesized logic changes                    ``slip_reset`` failed)
+0b76019     Plateau search on ``3D = 3E + 3F - 6P``      frames that follow another
+            with the margin ``floor(E / 32)``            at once found up to 60
+            (Section 6.1.4)                              samples early (run
+                                                         ``follow_on`` failed)
+f0b9fdd     clk_cfg setting copies without reset,        rst_cfg_n could change a
+            loaded with the reset values by the first    copy under a capture in
+            SETTINGS after a clk_cfg reset (Section      clk_core or clk_adc
+            6.11)
+                                                         (``crossings`` failed with
+                                                         the copies listed as
+                                                         unqualified)
 ==========  ===========================================  ==========================
 
 The synthesis of the changed RTL (run 10) has 89,302 standard cells and
