@@ -185,6 +185,7 @@ in the same form.
        or new and no other entry changed. Zero-delay simulation cannot
        show a mix, and the run also passes on the port before the fix
        (verification plan, Section 4.5).
+       The setting copies that travel on the same transfer are E14.
 
 Implementation and closure found four more cases. The table gives them in
 the same form.
@@ -296,10 +297,9 @@ ten more (E1 to E10). The table gives them in the same form.
      - Interface Section 2.1 states the outcome at the ports and that the
        next frame is received exactly. The assertion is limited to a
        symbol whose predecessor was the last symbol started, at least 138
-       cycles earlier (``eco/rotation_check.patch``); no synthesized logic
-       changes.
-     - run core_slow_recovery of the release 1.1 bench: frames 1 and 3
-       after two slow frames are exact
+       cycles earlier (unit 6.7); no synthesized logic changes.
+     - run core_slow_recovery: frames 1 and 3 after two slow frames are
+       exact
    * - E1
      - Synthesis of the patched RTL gives one unchanged register another
        cell suffix (``access_select[1]``, an enable found), so matching
@@ -396,6 +396,75 @@ ten more (E1 to E10). The table gives them in the same form.
        passes 7 of 7 on run 15's database, with scale6[5:3] never changed
        in its random cycles and 153 points on random cycles (release 1.0:
        14); no whole sign-off has run with it
+
+1.3 Found after release 1.1
+---------------------------
+
+Four faults of the RTL of releases 1.0 and 1.1 were found after release
+1.1 was laid out (E11 to E14). The bit-true model mirrored the first two,
+so the generated cases agreed with them. Each is mended in the RTL, the
+model and the generator together, and a new layout run takes them
+(specification, Section 8.1). The table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E11
+     - The six detector term registers add a stage that the valid chain
+       lacks, so the test carried with word ``q`` is that of the window
+       closed by word ``q - 1``. Every training window starts two samples
+       late, and after a gap in ``adc_valid`` the last word is tested only
+       when the next one arrives.
+     - high
+     - The terms are formed without a register, and the word totals are
+       the first register after the line, so the test of word ``q``
+       stays at ``c + 7`` (unit 6.1.3).
+     - every run with exact files, and run ``low_level`` (three frames at
+       250 codes rms and 40 dB); all failed on the first timing word
+       before the fix
+   * - E12
+     - A frame that follows another at once: while the earlier half of
+       the window still holds the previous frame's data symbol, ``P``
+       stalls on the ramp, six words pass without a move, and the
+       training window starts up to 60 samples early (153 bits of one
+       symbol wrong in the failing case).
+     - high
+     - The plateau search follows ``3D = 3E + 3F - 6P``, which falls with
+       every word on the ramp, with the margin ``floor(E / 32)`` (unit
+       6.1.4, with its figures for frames back to back).
+     - run ``follow_on`` (six frames of one data symbol without a gap,
+       35 dB), exact LLRs; it failed before the fix
+   * - E13
+     - A slip request from a frame cut by a clk_adc reset reaches clk_adc
+       in the next frame with the same parity, and the assertion on
+       requests more than eight symbols ahead stops the simulation,
+       although interface Section 7 makes the reset legal.
+     - low
+     - Both slip-request assertions skip the first 432 cycles after a
+       clk_adc reset, the latest that such a request can arrive (unit
+       6.1.9). No synthesized logic changes.
+     - run ``slip_reset`` (a clk_adc reset after data symbol 16 of a
+       frame with a 100 ppm offset); it stopped on the assertion before
+       the fix
+   * - E14
+     - rst_cfg_n clears the clk_cfg setting copies, which clk_core and
+       clk_adc capture without a synchronizer, at an edge unrelated to the
+       capture, so a capture can take a mix of written and reset bits and
+       use it until the settings are sent again.
+     - medium
+     - The copies have no reset. The first SETTINGS after a clk_cfg reset
+       loads them with the reset values as it launches, and read-back
+       shows the reset values until then (unit 6.11).
+     - sign-off ``crossings`` on the synthesized netlist: with the copies
+       listed as data that may change at any time it failed (17 of 19)
+       before the fix, and with them held by the channel it passes 19 of
+       19 after. Zero-delay simulation cannot show a mix.
 
 2. Not a fault
 ==============

@@ -124,11 +124,15 @@ Holding register                                ``phase`` or ``slope`` changes
                                                 read
 Update present                                  Data symbol ``m > 0`` starts
                                                 without an update from
-                                                ``m - 1``
+                                                ``m - 1``, where ``m - 1``
+                                                was the last symbol started,
+                                                at least 138 cycles earlier
 Symbol spacing                                  ``ready_valid`` comes while more
                                                 than two reads of the previous
                                                 symbol remain
 ==============================================  ================================
 
 The second assertion expects ``pilot_track`` to send an update for every
-data symbol.
+data symbol. After a dropped symbol, or at a closer spacing, the
+correction is not defined (interface, Section 2.1), and nothing is
+checked.
