@@ -290,9 +290,11 @@ sign-checked LLRs in each case.
 ``tw_word`` must not change outside a ``tw_strobe`` cycle, except during and
 three cycles after a core reset, and must be 0 three cycles after a core
 reset ends. There is one ``tw_strobe`` for every data symbol that reaches the
-core. In a run with resets the count lies between the symbols kept and the
-symbols sent. ``TIMING`` reads the last ``tw_word``, and with exact files
-every ``tw_word`` must equal the model's. While clk_core is slowed in the
+core. In a run with a clk_adc or clk_core reset after the stream starts,
+the count lies between the symbols kept and the symbols sent. ``TIMING``
+reads the last ``tw_word``, and with exact files every ``tw_word`` up to the
+first clk_core reset in the stream must equal the model's. Resets before the
+stream leave both checks exact. While clk_core is slowed in the
 ``overflow`` run, symbols reach the core closer than pilot_track needs, and
 the interface document leaves its outputs undefined. The script then stops
 the check, and the strobes in that stretch are counted apart and not judged.
@@ -401,9 +403,13 @@ Run                    Stimulus                                    Checks
                        after the last word of its training symbol  of the profile in use read back at the end
                        (Section 4.5)
 ``reset_cfg``          before the stream, 20 pulses of 4 ns each   each FRAME write read back (Section 4.4).
-                       followed by a FRAME write after a delay     Access abandoned, reset values read back,
-                       of 0 to 38 clk_core cycles. Then rst_cfg_n  table not reset, a request in the first
-                       after an odd number of transfers to both    cycle served, the stream unaffected
+                       followed by a FRAME write after a delay     Every setting reads its reset value in
+                       of 0 to 38 clk_core cycles, then seven      the first cycle after those seven pulses
+                       pulses after every setting is written       and after the settings are sent, and the
+                       away from its reset value, the first with   stream that follows is exact. Access
+                       clk_core and the second with clk_adc held   abandoned, reset values read back, table
+                       in reset (Section 4.4). Then rst_cfg_n      not reset, a request in the first cycle
+                       after an odd number of transfers to both    served, the stream unaffected
                        domains with a core write in progress,
                        then after an even number
 ``reset_cfg_capture``  every table entry written, then 48 table    each entry swept holds its old or its new
@@ -531,6 +537,23 @@ transfer, which lies one access time before the acknowledgement of an
 access made in the first cycle after the reset. Delay 0 is that access.
 The sweeps run before the stream starts, so the frames that follow are
 unaffected.
+
+A read of a setting after a clk_cfg reset must give the reset value,
+although the clk_cfg copies keep the values written before the reset until
+the settings are sent. ``reset_cfg`` writes every setting away from its
+reset value (DETECT 0xFF58, LOOP 0x3412 and LLR 0x5, for example) before
+each of seven pulses. In the first two, one domain is held in reset across
+the pulse, clk_core in the first and clk_adc in the second, so its settings
+are not sent, and every setting is read while it is held. With both domains
+running, only the first two reads of a script after the release come before
+the settings are sent, so each of the other five pulses is followed by a
+different pair (CTRL and LOOP, DETECT and LLR, FRAME and WINDOW, NOISE and
+CLIP, DD and CTRL). A STATUS read then waits for the settings, and every
+setting is read again. The frames that follow use the reset DETECT and core
+settings that the last pulse sent. With the read-back select tied to the
+copies, the run fails at the first read after the first of them. A clk_adc
+copy that keeps FLOOR 0xFF loses every frame, and clk_core copies that keep
+their values give wrong timing words.
 
 4.5 Resets on a capture
 -----------------------

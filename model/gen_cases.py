@@ -811,6 +811,28 @@ def case_reset_core():
     return case
 
 
+# Every writable field away from its reset value
+ALTERED = {CTRL: RX_EN | DD_EN | (2 << 4), DETECT: 0xFF58, FRAME: 0x0B, WINDOW: 0x09,
+           CLIP: 0x20, NOISE: 0x0123, LOOP: 0x3412, DD: 0x3, LLR: 0x5}
+
+
+def altered_then_reset(case, held=None, first=()):
+    """Writes ALTERED, pulses rst_cfg_n with one domain held in reset or
+    none, and reads the settings back before and after they are sent."""
+    for addr, value in ALTERED.items():
+        case.write(addr, value)
+    if held:
+        case.reset(held, mode=1)
+    case.reset(DOMAIN_CFG, width_ps=300000)
+    for addr in first:
+        case.read(addr, case.registers[addr])
+    if held:
+        case.read_settings()
+        case.reset(held, mode=2)
+    case.read(STATUS, 0)
+    case.read_settings()
+
+
 def case_reset_cfg():
     case = Case("reset_cfg", tx.Link(seed=51), 52,
                 "clk_cfg reset alone after odd and even transfers, access abandoned")
@@ -822,6 +844,16 @@ def case_reset_cfg():
     case.render()
 
     resend_sweep(case, DOMAIN_CFG, range(0, 40, 2))
+
+    # Settings read across rst_cfg_n. With both domains running, only the
+    # first two reads after the reset come before the settings are sent,
+    # so each pulse reads two other registers first.
+    altered_then_reset(case, held=DOMAIN_CORE)
+    altered_then_reset(case, held=DOMAIN_ADC)
+    for first in ((CTRL, LOOP), (DETECT, LLR), (FRAME, WINDOW), (NOISE, CLIP), (DD, CTRL)):
+        altered_then_reset(case, first=first)
+
+    # DETECT, WINDOW, CLIP, NOISE, LOOP and LLR keep their reset values
     program(case, {0: case.tables[0]}, {FRAME: 5, CTRL: RX_EN | TRACK_EN})
     case.start()
 

@@ -415,7 +415,10 @@ module bbrx_tb;
   always @(posedge rst_adc_n) if (armed) begin
     int release_stream;
     release_stream = stream_cycle;
-    adc_resets++;
+
+    // Resets before the stream leave the model's sequence intact
+    if (streaming) adc_resets++;
+
     for (int s = 0; s < symbol_count; s++) begin
       int sync_start;
       sync_start = frame_start(sym_frame(s));
@@ -559,7 +562,7 @@ module bbrx_tb;
     wait (core_pending || core_edges_since_fall >= 2);
     core_pending = 1'b1;
     release_stream = stream_cycle;
-    core_resets++;
+    if (streaming) core_resets++;
     core_edges_since_rise = 0;
     target = symbol_count;
     for (int s = 0; s < symbol_count; s++) begin
