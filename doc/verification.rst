@@ -653,7 +653,8 @@ the model does not expect and fails the run.
 ==================
 
 The table gives the runs that cover each finding of the design review,
-each of its four further cases and the case found during implementation.
+each of its four further cases, the case found during implementation and
+the faults found after release 1.1.
 
 ======  ==========================================  ===========================================
 Item    Case                                        Runs
@@ -687,6 +688,14 @@ I1      clk_cfg reset in the clk_core cycle that    ``reset_cfg_capture`` (every
         takes a table write hands over a mix of     new, no other entry changed), which cannot
         old and cleared bits                        show a mix in zero-delay simulation
                                                     (Section 4.5)
+E11     detector test a word behind its labels      every run with exact files, ``low_level``
+E12     frame that follows another at once found    ``follow_on`` (six frames without a gap,
+        up to 60 samples early                      exact LLRs)
+E13     slip assertion after a legal clk_adc reset  ``slip_reset``
+E14     setting copies cleared under a capture      ``reset_cfg`` (settings read before and
+                                                    after the resend that loads the reset
+                                                    values); the mix itself only by sign-off
+                                                    ``crossings``
 ======  ==========================================  ===========================================
 
 6. Not covered

@@ -221,7 +221,7 @@ module adc_detector (
                            - (19'(corr_sum) <<< 2) - (19'(corr_sum) <<< 1);
 
   // FLOOR counts steps of 128 in L above a base of 64, so 4L is held
-  // against 512 FLOOR + 256, and FLOOR 0 is the fixed floor of release 1.0.
+  // against 512 FLOOR + 256.
   always_ff @(posedge clk) begin
     scale_corr       <= corr_sum;
     scaled_energy    <= 25'(threshold) * 25'(larger_sum);

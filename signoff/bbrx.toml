@@ -49,3 +49,9 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/detector_floor_base.patch"
 fails = "bench"
+
+# Settings read after a clk_cfg reset show the copy written before it
+# (reset_cfg).
+[[fault]]
+patch = "tests/faults/readback_select.patch"
+fails = "bench"
