@@ -107,10 +107,9 @@ the first of its frame is rotated by an undefined correction. The first
 data symbol of a frame is not rotated, and its LLRs are as specified.
 Below 128 cycles no outcome is defined.
 
-The block recovers without a reset. Once clk_core
-is back within its specified period, the next frame is detected and
-received exactly, with the LLRs and timing words of a frame that follows
-no overflow. SAMPLE_OVERFLOW stays 1 until it is cleared, and the symbols
+The block recovers without a reset. Once clk_core is back within its
+specified period, the next frame is detected and received exactly, with
+the LLRs and timing words of a frame that follows no overflow. SAMPLE_OVERFLOW stays 1 until it is cleared, and the symbols
 lost before remain lost.
 
 3. LLR output
