@@ -20,7 +20,9 @@ north edge, and the south edge carries no signal.
 
 The figures in these notes are those of run 13, the clean build of
 release 1.0 with its ECO stage (``runs/13_clean_release.rst``), unless a
-table names another run. That database ends sign-off at the release bars
+table names another run. Release 1.2, the current sources, is signed off
+by run 17 (``runs/17_release_1_2.rst``), whose figures the README gives;
+its hand-off views have not been written yet. That database ends sign-off at the release bars
 as SIGNOFF PASS, and the views of Section 2 were written from it.
 
 2. Hand-off views
