@@ -66,7 +66,8 @@ test-reset-paths:
 # output is printed whole when the job ends.
 CI_DB     = $(FLOW_RESULTS)/3_3_place_gp.odb
 CI_JOBS   = 6
-CI_CHECKS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-paths test-reset-paths
+CI_CHECKS = check-floorplan test-check-floorplan scan-shift test-scan-shift reset-paths test-reset-paths \
+            test-sram-diodes test-antenna-strict
 
 .PHONY: ci-function ci-legalize ci-early $(addprefix ci-,$(CI_CHECKS))
 
@@ -95,6 +96,14 @@ ci-check-floorplan ci-test-check-floorplan: ci-%: ci-legalize
 ci-scan-shift ci-test-scan-shift ci-reset-paths ci-test-reset-paths: ci-%: global-place
 	$(MAKE) --no-print-directory --output-sync=target $* SCAN_DB=$(CI_DB) RESET_DB=$(CI_DB)
 
+# The diode check reads the legalized copy, to which its case adds the
+# flow's diodes. The antenna deck's case needs no database.
+ci-test-sram-diodes: ci-legalize
+	$(MAKE) --no-print-directory --output-sync=target test-sram-diodes DIODE_DB=$(CI_LEGAL_DB)
+
+ci-test-antenna-strict:
+	$(MAKE) --no-print-directory --output-sync=target test-antenna-strict
+
 ci-early: global-place
 	$(SIGNOFF) --early $(CI_DB) -j $(CI_JOBS) --out build/signoff-early
 
@@ -114,7 +123,7 @@ final_spef  = $(firstword $(wildcard $(SIGNOFF_OUT)/parasitics/*$(1)*.spef))
 # run of its own, as sign-off requires.
 RECORD        ?=
 RECORD_CHECKS  = design,bench,size,placement,routing,parasitics,slack,power,exceptions,constrained,goals
-.PHONY: own-checks own-scan-shift own-four-state own-clock-report own-reset-paths
+.PHONY: own-checks own-scan-shift own-four-state own-clock-report own-reset-paths own-sram-diodes own-antenna-strict
 
 signoff: eco
 	status=0; \
@@ -125,7 +134,7 @@ signoff: eco
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: own-scan-shift own-four-state own-clock-report own-reset-paths
+own-checks: own-scan-shift own-four-state own-clock-report own-reset-paths own-sram-diodes own-antenna-strict
 
 own-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(FINAL_DB)
@@ -142,6 +151,12 @@ own-clock-report:
 
 own-reset-paths:
 	$(MAKE) --no-print-directory reset-paths RESET_DB=$(FINAL_DB)
+
+own-sram-diodes:
+	$(MAKE) --no-print-directory sram-diodes DIODE_DB=$(FINAL_DB)
+
+own-antenna-strict:
+	$(MAKE) --no-print-directory antenna-strict
 
 clean:
 	rm -rf build/flow build/signoff*

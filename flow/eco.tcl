@@ -280,6 +280,20 @@ foreach pin [dict keys $loaded] {
     puts "ECO capacitance $pin: buffer beside the driver for [llength $loads] loads"
 }
 
+# ======================================================================
+# SRAM antenna diodes
+# ======================================================================
+
+# An edit that puts a cell in front of an SRAM pin, or behind one of its
+# outputs, leaves that pin's diode on the old net, so the pin gets a new
+# one (flow/sram_diodes.tcl).
+source $::env(BBRX_FLOW)/sram_diodes.tcl
+foreach net_name [bbrx_add_sram_diodes eco${round}_diode_] {
+    lappend touched $net_name
+    lappend edits [list diode $::bbrx_diode_master $net_name]
+    puts "ECO diode on $net_name"
+}
+
 if {![llength $edits]} {
     puts "ECO no edit in round $round"
     exit 0
@@ -312,6 +326,7 @@ foreach inst $new_cells {
     lassign [centre $inst] x y
     puts [format "ECO placed %s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] $x $y]
 }
+if {[bbrx_diode_report] > 0} { eco_fail "SRAM pins without an antenna diode beside them" }
 
 # ======================================================================
 # Route the touched nets

@@ -442,3 +442,59 @@ handoff-pins: handoff-dir
 	PIN_DB=$(HANDOFF_DB) PIN_TABLE=$(HANDOFF_DIR)/bbrx_pins.txt \
 	    $(call handoff_run,scripts/pin_table.tcl,pins)
 	grep -E "FLW-095[47]" $(HANDOFF_LOGS)/pins.log
+
+# ======================================================================
+# Antennas
+# ======================================================================
+
+.PHONY: sram-diodes test-sram-diodes antenna-strict test-antenna-strict
+
+# A diode or tie cell beside every SRAM input and every gate that an SRAM
+# drives, on the final database or on DIODE_DB
+DIODE_DB ?= $(ECO_RESULTS)/6_final.odb
+
+sram-diodes:
+	DIODE_DB=$(DIODE_DB) BBRX_FLOW=$(CURDIR)/flow $(OPENROAD) scripts/sram_diodes_check.tcl \
+	    > $(FLOW_WORK)/sram_diodes.log 2>&1; \
+	    status=$$?; grep -E "^(SRAM|ok|FAIL)" $(FLOW_WORK)/sram_diodes.log | head -n 40; exit $$status
+
+# The check must pass on a database with the flow's diodes and fail on
+# exactly the pins of one net whose diodes are removed. Without diodes in
+# DIODE_DB, the case adds them as the flow does.
+test-sram-diodes:
+	mkdir -p $(FLOW_WORK)/tests
+	DIODE_DB=$(DIODE_DB) BBRX_FLOW=$(CURDIR)/flow GOOD_DB=$(FLOW_WORK)/tests/diodes_good.odb \
+	    BAD_DB=$(FLOW_WORK)/tests/diodes_bad.odb EXPECTED=$(FLOW_WORK)/tests/diodes_expected.txt \
+	    $(OPENROAD) tests/cases/bare_sram_pin.tcl > $(FLOW_WORK)/tests/diodes_case.log 2>&1 || \
+	    { tail -n 20 $(FLOW_WORK)/tests/diodes_case.log; exit 1; }
+	$(MAKE) --no-print-directory sram-diodes DIODE_DB=$(FLOW_WORK)/tests/diodes_good.odb
+	DIODE_DB=$(FLOW_WORK)/tests/diodes_bad.odb BBRX_FLOW=$(CURDIR)/flow \
+	    $(OPENROAD) scripts/sram_diodes_check.tcl > $(FLOW_WORK)/tests/diodes_bad.log 2>&1; \
+	    status=$$?; grep -E "^(SRAM|ok|FAIL)" $(FLOW_WORK)/tests/diodes_bad.log; \
+	    test $$status -ne 0 && test -s $(FLOW_WORK)/tests/diodes_expected.txt && \
+	    diff <(sed -n 's/^SRAM diode missing at \([^ ]*\) .*/\1/p' $(FLOW_WORK)/tests/diodes_bad.log | sort) \
+	         $(FLOW_WORK)/tests/diodes_expected.txt
+
+# Cumulative antenna ratios on the final GDS, with the kit's deck changed
+# so that a diffusion protects a gate only from the metal that joins it
+# (scripts/antenna_strict.sh)
+ANTENNA_GDS ?= $(ECO_RESULTS)/6_final.gds
+ANTENNA_DEF ?= $(ECO_RESULTS)/6_final.def
+ANTENNA_DIR  = $(FLOW_WORK)/antenna
+
+antenna-strict:
+	scripts/antenna_strict.sh $(ANTENNA_GDS) bbrx $(ANTENNA_DIR)/bbrx $(FLOW_CORES) $(ANTENNA_DEF) \
+	    $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)
+
+# The check must fail on one inverter input on 125 um of Metal2 (ratio
+# about 259) and pass on the same input on 50 um.
+ANTENNA_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+test-antenna-strict:
+	mkdir -p $(ANTENNA_DIR)/tests
+	python3 tests/cases/antenna_case.py $(ANTENNA_CELLS) $(ANTENNA_DIR)/tests/long.gds 125
+	python3 tests/cases/antenna_case.py $(ANTENNA_CELLS) $(ANTENNA_DIR)/tests/short.gds 50
+	scripts/antenna_strict.sh $(ANTENNA_DIR)/tests/short.gds antenna_case $(ANTENNA_DIR)/tests/short 1
+	! scripts/antenna_strict.sh $(ANTENNA_DIR)/tests/long.gds antenna_case $(ANTENNA_DIR)/tests/long 1
+	grep -q "^FAIL  *258\.9 on Metal2 " $(ANTENNA_DIR)/tests/long/report.txt
+	grep -q "^FAIL  antenna: 2 gates in 2 groups" $(ANTENNA_DIR)/tests/long/report.txt

@@ -31,7 +31,7 @@ STAGES = [
     ("place",     "3_", ["flow/scan_stitch.tcl", "flow/pre_resize.tcl"]),
     ("cts",       "4_", ["flow/config_cts.mk", "flow/clock_trunk.tcl", "flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/clock_groups.tcl",
                          "constraints/skew_schedule.tcl"]),
-    ("route",     "5_", ["flow/config_route.mk"]),
+    ("route",     "5_", ["flow/config_route.mk", "flow/pre_grt.tcl", "flow/sram_diodes.tcl"]),
     ("final",     "6_", []),
 ]
 
@@ -85,7 +85,7 @@ def keep_eco(base, eco):
     """The ECO stage: its own folder, chained to the base's final stage."""
     stamp_final = os.path.join(base, ".digest_final")
     previous = open(stamp_final).read().strip() if os.path.exists(stamp_final) else ""
-    current = digest(previous, ["flow/eco.sh", "flow/eco_analysis.tcl", "flow/eco.tcl"], "eco")
+    current = digest(previous, ["flow/eco.sh", "flow/eco_analysis.tcl", "flow/eco.tcl", "flow/sram_diodes.tcl"], "eco")
     os.makedirs(eco, exist_ok=True)
     stamp = os.path.join(eco, ".digest_eco")
     outputs = sorted(f for f in os.listdir(eco) if f.startswith("6_"))
