@@ -434,9 +434,10 @@ Run                    Stimulus                                    Checks
                        gap, profile 3, DD_EN set, three-tap        after a data symbol
                        channel
 ``profiles``           one frame in each profile, PROFILE written  every constellation from 1 to 10 bits,
-                       between frames, profile 0 all 1024-QAM,     codes 11 to 15 as 10, 0-bit bins give no
-                       profile 1 a strong comb (Section 4.3),      LLRs, saturation in the fourth FFT stage
-                       gaps on ``adc_valid``
+                       between frames, profile 0 all 1024-QAM      codes 11 to 15 as 10, 0-bit bins give no
+                       with bins 97 to 127 at bin gains 7 to 13    LLRs, saturation in the fourth FFT stage,
+                       (Section 4.7), profile 1 a strong comb      every bit of a ``g K`` under 256
+                       (Section 4.3), gaps on ``adc_valid``
 ``tracking``           one frame of 48 symbols of 64-QAM, taps     decision-directed tracking with DD.STEP 2
                        drifting from (0.85, 0.2, 0.05) to          (Section 4.2)
                        (0.95, 0.05, -0.08) over the stream
@@ -649,6 +650,28 @@ slow frame drops a symbol that needs slot 1. A held flag of either slot
 that is never set lets the dropped symbol through, which gives beats that
 the model does not expect and fails the run.
 
+4.7 Small bin gains
+-------------------
+
+The demapper keeps ``g K`` whole when it is under 256 (specification,
+Section 6.8.2), which takes a bin gain of 15 or less. For an even ``g K``,
+dropping its last bit and raising ``e`` by one gives the same ``Q(1)`` and
+``G``. At WL 11 the LLRs are also the same where ``e`` is held at 6,
+because every LLR there is 0 or saturated either way. Only an odd
+``g K`` under 256 can show the rule, that is an odd bin gain of 13 or
+less with a scale fraction ``L[1:0]`` other than 0, and then only in an
+LLR whose ``Q(j)`` lies near a rounding step. Such an error moves the LLR by one step at most and never
+reverses its sign, so the exact files at WL 11 show it and the sign check
+does not.
+
+Profile 0 of the ``profiles`` run therefore loads bins 97 to 127 with
+1024-QAM at bin gains 7, 9, 11 and 13 in turn, 9.5 to 15 dB under the
+1024-QAM unit gain of 39, and the channel gives their scale fractions.
+With the last bit of ``g K`` dropped, 37 of the model's LLRs at WL 11
+change, all in the first frame, and the generator stops when none does.
+The sign check keeps its margin of 0.06 on these bins, so it covers only
+their outer levels.
+
 5. Review findings
 ==================
 
@@ -845,12 +868,25 @@ Target                  What it checks                                      Plan
 ``clock-report``        insertion delay, skew outside groups, scheduled     ``test-clock-report``
                         offsets and hold-buffer area, at every corner,
                         with sign-off's extracted parasitics once routed
+``sram-diodes``         a diode or driving tie cell within 30 um of every   ``test-sram-diodes``
+                        SRAM input and every gate an SRAM drives
+                        (specification, Section 8.8)
+``antenna-strict``      cumulative metal over gate area on the GDS, macros  ``test-antenna-strict``
+                        included, a diffusion counted only from the metal
+                        that joins it (specification, Section 8.8)
 ======================  ==================================================  =========================
 
-``make signoff`` runs the first four and the clock report on the routed
+``make signoff`` runs every check but the floorplan check on the routed
 block after ``signoff run``. CI runs the floorplan check, the scan shift
 and the reset-path check on the placed database, each with its planted
-failure. ``test-clock-report`` delays one clk_core register behind twenty
-delay cells, adds unconnected hold cells worth a tenth of the cell area
+failure, and the planted failures of both antenna checks.
+``test-sram-diodes`` adds the flow's diodes to the placed database, where
+the check must pass, then removes the diodes of the net of
+``u_llr_lo.u_macro/A_ADDR[6]``, and the check must name exactly the SRAM
+pins of that net. ``test-antenna-strict`` lays one inverter input on a
+Metal2 wire (``tests/cases/antenna_case.py``): 125 um of wire gives a
+ratio of 258.9, on which the check must fail, and 50 um must pass.
+``test-clock-report`` delays one clk_core register behind twenty delay
+cells, adds unconnected hold cells worth a tenth of the cell area
 and misstates the sram_read offset by 0.5 ns, and the report must fail on
 each (seen on the tree of run 09).

@@ -15,6 +15,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import adc_front                                  # noqa: E402
 from model import chain                                      # noqa: E402
+from model import demapper                                   # noqa: E402
 from model import sequences                                  # noqa: E402
 from model import transmitter as tx                          # noqa: E402
 
@@ -195,6 +196,38 @@ def profile_comb():
 def profile_odd():
     codes = [1, 3, 5, 7, 9, 10, 0, 6, 2, 8, 4, 10]
     return [entry(0)] + [entry(codes[k % len(codes)]) for k in range(1, tx.BINS)]
+
+
+# Bin gains under 16, at which g K can stay under 256 and keep all its bits
+FAINT_FIRST = 97
+FAINT_GAINS = (7, 9, 11, 13)
+
+
+def faint(table):
+    """The table with bins from FAINT_FIRST at the faint gains in turn."""
+    table = list(table)
+    for k in range(FAINT_FIRST, tx.BINS):
+        table[k] = entry(table[k] & 0xF, FAINT_GAINS[(k - FAINT_FIRST) % len(FAINT_GAINS)])
+    return table
+
+
+@contextlib.contextmanager
+def short_mantissa():
+    """Demapper model that drops the last bit of a g K under 256 and
+    raises its exponent by one."""
+    plain = demapper.scale_factor
+
+    def scale_factor(gain, scale, shift):
+        if gain * demapper.STEP_RATIO[scale & 3] >= 1 << demapper.GAIN_BITS:
+            return plain(gain, scale, shift)
+        mantissa, exponent = plain(gain, scale, shift + 1)
+        return mantissa >> 1, exponent
+
+    demapper.scale_factor = scale_factor
+    try:
+        yield
+    finally:
+        demapper.scale_factor = plain
 
 
 # ----------------------------------------------------------------------
@@ -1157,8 +1190,10 @@ def case_follow_on():
 
 def case_profiles():
     case = Case("profiles", tx.Link(taps=(0.9, 0.1), seed=81), 82,
-                "four profiles, every size from 1 to 10 bits, strong comb, adc_valid gaps")
-    tables = {0: profile_uniform(10), 1: profile_comb(), 2: profile_sizes(), 3: profile_odd()}
+                "four profiles, every size from 1 to 10 bits, strong comb, faint bins, "
+                "adc_valid gaps")
+    tables = {0: faint(profile_uniform(10)), 1: profile_comb(), 2: profile_sizes(),
+              3: profile_odd()}
     case.tables.update(tables)
     case.idle(LEAD_IN)
     for profile in range(4):
@@ -1170,6 +1205,17 @@ def case_profiles():
 
     program(case, tables, {FRAME: 2, CTRL: RX_EN | TRACK_EN})
     case.start()
+
+    # Only an odd g K has a last bit to lose, and only near a rounding step
+    exact = case.expected(11)["llr"]
+    with short_mantissa():
+        short = case.expected(11)["llr"]
+    moved = sum(1 for a, b in zip(exact, short) for j in range(tx.LLRS_A_BEAT)
+                if (a >> 5 * j) & 0x1F != (b >> 5 * j) & 0x1F)
+    if not moved:
+        raise SystemExit("profiles: no LLR of the faint bins needs the last bit of g K")
+    case.figures.append("WL 11 model %d LLRs change without the last bit of g K" % moved)
+
     for profile in range(1, 4):
         last = case.data_symbols(profile - 1)[-1]
         case.op(OP_SYMBOL, case.symbols.index(last))
