@@ -545,3 +545,39 @@ capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one,
 and read the result back through a SPEF file, because the extracted
 values reach the timer only that way. Their figures equal sign-off's
 (runs 12 and 13).
+
+8.8 Antennas at the SRAMs
+-------------------------
+
+Every SRAM input, and every standard-cell input that an SRAM output
+drives, has an antenna diode (``sg13g2_antennanp``) beside it. The
+router's antenna check reads an SRAM pin's gate area and partial metal
+from the LEF, but it sees neither the macro's own wire beyond the pin nor
+the level at which a driver inside the macro joins its output net, so it
+can pass a net that breaks the rule on the GDS. A diode beside the pin
+joins the net at Metal1 or Metal2, below any wire that the router adds.
+
+The diodes are added ahead of global routing (``flow/pre_grt.tcl``) and
+legalized by the detailed placer. A pin whose net a tie cell drives from
+within 20 um gets none, because the tie cell's own diffusion joins the net
+at Metal1. An ECO edit that puts a cell in front of an SRAM pin, or behind
+an SRAM output, leaves the old diode on the old net, so each ECO round
+gives a new diode to any pin without one. The table gives the rules and
+the checks that hold the final block to them.
+
+===============================  =========================================  ==================
+Rule                             Limit                                      Check
+===============================  =========================================  ==================
+Protection beside each of the    a diode or a driving tie cell within       ``sram-diodes``
+2,784 SRAM pins and driven       30 um of the pin
+gates
+Cumulative metal over gate area  200 (Ant.b), a diffusion counted only      ``antenna-strict``
+on the GDS, macros included      from the metal level that joins it
+===============================  =========================================  ==================
+
+The second check runs the kit's antenna deck with two changes. A diode or
+driver protects a gate only from the metal level at which it joins the
+net, and every gate is held to the limit without a diode. The kit's deck
+as installed takes a net as protected when any diffusion joins it at any
+level, which passes a net whose driver is reached only through a higher
+metal.
