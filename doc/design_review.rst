@@ -466,6 +466,43 @@ model and the generator together, and a new layout run takes them
        before the fix, and with them held by the channel it passes 19 of
        19 after. Zero-delay simulation cannot show a mix.
 
+1.4 Found after release 1.2
+---------------------------
+
+Two faults were found in release 1.2's layout and bench, one in each.
+Neither changes the RTL. The table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E15
+     - In run 17's GDS, read with the SRAMs' own metal and gates, three
+       address nets of the LLR buffers carry 255 to 269 of cumulative
+       metal on Metal3 over gate area, against 200. The router's
+       antenna check sees no macro wire beyond the pin, and the kit's
+       deck takes a driver that only a higher metal joins as a diode.
+     - high
+     - A diode beside every SRAM input and every gate that an SRAM
+       drives, added ahead of global routing and again by each ECO
+       round (specification, Section 8.8).
+     - ``sram-diodes`` and ``antenna-strict`` on the final block, each
+       with its planted failure in CI
+   * - E16
+     - No case gives a bin a gain under 39, so the demapper's rule for
+       a ``g K`` under 256 is never reached, and a demapper that drops
+       the last bit of such a ``g K`` passes the bench.
+     - medium
+     - Profile 0 of run ``profiles`` puts bins 97 to 127 at bin gains 7
+       to 13 (verification, Section 4.7).
+     - run ``profiles``, exact LLRs; with the last bit dropped it fails
+       at frame 0, data symbol 0, beat 81
+
 2. Not a fault
 ==============
 

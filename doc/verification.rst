@@ -719,6 +719,10 @@ E14     setting copies cleared under a capture      ``reset_cfg`` (settings read
                                                     after the resend that loads the reset
                                                     values); the mix itself only by sign-off
                                                     ``crossings``
+E15     antenna ratio over the limit on SRAM nets   ``antenna-strict`` and ``sram-diodes`` on
+        in the GDS                                  the final block (Section 8)
+E16     a short ``g K`` that loses its last bit     ``profiles`` (bins at gains 7 to 13,
+                                                    Section 4.7)
 ======  ==========================================  ===========================================
 
 6. Not covered
