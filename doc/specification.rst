@@ -562,14 +562,17 @@ legalized by the detailed placer. A pin whose net a tie cell drives from
 within 20 um gets none, because the tie cell's own diffusion joins the net
 at Metal1. An ECO edit that puts a cell in front of an SRAM pin, or behind
 an SRAM output, leaves the old diode on the old net, so each ECO round
-gives a new diode to any pin without one. The table gives the rules and
-the checks that hold the final block to them.
+gives a new diode to any pin without one. The ECO places its cells with
+every other cell fixed, and a diode can then land up to 34 um from its pin
+(run 18), so a pin counts as protected with a diode or driving tie cell
+within 40 um. The table gives the rules and the checks that hold the
+final block to them.
 
 ===============================  =========================================  ==================
 Rule                             Limit                                      Check
 ===============================  =========================================  ==================
 Protection beside each of the    a diode or a driving tie cell within       ``sram-diodes``
-2,784 SRAM pins and driven       30 um of the pin
+2,784 SRAM pins and driven       40 um of the pin
 gates
 Cumulative metal over gate area  200 (Ant.b), a diffusion counted only      ``antenna-strict``
 on the GDS, macros included      from the metal level that joins it

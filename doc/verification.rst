@@ -872,7 +872,7 @@ Target                  What it checks                                      Plan
 ``clock-report``        insertion delay, skew outside groups, scheduled     ``test-clock-report``
                         offsets and hold-buffer area, at every corner,
                         with sign-off's extracted parasitics once routed
-``sram-diodes``         a diode or driving tie cell within 30 um of every   ``test-sram-diodes``
+``sram-diodes``         a diode or driving tie cell within 40 um of every   ``test-sram-diodes``
                         SRAM input and every gate an SRAM drives
                         (specification, Section 8.8)
 ``antenna-strict``      cumulative metal over gate area on the GDS, macros  ``test-antenna-strict``

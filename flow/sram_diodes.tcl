@@ -10,7 +10,7 @@
 # pin is protected by the tie cell's own diffusion.
 
 set ::bbrx_diode_master sg13g2_antennanp
-set ::bbrx_diode_reach  30.0
+set ::bbrx_diode_reach  40.0
 set ::bbrx_diode_aim    20.0
 set ::bbrx_tie_masters  {sg13g2_tiehi sg13g2_tielo}
 

@@ -99,13 +99,14 @@ end), Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
 | `make check-floorplan`, `make test-check-floorplan` | the floorplan rules on the placed database, and the check shown failing on a planted fault |
 | `make early` | `signoff run --early` on the placed database |
 | `make scan-shift`, `make reset-paths`, `make four-state`, `make clock-report` | the project's own checks of scan chains, reset assertion paths, unknown outputs after reset, and clock insertion, skew, offsets and hold buffers; each has a `test-` target that shows it failing on a planted input |
+| `make sram-diodes`, `make antenna-strict` | the antenna diodes beside every SRAM pin on the final database, and the cumulative antenna ratios on the final GDS with the SRAMs' own metal, a diffusion counted only from the metal that joins it (specification, Section 8.8); each has a `test-` target that shows it failing on a planted input |
 | `make cts`, `make grt`, `make route`, `make final` | the later flow stages, to GDS |
 | `make eco` | the ECO stage on the routed block in rounds of timing at three corners and edits (`flow/eco.sh`, flow variant `eco`), whose database sign-off and the hand-off read |
 | `make signoff` | rebuilds to GDS and the ECO stage, runs `signoff run --release` and the own checks; `RECORD=1` first writes its rows of `runs/signoff.csv` in a run of its own |
 | `make handoff` | GDS, LEF, netlists, SPEF and stand-alone SDC at three corners, a late and an early Liberty model for both modes at three corners, the skew schedule report and the pin table, in `build/handoff` |
 | `make handoff-checks` | reads the stand-alone SDC back in plain `sta` against the block's own port slacks (and shows that check failing on a planted budget), and compares both edges of the Liberty models with flat timing (and shows that check failing on a planted early model) |
 | `make feed-points`, `make unit-image` | the sign-off feed points of the supply (committed in `signoff/bbrx.power.toml`), and the layout picture by unit |
-| `make ci` | everything CI runs: bench, coverage and mutants beside the flow, which stops after global placement (`make global-place`), then the floorplan, scan shift and reset path checks, their `test-` targets and `signoff run --early` side by side on that database |
+| `make ci` | everything CI runs: bench, coverage and mutants beside the flow, which stops after global placement (`make global-place`), then the floorplan, scan shift and reset path checks, their `test-` targets, the planted failures of both antenna checks and `signoff run --early` side by side on that database |
 
 A stage is redone only when the content of its inputs changes
 (`flow/stage_keep.py`), so `build/` may be a link to a cache folder.
@@ -120,7 +121,7 @@ A stage is redone only when the content of its inputs changes
 | `tests/cases/` | generated stimulus and expected outputs, and the planted faults of the own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and the floorplan, pin, macro, grid and clock-tree hooks |
-| `scripts/` | the project's own checks: floorplan, scan shift, four-state, clock report, reset paths, feed points |
+| `scripts/` | the project's own checks: floorplan, scan shift, four-state, clock report, reset paths, SRAM diodes, antennas on the GDS, feed points |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | specification, interface, design review, verification plan, integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
