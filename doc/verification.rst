@@ -887,9 +887,11 @@ failure, and the planted failures of both antenna checks.
 ``test-sram-diodes`` adds the flow's diodes to the placed database, where
 the check must pass, then removes the diodes of the net of
 ``u_llr_lo.u_macro/A_ADDR[6]``, and the check must name exactly the SRAM
-pins of that net. ``test-antenna-strict`` lays one inverter input on a
-Metal2 wire (``tests/cases/antenna_case.py``): 125 um of wire gives a
-ratio of 258.9, on which the check must fail, and 50 um must pass.
+pins of that net. ``test-antenna-strict`` lays a gate input on a Metal2
+wire 0.5 um wide (``tests/cases/antenna_case.py``). For an inverter input,
+125 um of wire gives a ratio of 258.9 and for the ``A_ADDR[0]`` pin of an
+SRAM, whose gates lie inside the macro, 200 um give 549.9. The check must
+fail on both, and pass on 50 um and 5 um.
 ``test-clock-report`` delays one clk_core register behind twenty delay
 cells, adds unconnected hold cells worth a tenth of the cell area
 and misstates the sram_read offset by 0.5 ns, and the report must fail on

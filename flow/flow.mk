@@ -486,15 +486,25 @@ antenna-strict:
 	scripts/antenna_strict.sh $(ANTENNA_GDS) bbrx $(ANTENNA_DIR)/bbrx $(FLOW_CORES) $(ANTENNA_DEF) \
 	    $(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)
 
-# The check must fail on one inverter input on 125 um of Metal2 (ratio
-# about 259) and pass on the same input on 50 um.
+# The check must fail on an inverter input on 125 um of Metal2 (ratio
+# 258.9) and on an SRAM address pin on 200 um (549.9, gates inside the
+# macro), and pass on the same pins on 50 and 5 um.
 ANTENNA_CELLS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+ANTENNA_SRAM  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+antenna_gds   = python3 tests/cases/antenna_case.py $(1) $(ANTENNA_DIR)/tests/$(2).gds $(3) $(4)
+antenna_run   = scripts/antenna_strict.sh $(ANTENNA_DIR)/tests/$(1).gds antenna_case $(ANTENNA_DIR)/tests/$(1) 1
 
 test-antenna-strict:
 	mkdir -p $(ANTENNA_DIR)/tests
-	python3 tests/cases/antenna_case.py $(ANTENNA_CELLS) $(ANTENNA_DIR)/tests/long.gds 125
-	python3 tests/cases/antenna_case.py $(ANTENNA_CELLS) $(ANTENNA_DIR)/tests/short.gds 50
-	scripts/antenna_strict.sh $(ANTENNA_DIR)/tests/short.gds antenna_case $(ANTENNA_DIR)/tests/short 1
-	! scripts/antenna_strict.sh $(ANTENNA_DIR)/tests/long.gds antenna_case $(ANTENNA_DIR)/tests/long 1
-	grep -q "^FAIL  *258\.9 on Metal2 " $(ANTENNA_DIR)/tests/long/report.txt
-	grep -q "^FAIL  antenna: 2 gates in 2 groups" $(ANTENNA_DIR)/tests/long/report.txt
+	$(call antenna_gds,$(ANTENNA_CELLS),inverter_short,50,sg13g2_inv_1)
+	$(call antenna_gds,$(ANTENNA_CELLS),inverter_long,125,sg13g2_inv_1)
+	$(call antenna_gds,$(ANTENNA_SRAM),sram_short,5,RM_IHPSG13_1P_64x64_c2_bm_bist)
+	$(call antenna_gds,$(ANTENNA_SRAM),sram_long,200,RM_IHPSG13_1P_64x64_c2_bm_bist)
+	$(call antenna_run,inverter_short)
+	$(call antenna_run,sram_short)
+	! $(call antenna_run,inverter_long)
+	! $(call antenna_run,sram_long)
+	grep -q "^FAIL  *258\.9 on Metal2 " $(ANTENNA_DIR)/tests/inverter_long/report.txt
+	grep -q "^FAIL  antenna: 2 gates in 2 groups" $(ANTENNA_DIR)/tests/inverter_long/report.txt
+	grep -q "^FAIL  *549\.9 on Metal2 " $(ANTENNA_DIR)/tests/sram_long/report.txt
+	grep -q "^FAIL  antenna: 2 gates in 2 groups" $(ANTENNA_DIR)/tests/sram_long/report.txt
