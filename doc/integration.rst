@@ -21,9 +21,12 @@ north edge, and the south edge carries no signal.
 The figures in these notes are those of run 13, the clean build of
 release 1.0 with its ECO stage (``runs/13_clean_release.rst``), unless a
 table names another run. Release 1.2, the current sources, is signed off
-by run 17 (``runs/17_release_1_2.rst``), whose figures the README gives;
-its hand-off views have not been written yet. That database ends sign-off at the release bars
-as SIGNOFF PASS, and the views of Section 2 were written from it.
+by run 18 (``runs/18_sram_diodes.rst``), whose figures the README gives.
+Its layout has an antenna diode beside every SRAM input and every gate
+that an SRAM drives (specification, Section 8.8), and its GDS meets the
+cumulative antenna rule with the SRAMs' own metal and gates counted. Its
+hand-off views have not been written yet, and the views of Section 2 are
+those of run 13.
 
 2. Hand-off views
 =================

@@ -36,4 +36,5 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 14     349a2d3     splice     +0.408     0.0     -0.005   -         0      -           1.1 trial, before rounds
 15     0c47b08     ECO        +0.408     0.0     +0.052   -         0      1.812       1.1, SIGNOFF FAIL rtl
 17     0ed91eb     ECO        +0.395     0.0     +0.052   -         0      1.808       1.2, SIGNOFF PASS
+18     6f8a58c     ECO        +0.352     0.0     +0.047   -         0      1.819       1.2, diodes, PASS
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================

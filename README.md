@@ -16,42 +16,54 @@ word behind its labels, a frame that followed another at once could be
 found up to 60 samples early, the slip-request assertions fired after a
 legal clk_adc reset, and a clk_cfg reset could change the setting copies
 under a capture in another domain (`doc/design_review.rst`, E11 to E14;
-specification, Section 8.1). Release 1.2 is laid out from its RTL by one
-`make signoff RECORD=1` from an empty `build/` (run 17,
-`runs/17_release_1_2.rst`).
+specification, Section 8.1). Its layout has an antenna diode beside
+every SRAM input and every gate that an SRAM drives (specification,
+Section 8.8), because run 17's GDS broke the antenna rule on three SRAM
+address nets that sign-off did not see (design review, E15).
 
-Release 1.2 is **signed off**. Run 17 (`make signoff RECORD=1` in a fresh
-clone of 0ed91eb, empty `build/` and `HOME`, 7 threads) built the block to
-GDS with its closure ECO stage and ended **SIGNOFF PASS** with 30 checks
-passed and none open, and every own check passed. Later commits add only
-the run's records and documents.
+Release 1.2 is **signed off** by run 18 (`runs/18_sram_diodes.rst`):
+`signoff run --release` on its ECO database ended **SIGNOFF PASS** with
+30 checks passed and none open, and every own check passed, the antenna
+checks included. Run 18 was not one `make signoff` from an empty
+`build/`. Its stages up to the clock tree were built at 4db9804 and the
+routed block at 392a50f, whose inputs to those stages are the same at
+6f8a58c except for the reach of the diode report, and the ECO stage and
+sign-off ran at c258454 and 6f8a58c. Later commits add only the run's
+records and documents.
+
+Sign-off's own antenna check reads each SRAM pin's gate area from its LEF
+and none of the macro's wire, and the kit's antenna deck counts a driver
+that only a higher metal joins as protection, so both passed run 17's
+faults. `make antenna-strict` holds the final GDS to the rule with the
+macros' metal and gates and stands in for them.
 
 ![Routed block by unit, with the clk_core trunk](runs/bbrx_units.png)
 
-The picture shows the routed block of run 17: the nine SRAMs in their
+The picture shows the routed block of run 18: the nine SRAMs in their
 rows along the north and south edges, the standard cells coloured by unit
 and the clk_core trunk from the north pin along the logic band. The outline
 is the one frozen with the RTL at commit 5974807; the RTL changes since,
 each with its reason, are in the specification, Section 8.1. The table
-gives each target of the requirements against run 17.
+gives each target of the requirements against run 18.
 
-| Target | Limit | Measured in run 17 |
+| Target | Limit | Measured in run 18 |
 |---|---|---|
 | Throughput, clk_core cycles a symbol | at most 144 | 143.28 (bench workload) |
 | Bench, 12 runs, exact LLRs against the model | pass | 17 of 17 items; gatesim passes on both netlists |
-| Setup at the slow corner, extracted, 5% derates | 0 ns | +0.395 ns func, +17.54 ns shift |
-| Hold at slow and fast, both modes | 0 ns | +0.146 ns slow, +0.052 ns fast, in func and in shift (+0.085 ns typical) |
-| RTL against the final netlist (rtl, equiv) | pass | both pass; 75 of 42,872 rtl points rest on 20,000 random cycles |
-| clk_core insertion delay, offsets included | 2.7 ns | 1.893 ns slow, 1.216 typical, 0.849 fast |
-| clk_core skew outside scheduled groups | 0.6 ns | 0.297 ns slow, 0.200 typical, 0.157 fast |
-| clk_adc insertion delay and skew | 2.7 ns, 0.5 ns | 1.627 and 0.370 ns slow, 1.024 and 0.223 typical, 0.690 and 0.141 fast |
-| Scheduled offsets after routing | within 0.15 ns | adc_capture +0.463 to +0.509 ns for +0.49 (slow), +0.261 to +0.296 for +0.29 (typical), +0.149 to +0.177 for +0.20 (fast); sram_read -0.636 to -0.584 ns for -0.60 (slow), -0.407 to -0.376 for -0.38 (typical), -0.280 to -0.259 for -0.27 (fast) |
-| Hold buffers | under 8% of cell area | 0.65% (724 cells, ECO delay cells included) |
+| Setup at the slow corner, extracted, 5% derates | 0 ns | +0.352 ns func, +17.47 ns shift |
+| Hold at slow and fast, both modes | 0 ns | +0.144 ns slow, +0.051 ns fast in func and +0.047 ns in shift (+0.083 ns typical) |
+| RTL against the final netlist (rtl, equiv) | pass | both pass; 76 of 42,872 rtl points rest on 20,000 random cycles |
+| clk_core insertion delay, offsets included | 2.7 ns | 2.106 ns slow, 1.351 typical, 0.919 fast |
+| clk_core skew outside scheduled groups | 0.6 ns | 0.469 ns slow, 0.310 typical, 0.215 fast |
+| clk_adc insertion delay and skew | 2.7 ns, 0.5 ns | 1.621 and 0.376 ns slow, 1.019 and 0.228 typical, 0.684 and 0.143 fast |
+| Scheduled offsets after routing | within 0.15 ns | adc_capture +0.467 to +0.506 ns for +0.49 (slow), +0.265 to +0.295 for +0.29 (typical), +0.153 to +0.177 for +0.20 (fast); sram_read -0.656 to -0.605 ns for -0.60 (slow), -0.422 to -0.384 for -0.38 (typical), -0.290 to -0.261 for -0.27 (fast) |
+| Hold buffers | under 8% of cell area | 0.66% (733 cells, ECO delay cells included) |
 | Outline | 4:1 | 4,309.44 x 1,077.30 um, 4.000:1, frozen (die area goal passes) |
 | Starting utilization | 53% | 53.1% at the RTL freeze, whose core the flow keeps |
 | Planned size | 32,000 cells (ceiling 96,000 logic cells) | 89,350 logic cells at WL 11; planned size corrected (specification 8.1) |
 | Signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1; no TopMetal2 | Metal2 to Metal5; TopMetal1 straps and pins, Metal5 over the SRAMs; routing and grid pass |
 | Static IR drop | 2.5% a rail | 0.131% (1.57 mV), 170.7 mW |
+| Antennas on the GDS, SRAM metal and gates included | 200 (kit rule) | 0 gates at or over 200 (`antenna-strict`); a diode or tie cell within 40 um of all 2,784 SRAM pins and driven gates (`sram-diodes`); sign-off's antenna check passes |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | electrical and clocks pass |
 | Scan | six chains, balanced, shift through all | 2,169 or 2,168 flops a chain; shift passes through all six on the final netlist |
 | Four-state, no control output unknown after reset | pass | pass on the final netlist |
@@ -80,12 +92,13 @@ CI at this commit.
 |---|---|---|---|---|
 | 1.0 | 5f30e3f | the design as frozen, with the closure ECO stage | `make signoff` (run 13) | SIGNOFF PASS, 30 checks; own checks pass |
 | 1.1 | c47d359 | FLOOR added as a functional ECO on release 1.0's database (`doc/release_1_1.rst`; `eco/floor.mk`, `eco/floor*.py`, `eco/floor_splice.tcl`, `eco/floor_rounds.sh`, `eco/floor.patch`, `eco/rotation_check.patch`, `signoff/bbrx_floor.toml`, `tests/faults/floor_*.patch`) | `make signoff-floor` (run 15) | not signed off: run 15 SIGNOFF FAIL on rtl; a build from an empty `build/` was stopped at its final report |
+| 1.2, first layout | 0ed91eb | release 1.2 without the SRAM diodes | `make signoff` (run 17) | SIGNOFF PASS, 30 checks; own checks pass, but its GDS breaks the antenna rule on three SRAM address nets (255 to 269 against 200, design review E15), which no check of that commit saw |
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (slang front
-end), Verilator, KLayout, Python 3 with NumPy, and the IHP SG13G2 kit in
+end), Verilator, KLayout, Python 3 with NumPy and KLayout's module, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `.ci/run` installs the Debian packages it finds missing.
 
 ## Use
