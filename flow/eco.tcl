@@ -286,9 +286,10 @@ foreach pin [dict keys $loaded] {
 
 # An edit that puts a cell in front of an SRAM pin, or behind one of its
 # outputs, leaves that pin's diode on the old net, so the pin gets a new
-# one (flow/sram_diodes.tcl).
+# one (flow/sram_diodes.tcl). A pin with a diode or tie cell on its net
+# within the reach gets none.
 source $::env(BBRX_FLOW)/sram_diodes.tcl
-foreach net_name [bbrx_add_sram_diodes eco${round}_diode_] {
+foreach net_name [bbrx_add_sram_diodes eco${round}_diode_ $::bbrx_diode_reach] {
     lappend touched $net_name
     lappend edits [list diode $::bbrx_diode_master $net_name]
     puts "ECO diode on $net_name"

@@ -4,7 +4,7 @@
 
 source $::env(BBRX_FLOW)/sram_diodes.tcl
 
-set diode_nets [bbrx_add_sram_diodes sram_diode_]
+set diode_nets [bbrx_add_sram_diodes sram_diode_ $::bbrx_diode_aim]
 utl::info FLW 966 "[llength $diode_nets] SRAM antenna diodes added."
 global_connect
 

@@ -43,8 +43,10 @@ proc bbrx_protection {iterm} {
 }
 
 # A pin counts as protected with a diode or tie cell within the reach.
-# New diodes go where none lies within the aim, which leaves room for the
-# detailed placer to move the cells apart.
+# Ahead of global routing, new diodes go where none lies within the aim,
+# which leaves room for the detailed placer to move the cells apart. An
+# ECO round places its new cells with every other cell fixed, so there a
+# pin gets a diode only where none lies within the reach.
 
 # Pins that need a diode: every signal input of an SRAM, and every
 # standard-cell input on a net that an SRAM drives
@@ -72,9 +74,10 @@ proc bbrx_diode_pins {} {
 }
 
 # A diode beside each unprotected pin, placed off the macro's pin edge or
-# on the gate itself, for the detailed placer to legalize. Returns the
-# nets that were given one.
-proc bbrx_add_sram_diodes {prefix} {
+# on the gate itself, for the detailed placer to legalize, where no diode
+# or tie cell on the pin's net lies within limit um. Returns the nets that
+# were given one.
+proc bbrx_add_sram_diodes {prefix limit} {
     set block  [ord::get_db_block]
     set dbu    [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $::bbrx_diode_master]
@@ -82,7 +85,7 @@ proc bbrx_add_sram_diodes {prefix} {
     set count  0
     foreach iterm [bbrx_diode_pins] {
         set nearest [bbrx_protection $iterm]
-        if {$nearest >= 0 && $nearest <= $::bbrx_diode_aim} continue
+        if {$nearest >= 0 && $nearest <= $limit} continue
 
         lassign [bbrx_pin_xy $iterm] x y
         set inst [$iterm getInst]
@@ -99,6 +102,9 @@ proc bbrx_add_sram_diodes {prefix} {
         $diode setLocation [expr {round(($x - 0.72) * $dbu)}] [expr {round($y * $dbu)}]
         $diode setPlacementStatus PLACED
         [$diode findITerm A] connect [$iterm getNet]
+        puts [format "SRAM diode %s for %s/%s on %s (nearest before %.1f um)" \
+            [$diode getName] [$inst getName] [[$iterm getMTerm] getName] \
+            [[$iterm getNet] getName] $nearest]
         lappend nets [[$iterm getNet] getName]
     }
     return $nets
