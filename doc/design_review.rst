@@ -489,8 +489,9 @@ Neither changes the RTL. The table gives them in the same form.
        deck takes a driver that only a higher metal joins as a diode.
      - high
      - A diode beside every SRAM input and every gate that an SRAM
-       drives, added ahead of global routing and again by each ECO
-       round (specification, Section 8.8).
+       drives, added ahead of global routing, and by each ECO round
+       where an edit has left a pin without one within 40 um
+       (specification, Section 8.8).
      - ``sram-diodes`` and ``antenna-strict`` on the final block, each
        with its planted failure in CI
    * - E16

@@ -558,15 +558,17 @@ can pass a net that breaks the rule on the GDS. A diode beside the pin
 joins the net at Metal1 or Metal2, below any wire that the router adds.
 
 The diodes are added ahead of global routing (``flow/pre_grt.tcl``) and
-legalized by the detailed placer. A pin whose net a tie cell drives from
-within 20 um gets none, because the tie cell's own diffusion joins the net
-at Metal1. An ECO edit that puts a cell in front of an SRAM pin, or behind
-an SRAM output, leaves the old diode on the old net, so each ECO round
-gives a new diode to any pin without one. The ECO places its cells with
-every other cell fixed, and a diode can then land up to 34 um from its pin
-(run 18), so a pin counts as protected with a diode or driving tie cell
-within 40 um. The table gives the rules and the checks that hold the
-final block to them.
+legalized by the detailed placer. There a pin gets a diode where no diode
+on its net, and no tie cell that drives its net, lies within 20 um, which
+leaves the placer room to move the cells apart; a tie cell's own
+diffusion joins the net at Metal1. An ECO edit that puts a cell in front
+of an SRAM pin, or behind an SRAM output, leaves the old diode on the old
+net. Each ECO round therefore gives a diode to each pin with no diode or
+driving tie cell on its net within 40 um, and to no other pin. The ECO
+places its cells with every other cell fixed, and a diode can then land
+up to 34 um from its pin (run 18), so a pin counts as protected with a
+diode or driving tie cell within 40 um. The table gives the rules and
+the checks that hold the final block to them.
 
 ===============================  =========================================  ==================
 Rule                             Limit                                      Check

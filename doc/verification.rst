@@ -887,7 +887,9 @@ failure, and the planted failures of both antenna checks.
 ``test-sram-diodes`` adds the flow's diodes to the placed database, where
 the check must pass, then removes the diodes of the net of
 ``u_llr_lo.u_macro/A_ADDR[6]``, and the check must name exactly the SRAM
-pins of that net. ``test-antenna-strict`` lays a gate input on a Metal2
+pins of that net. On the same copies it runs the ECO's diode step at the
+40 um reach: it must add no diode to the protected copy, and give diodes
+to the stripped net alone. ``test-antenna-strict`` lays a gate input on a Metal2
 wire 0.5 um wide (``tests/cases/antenna_case.py``). For an inverter input,
 125 um of wire gives a ratio of 258.9 and for the ``A_ADDR[0]`` pin of an
 SRAM, whose gates lie inside the macro, 200 um give 549.9. The check must
