@@ -21,7 +21,8 @@ north edge, and the south edge carries no signal.
 The figures in these notes are those of run 13, the clean build of
 release 1.0 with its ECO stage (``runs/13_clean_release.rst``), unless a
 table names another run. Release 1.2, the current sources, is signed off
-by run 18 (``runs/18_sram_diodes.rst``), whose figures the README gives.
+by run 19 (``runs/19_clean_signoff.rst``), one ``make signoff`` from an
+empty build, whose figures the README gives.
 Its layout has an antenna diode beside every SRAM input and every gate
 that an SRAM drives (specification, Section 8.8), and its GDS meets the
 cumulative antenna rule with the SRAMs' own metal and gates counted. Its
@@ -622,6 +623,9 @@ Liberty models                           correct only as a pair, the late file r
 Abstract obstruction at the south edge   stops 10.71 um inside the outline (Section 8)    13
 Mutants that no run tells apart          3 of 30 survive; each changes no port under      13
                                          any input the specification allows
+Antenna diodes off the SRAM nets         43 of 1,882 diodes stand on nets that no longer  19
+                                         hold an SRAM pin or a gate an SRAM drives; the
+                                         rule does not need them and no step removes them
 =======================================  ===============================================  ======
 
 10. Release 1.1

@@ -37,4 +37,5 @@ Run    Commit      Stage      WNS        TNS     Hold     Overflow  DRC    Area 
 15     0c47b08     ECO        +0.408     0.0     +0.052   -         0      1.812       1.1, SIGNOFF FAIL rtl
 17     0ed91eb     ECO        +0.395     0.0     +0.052   -         0      1.808       1.2, SIGNOFF PASS
 18     6f8a58c     ECO        +0.352     0.0     +0.047   -         0      1.819       1.2, diodes, PASS
+19     3ccac3c     ECO        +0.351     0.0     +0.045   -         0      1.819       1.2, one make, PASS
 =====  ==========  =========  =========  ======  =======  ========  =====  ==========  ===================

@@ -2,19 +2,19 @@ name,figure,value
 bbrx,bench_stream_end_ns,160182
 bbrx,bench_stream_start_ns,41390
 bbrx,bench_symbol_cycles,143.28
-bbrx,cell_area_um2,1.81942e+06
+bbrx,cell_area_um2,1.81861e+06
 bbrx,core_area_um2,4.52356e+06
 bbrx,die_area_um2,4.64256e+06
 bbrx,excepted_endpoints,668
 bbrx,exceptions,28
-bbrx,hold_slack_ns,0.047307
+bbrx,hold_slack_ns,0.045115
 bbrx,max_delays_ns,68.333
 bbrx,period_ns,8.333
-bbrx,power_mw,170.704
-bbrx,setup_slack_ns,0.351598
+bbrx,power_mw,170.718
+bbrx,setup_slack_ns,0.350511
 bbrx,synth_cells,180663
 bbrx,timed_endpoints,44126
-bbrx,wire_length_um,3.43238e+06
+bbrx,wire_length_um,3.43144e+06
 bbrx_floor,bench_stream_end_ns,160182
 bbrx_floor,bench_stream_start_ns,41390
 bbrx_floor,bench_symbol_cycles,143.28

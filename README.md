@@ -21,15 +21,12 @@ every SRAM input and every gate that an SRAM drives (specification,
 Section 8.8), because run 17's GDS broke the antenna rule on three SRAM
 address nets that sign-off did not see (design review, E15).
 
-Release 1.2 is **signed off** by run 18 (`runs/18_sram_diodes.rst`):
-`signoff run --release` on its ECO database ended **SIGNOFF PASS** with
-30 checks passed and none open, and every own check passed, the antenna
-checks included. Run 18 was not one `make signoff` from an empty
-`build/`. Its stages up to the clock tree were built at 4db9804 and the
-routed block at 392a50f, whose inputs to those stages are the same at
-6f8a58c except for the reach of the diode report, and the ECO stage and
-sign-off ran at c258454 and 6f8a58c. Later commits add only the run's
-records and documents.
+Release 1.2 is **signed off** by run 19 (`runs/19_clean_signoff.rst`):
+one `make signoff RECORD=1` in a fresh clone of 3ccac3c, from an empty
+`build/` and with nothing done by hand, built synthesis to GDS and the
+ECO stage, ended `signoff run --release` with **SIGNOFF PASS** (30 checks
+passed and none open), and every own check passed, the antenna checks
+included. Later commits add only the run's records and documents.
 
 Sign-off's own antenna check reads each SRAM pin's gate area from its LEF
 and none of the macro's wire, and the kit's antenna deck counts a driver
@@ -39,24 +36,24 @@ macros' metal and gates and stands in for them.
 
 ![Routed block by unit, with the clk_core trunk](runs/bbrx_units.png)
 
-The picture shows the routed block of run 18: the nine SRAMs in their
+The picture shows the routed block of run 19: the nine SRAMs in their
 rows along the north and south edges, the standard cells coloured by unit
 and the clk_core trunk from the north pin along the logic band. The outline
 is the one frozen with the RTL at commit 5974807; the RTL changes since,
 each with its reason, are in the specification, Section 8.1. The table
-gives each target of the requirements against run 18.
+gives each target of the requirements against run 19.
 
-| Target | Limit | Measured in run 18 |
+| Target | Limit | Measured in run 19 |
 |---|---|---|
 | Throughput, clk_core cycles a symbol | at most 144 | 143.28 (bench workload) |
 | Bench, 12 runs, exact LLRs against the model | pass | 17 of 17 items; gatesim passes on both netlists |
-| Setup at the slow corner, extracted, 5% derates | 0 ns | +0.352 ns func, +17.47 ns shift |
-| Hold at slow and fast, both modes | 0 ns | +0.144 ns slow, +0.051 ns fast in func and +0.047 ns in shift (+0.083 ns typical) |
+| Setup at the slow corner, extracted, 5% derates | 0 ns | +0.351 ns func, +17.47 ns shift |
+| Hold at slow and fast, both modes | 0 ns | +0.128 ns slow, +0.051 ns fast in func and +0.045 ns in shift (+0.082 ns typical) |
 | RTL against the final netlist (rtl, equiv) | pass | both pass; 76 of 42,872 rtl points rest on 20,000 random cycles |
-| clk_core insertion delay, offsets included | 2.7 ns | 2.106 ns slow, 1.351 typical, 0.919 fast |
-| clk_core skew outside scheduled groups | 0.6 ns | 0.469 ns slow, 0.310 typical, 0.215 fast |
-| clk_adc insertion delay and skew | 2.7 ns, 0.5 ns | 1.621 and 0.376 ns slow, 1.019 and 0.228 typical, 0.684 and 0.143 fast |
-| Scheduled offsets after routing | within 0.15 ns | adc_capture +0.467 to +0.506 ns for +0.49 (slow), +0.265 to +0.295 for +0.29 (typical), +0.153 to +0.177 for +0.20 (fast); sram_read -0.656 to -0.605 ns for -0.60 (slow), -0.422 to -0.384 for -0.38 (typical), -0.290 to -0.261 for -0.27 (fast) |
+| clk_core insertion delay, offsets included | 2.7 ns | 2.119 ns slow, 1.361 typical, 0.927 fast |
+| clk_core skew outside scheduled groups | 0.6 ns | 0.477 ns slow, 0.317 typical, 0.217 fast |
+| clk_adc insertion delay and skew | 2.7 ns, 0.5 ns | 1.622 and 0.376 ns slow, 1.019 and 0.228 typical, 0.684 and 0.143 fast |
+| Scheduled offsets after routing | within 0.15 ns | adc_capture +0.467 to +0.506 ns for +0.49 (slow), +0.265 to +0.295 for +0.29 (typical), +0.153 to +0.177 for +0.20 (fast); sram_read -0.652 to -0.608 ns for -0.60 (slow), -0.418 to -0.389 for -0.38 (typical), -0.286 to -0.265 for -0.27 (fast) |
 | Hold buffers | under 8% of cell area | 0.66% (733 cells, ECO delay cells included) |
 | Outline | 4:1 | 4,309.44 x 1,077.30 um, 4.000:1, frozen (die area goal passes) |
 | Starting utilization | 53% | 53.1% at the RTL freeze, whose core the flow keeps |
