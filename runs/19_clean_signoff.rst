@@ -73,23 +73,23 @@ Round  Diodes  Pins given one, and the nearest protection before
 
 No ECO diode went to a pin with protection within 40 um. Run 18's rounds
 added 96, 52 and 52. The flow's routed block, before the ECO stage,
-fails ``sram-diodes`` on those 13 pins (a run of the check on it): the
-hook runs ahead of global routing, and the repairs that follow it put
-buffers in front of SRAM pins and behind SRAM outputs, which only the
-ECO stage then protects. The final block holds 1,882 diodes (1,799 + 38 +
-45), against 2,037 in run 18, and ``sram-diodes`` passes on it::
+fails ``sram-diodes`` on 13 pins, the 11 of round 1 and the 2 beside
+them (a run of the check on it): the hook runs ahead of global routing,
+and the repairs that follow it put buffers in front of SRAM pins and
+behind SRAM outputs, which only the ECO stage then protects. The final
+block holds 1,882 diodes (1,799 + 38 + 45), against 2,037 in run 18, and
+``sram-diodes`` passes on it::
 
     SRAM diodes: 2784 pins, 0 without a diode within 40 um, farthest diode 32.3 um
     ok   every one of 2784 SRAM pins has a diode or tie cell within 40.0 um
 
-A probe of the final database (an OpenROAD script run once on it, not
-part of the build) found 43 of these diodes on nets that hold no SRAM pin
-and no gate that an SRAM drives any more: 9 left by the flow's repairs
-after the hook, on nets where a repair buffer now stands in front of the
-pin, and 34 left by ECO edits that put a delay cell or a clock buffer in
-front of an SRAM pin. Each sits beside the input of the cell that took
-the pin's place. The rule of Section 8.8 does not need them, no step
-removes them, and they are listed as a weakness (Section 5).
+A probe (an OpenROAD script run once on the final database and once on
+the flow's routed block, not part of the build) found 43 of these diodes
+on nets that no longer hold an SRAM pin or a gate that an SRAM drives: 9
+already so on the flow's routed block, and 34 more after the ECO stage,
+whose edits put cells in front of SRAM pins and moved pins to other nets.
+The rule of Section 8.8 does not need them, no step removes them, and
+they are listed as a weakness (Section 5).
 
 3. Closure ECO stage
 ====================
